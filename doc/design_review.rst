@@ -1,0 +1,179 @@
+===================================
+Complex Vector Engine Design Review
+===================================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across the levels and corners, the clock and power plans, and
+the design's hazards. Only faults shown by a failing case are recorded.
+Rows R1 to R11 come from that review, and rows S1 to S4 are cases raised
+against the plan afterwards. Every fix is now in the Complex Vector Engine
+Specification or its Interface Specification, and no requirement was eased.
+No covering run has been made yet, and each entry in the last column is
+planned.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 7 27 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Partition pins face away from the spine
+     - Pins lie on the south edge of the partition's frame. Placed MX in the north row
+       and R0 in the south row, about 690 pins per partition face the die
+       edge, reachable only on M7, which adds about 185 ps to the worst
+       exchange leg.
+     - high
+     - North row placed R0 and south row MX, so the pin edge faces the spine.
+     - Floorplan rules script and the first placed top (planned)
+   * - R2
+     - Root clock gate blocks the synchronous reset
+     - The gate opens only for an operation, a Viterbi block or BIST. During
+       a reset at power-up or in mid-stream it stays closed, so metrics,
+       accumulators and write-back valids keep stale or unknown values and
+       the next operation writes a stale result.
+     - high
+     - Gate enables are forced open while ``reset`` is high and for two cycles
+       after, and reset to open.
+     - Four-state reset run after power-on, and a core reset in mid MAC
+       stream with an access in the first cycle after it (planned)
+   * - R3
+     - Correlator read-out stops despreading
+     - With one set of sums, reading out N registers halts accumulation. At
+       N = 8 and SF 256, 16 cycles of work take 24, giving 85 correlations
+       per cycle against 128 (51 against 64 at N = 4).
+     - high
+     - Hold registers load at each symbol end and drain during the next
+       symbol. Their cells are in the budget.
+     - ``correlations_per_cycle`` over despread and read-out together, at N as
+       built (planned)
+   * - R4
+     - Survivor ping-pong has no interlock
+     - A 256-step K=9 block followed by a 48-step one overwrites words 0 to 12
+       of the first before traceback reads them, and collides on the
+       single-port macro. K=7 loses 76 bits after a 1,024-step block and a
+       128-step one, and ``res_ready`` held low breaks even equal blocks.
+     - high
+     - K=7 banks carry a busy flag, set at block end and cleared by
+       traceback, and a block waits for its bank. K=9 is settled by S2.
+     - Long block then short block with ``res_ready`` held low for a stretch
+       (planned)
+   * - R5
+     - BIST start and configuration changes have no bounded point
+     - A start that waits for a drained engine waits about 8,400 cycles behind
+       ten 1,024-step K=7 blocks, and ``bist_cycles`` reaches about 11,000. A
+       ring write taking effect at an issue boundary lands inside a longer
+       despread and mixes two code settings.
+     - high
+     - Each unit copies its configuration when its operation issues. The
+       BIST start is settled by S1, which replaces the first fix.
+     - Ring write during a long despread (planned), and the runs of S1
+   * - R6
+     - Test bypass leaves enables and write masks unobservable
+     - A bypass loaded only from address and data observes 76 of the 142
+       inputs of a 64x64 register file. A stuck-at fault on a write enable
+       decode or on the BIST mux of ``wen_in`` escapes scan.
+     - high
+     - The bypass captures all macro inputs, one group per macro clock.
+     - Scan shift simulation through every chain, and a capture test through
+       one bypassed macro of each type (planned)
+   * - R7
+     - Long K=9 blocks do not fit a survivor bank
+     - K=9 blocks reach 512 steps (504 bits and 8 tail steps) but a bank holds
+       256 K=9 steps. Chaining both banks without ping-pong gives about 0.20
+       steps per cycle against 0.25.
+     - medium
+     - In K=9 the two macros form one 512-word circular store, with a
+       sliding-window traceback in the free cycles.
+     - ``k9_steps_per_cycle`` on a stream of 512-step blocks (planned)
+   * - R8
+     - Throughput window counts queued work untimed
+     - Ending the window at the last acceptance counts up to 192 cycles of
+       queued CMAC work as done, so a unit at 14.6 MACs per cycle reports
+       16.0.
+     - medium
+     - Differential measurement from idle over streams of L and 2L, each
+       timed to the last beat of a dependent STORE.
+     - ``FIGURE`` lines of the workload run (planned)
+   * - R9
+     - Despread sample order differs from a load
+     - A load leaves samples ``2l`` and ``2l+1`` in lane ``l``, while lane
+       ``l`` took sample ``n+l``, so only 2 of 32 samples met their chip.
+     - medium
+     - Lane ``l`` takes ``n+2l`` and then ``n+2l+1``, and the chips follow that
+       index.
+     - Despread results against the reference model for a known code
+       (planned)
+   * - R10
+     - Macro hold buffers missing from the cell budget
+     - Each partition has 368 macro inputs with 50 ps hold at all corners. At
+       FF a nearby flop and mux arrive at about 42 ps against 58 ps, needing
+       up to five buffers per input, about 15,000 cells in all.
+     - medium
+     - Macro clocks lead the flops by about 40 ps, the remaining buffers are
+       budgeted, and N is checked against the first placed partition.
+     - Cell counts at the first placement, and hold at FF in all modes
+       (planned)
+   * - R11
+     - Top IR share fails with one source point per bump
+     - The partitions reach about 1.6 W/mm\ :sup:`2`. One M9 point per bump at
+       a 50 um pitch drops 2.7%, above the top's share of 2.5%.
+     - medium
+     - Bumps are modelled as points spread over each pad, the pitch and the
+       M8 and M9 widths come from the first power run, and each macro gets
+       two M5 straps.
+     - IR drop at both levels at SS (planned)
+   * - S1
+     - A drain bounded by a fixed count truncates transfers
+     - At a BIST start a fixed drain cuts off a STORE held by ``res_ready``, a
+       LOAD waiting for ``smp_valid``, or an abandoned Viterbi block whose
+       soft values are still on the sample link.
+     - high
+     - The engine stops accepting operations and raises ``bist_en`` only when
+       every accepted operation, Viterbi blocks included, has finished and its
+       results are taken. The 4,000-cycle figure is measured from an idle
+       engine.
+     - BIST start in mid-traffic with every accepted operation completing
+       correctly, and ``bist_cycles`` from idle (planned)
+   * - S2
+     - K=9 trellis can overwrite decisions traceback has not read
+     - With busy flags checked only at block start, a K=9 block runs through
+       both macros and can overwrite words that traceback still needs.
+     - high
+     - K=9 uses one circular store with a sliding-window traceback. Before
+       each survivor write the trellis checks the oldest word traceback still
+       needs and stalls if the write would reach it, and blocks start without
+       waiting for whole banks.
+     - Back-to-back 512-step K=9 blocks with ``res_ready`` held low (planned)
+   * - S3
+     - Scan capture through the macro bypass is not timed
+     - Capture with ``test_mode`` 1 and ``scan_en`` 0 falls in none of the
+       three modes, and bypass registers on the early macro clocks could miss
+       hold.
+     - medium
+     - A capture analysis (``test_mode`` 1, ``scan_en`` 0, 10 ns clock) is
+       added to the partition and flat timing scripts, setup at SS and hold
+       at SS and FF.
+     - That timing script (planned, not yet run)
+   * - S4
+     - Port budgets measured from the ``clk`` pin do not fit the insertion
+       delay
+     - With 450 ps of insertion, a budget counted from the pin leaves too
+       little for ``op_ready`` and forces hold delay onto every input.
+     - high
+     - Port delays count from the mean clock arrival at the engine's port
+       registers, and the chip's clock distribution must deliver the
+       neighbouring blocks' port clocks at that same arrival. The integration
+       notes state this requirement.
+     - Sign-off clocks and port checks, with the registers on port paths near
+       their mean arrival (planned)

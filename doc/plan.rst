@@ -1,0 +1,730 @@
+===================================
+Complex Vector Engine Specification
+===================================
+
+1 Design
+========
+
+The complex vector engine runs decoded vector operations for the modem
+baseband, which holds two such engines side by side. It works on sixteen
+complex lanes of 16-bit I and Q, despreads CDMA chips on 16N correlators and
+decodes convolutional codes with a 64-state (K=7) or 256-state (K=9) Viterbi
+decoder. It is built in ASAP7 for a core clock of 850 MHz, with about 248,000
+cells and 32 SRAM macros as placed.
+
+The design has two levels. The top, ``vector_engine``, contains the issue
+sequencer, the link buffers, the scrambling and channelization code
+generators, the branch metric unit, the four-stage butterfly permute network,
+the trellis state exchange, the traceback unit, the BIST controller and the
+ring node. The partition ``lane_pair`` is hardened once and placed eight times
+as ``u_lane_pair_0`` to ``u_lane_pair_7``, with no parameter override.
+
+Partition ``p`` holds the resources listed below.
+
+==================  ==========================================================
+Resource            Contents of partition ``p``
+==================  ==========================================================
+Lanes               lanes ``2p`` and ``2p+1``, each with a complex MAC lane of
+                    four 16x16 multipliers and four 40-bit complex accumulators
+Correlators         N per lane, 8-bit complex samples times chips of ±1±j,
+                    20-bit sums and one hold register per correlator
+ACS units           eight, with an old and a new set of 32 path metrics of
+                    12 bits
+K=7 states          ``8p`` to ``8p+7``
+K=9 states          ``32p`` to ``32p+31``
+Register banks      two 1R1W 64x64 macros, lane ``2p`` in bits [31:0] and
+                    lane ``2p+1`` in bits [63:32]
+Survivor store      two single-port 256x32 macros, A and B
+==================  ==========================================================
+
+N is the parameter ``CORRELATORS_PER_LANE`` of ``ve_pkg``, the only size
+parameter of the design. Its range is 4 to 10 and 8 is planned. N is fixed
+after the first synthesis to bring the total as placed nearest 248,000 cells,
+and it is checked again against the first placed partition.
+
+The permute network and the state exchange use the radix-2 butterfly links
+between pipeline stages of a lane-and-stage SIMD tile, as described in
+"SSM-RDU: A Reconfigurable Dataflow Unit for Long-Sequence State-Space
+Models", section "PCU FFT Mode".
+
+2 Operations
+============
+
+2.1 Registers and data format
+-----------------------------
+
+The engine has 128 vector registers of 512 bits, one 32-bit element per lane.
+An element holds ``{Q[15:0], I[15:0]}`` in two's complement. Register ``v``
+lives in bank ``v[0]`` at entry ``v[6:1]``, and a bank is one 64x64 macro in
+each partition. Each lane has four complex accumulators with 40-bit I and
+40-bit Q. Vector registers are undefined after a core reset or a memory
+test.
+
+Operations are executed in the order they are accepted. A vector operation
+has a length of ``len_m1 + 1`` register steps (1 to 64), and step ``i`` uses
+registers ``vd+i``, ``va+i`` and ``vb+i``. Register indices wrap modulo 128.
+The bit positions of the fields and the opcode values are given in the
+Interface Specification, section 3.
+
+2.2 Arithmetic
+--------------
+
+Results are defined with these functions:
+
+* ``rnd(x, s) = (x + (s > 0 ? 2^(s-1) : 0)) >>> s``, an arithmetic shift
+  computed wide enough not to overflow.
+* ``sat16(x)`` clamps ``x`` to the range -32768 to 32767.
+* The complex product ``a*b`` has ``re = aI*bI - aQ*bQ`` and
+  ``im = aI*bQ + aQ*bI``. With ``conj`` set, ``bQ`` is replaced by ``-bQ``.
+* Accumulators wrap at 40 bits.
+
+2.3 Results
+-----------
+
+The result of each operation is given below for lane ``l`` and step ``i``.
+``a`` is lane ``l`` of ``v[va+i]`` and ``b`` is lane ``l`` of ``v[vb+i]``.
+
+===========  =================================================================
+Operation    Result
+===========  =================================================================
+NOP          None.
+LOAD         ``v[vd+i]`` takes four beats of the sample link. Bits
+             ``[32j+31:32j]`` of beat ``b`` go to lane ``4b+j``.
+STORE        Four beats of ``v[va+i]`` leave on the result link, packed as for
+             LOAD.
+CMAC         ``acc[l][acc]`` becomes ``(clear and i = 0 ? 0 : acc[l][acc]) +
+             a*b``, with ``b`` conjugated when ``conj`` is set.
+ACCRD        Lane ``l`` of ``v[vd]`` becomes
+             ``{sat16(rnd(accQ, shift)), sat16(rnd(accI, shift))}`` of
+             ``acc[l][acc]``. The length is ignored and the accumulator is
+             unchanged.
+VADD         ``v[vd+i]`` becomes ``sat16(a + b)`` for I and for Q.
+VSUB         ``v[vd+i]`` becomes ``sat16(a - b)`` for I and for Q.
+PERM         ``v[vd+i]`` becomes the butterfly of ``v[va+i]`` under ``perm``
+             (section 2.4).
+DESPREAD     Correlates ``v[va]`` to ``v[va+len-1]`` and writes one register
+             per correlator and symbol (section 2.5).
+CORRD        Closes the current symbol and writes its N results to ``v[vd]``
+             to ``v[vd+N-1]`` (section 2.5).
+VITERBI      Decodes one block from the sample link to the result link
+             (section 2.6).
+FENCE        Waits until all earlier operations have completed, their result
+             beats have been taken and their registers are written.
+Other codes  Accepted and ignored. The sticky bit ``STATUS.illegal_op`` is
+             set.
+===========  =================================================================
+
+Hazards between operations are invisible, so a later operation always sees
+the results of earlier ones in registers, accumulators and correlators. The
+outcome wherever two requests meet on one resource is given in the Interface
+Specification, section 8.
+
+2.4 Permute
+-----------
+
+The permute network treats the vector as 16 elements in lane order and applies
+four stages in the order ``s`` = 0, 1, 2, 3. Stage ``s`` pairs element ``i``
+with element ``i ^ 2^s`` for the eight pairs whose lower element has bit ``s``
+clear. The pairs are numbered ``j`` = 0 to 7 in increasing order of their
+lower element, and stage ``s`` swaps pair ``j`` when bit ``8s+j`` of ``perm``
+is set. For example, ``perm = 0x000000FF`` swaps every even lane with the odd
+lane above it, and ``perm = 0xFF000000`` swaps lanes 0 to 7 with lanes 8 to
+15.
+
+Stage 0 swaps the two lanes of one partition, stage 1 joins partitions ``p``
+and ``p^1``, stage 2 joins ``p`` and ``p^2`` and stage 3 joins ``p`` and
+``p^4`` across the spine. Each stage is registered, and the network has a
+latency of four cycles.
+
+2.5 Despreading
+---------------
+
+For DESPREAD a register holds 32 consecutive complex samples of 8 bits. Lane
+``l`` holds sample ``2l`` in element bits [15:0] and sample ``2l+1`` in bits
+[31:16], each as ``{Q[7:0], I[7:0]}``. This is the order in which a LOAD
+leaves them.
+
+The chip index ``n`` counts from the last restart. Register step ``r`` of a
+stream covers samples ``n = 32r`` to ``32r+31`` and is read once every two
+cycles. Lane ``l`` takes sample ``32r+2l`` in the first cycle and sample
+``32r+2l+1`` in the second, and correlator ``k`` of lane ``l`` multiplies it
+by the conjugate of the combined chip ``c_k(n)`` at that same index. The code
+generators therefore produce 16 scrambling chips and 16N channelization chips
+per cycle.
+
+The scrambling code is the 3GPP downlink Gold code with 18-bit registers
+``x`` and ``y``, loaded from ``SCR_X_INIT`` and ``SCR_Y_INIT`` at a restart.
+For each chip, ``I = x0 ^ y0`` and
+``Q = (x4 ^ x6 ^ x15) ^ (y5 ^ y6 ^ y8 ^ y9 ^ y10 ^ y11 ^ y12 ^ y13 ^ y14 ^ y15)``.
+Both registers then shift right (bit ``i`` takes bit ``i+1``), with new bit 17
+equal to ``x0 ^ x7`` and ``y0 ^ y5 ^ y7 ^ y10``. The chip value is
+``scr(n) = (1 - 2I) + j(1 - 2Q)``.
+
+Correlator ``k`` uses the 9-bit ``mask`` and 2-bit ``rot`` of ring register
+``CODE_k``. Its rotation is ``r_k(n) = 2*parity(n & mask) + rot`` modulo 4,
+and its combined chip is ``c_k(n) = scr(n) * j^r_k(n)``, again ±1±j. With
+sample ``s`` and chip ``c`` the correlator adds ``sI*cI + sQ*cQ`` to its real
+sum and ``sQ*cI - sI*cQ`` to its imaginary sum. Sums are 20-bit two's
+complement and wrap.
+
+A symbol is SF chips, coded in the ``sf`` field as 0 for 128, 1 for 256, 2 for
+512 and 3 for 1024. Each lane sees SF/16 chips of a symbol, one per cycle. At
+the end of each symbol the correlator sums move into their hold registers and
+restart from zero, and accumulation goes on without a gap. Symbol ``s`` of a
+stream, counted from its restart, writes its N results to registers
+``vd + s*N + k`` (``k`` = 0 to N-1, modulo 128). Each result holds
+``{sat16(rnd(Q, shift)), sat16(rnd(I, shift))}`` per lane. Consecutive
+destinations alternate banks, and the hold registers drain through both bank
+write ports in ceil(N/2) cycles during the next symbol. The shortest symbol
+lasts eight cycles (SF 128) and the longest drain takes five (N = 10).
+
+Each lane's result is a partial correlation over the chips of that lane. The
+sum across the 16 lanes is formed afterwards with PERM and VADD.
+
+A DESPREAD with ``clear`` set restarts the codes, the chip index, the symbol
+count and the sums, and takes the code registers as they are at its issue. A
+DESPREAD with ``clear`` clear continues the stream of the previous DESPREAD
+with its codes, chip index, symbol count and partial sums, and writes with the
+``vd`` and ``shift`` of the restarting operation. Its own ``vd`` and ``shift``
+are ignored, and its ``sf`` must equal that of the stream. A stream may end an
+operation in the middle of a symbol.
+
+CORRD closes the current symbol, which may be partial. The sums move into the
+hold registers and are written to ``v[vd]`` to ``v[vd+N-1]`` with the
+``shift`` of the CORRD. The sums restart from zero, while the chip index and
+the symbol count of the stream are unchanged.
+
+2.6 Viterbi decoding
+--------------------
+
+The encoder state ``s`` holds the last K-1 input bits, the newest in bit K-2.
+With input ``u`` the register is ``r = (u << (K-1)) | s``, the output for
+polynomial ``g`` is ``parity(g & r)`` and the next state is
+``(s >> 1) | (u << (K-2))``. The field ``k9`` selects K=7 tail-biting (0) or
+K=9 zero-terminated (1), and ``rate13`` selects rate 1/2 (0) or 1/3 (1). The
+polynomials are listed below in octal, in output order.
+
+=====  ======  ===  ===  ===
+Mode   Rate    g0   g1   g2
+=====  ======  ===  ===  ===
+K=7    1/2     133  171
+K=7    1/3     133  171  165
+K=9    1/2     561  753
+K=9    1/3     557  663  711
+=====  ======  ===  ===  ===
+
+Soft values arrive on the sample link as 8-bit two's complement, 16 to a beat
+with byte 0 in bits [7:0]. A positive value means bit 0. A block's soft values
+are step-major (g0, g1 and g2 of step 0, then step 1), start on a fresh beat,
+and the padding of the last beat is ignored. Each value is clipped to ``c`` in
+the range -32 to 31. The cost of an expected 0 is ``31 - c`` and of an
+expected 1 is ``c + 32``, and the branch metric is the sum of the costs over
+the outputs of the rate, at most 189.
+
+The ACS gives state ``s'`` the smaller of ``pm[p0] + bm(p0 -> s')`` and
+``pm[p1] + bm(p1 -> s')``, where ``p0 = 2s' mod 2^(K-1)`` and
+``p1 = p0 + 1``. The decision is 1 when ``p1`` wins strictly, that is when
+``(m1 - m0) mod 4096`` read as a signed 12-bit value is negative. Path metrics
+are 12-bit and wrap.
+
+The block limits, windows and decoded bits are listed below. ``L`` is the
+``vlen`` field and ``T`` the number of trellis steps executed.
+
+==========================  ==========================  ==========================
+Item                        K=7 tail-biting             K=9 zero-terminated
+==========================  ==========================  ==========================
+Block length ``L``          1 to 960                    9 to 512, with 8 tail steps
+Steps ``T``                 ``W + L + W``, ``W`` = 32   ``L``
+Soft stream                 prefix of the last ``W``    the block
+                            steps, the block, suffix
+                            of the first ``W`` steps
+Start metrics               0 for all 64 states         0 for state 0, 512 for
+                                                        the others
+Traceback start             best state after step       state 0 (see below)
+                            ``T-1``
+Decoded bits                ``u`` at steps ``W`` to     ``u`` at steps 0 to
+                            ``W+L-1``                   ``L-9``
+==========================  ==========================  ==========================
+
+The best state has the smallest metric in the 12-bit modulo order, with ties
+to the lowest index. Traceback from state ``S`` after step ``t`` gives
+``u_t = S[K-2]`` and the earlier state ``((S << 1) | dec_t(S)) mod 2^(K-1)``.
+K=7 traces back once over all ``T`` steps.
+
+K=9 traces back in a sliding window of ``D`` = 64 steps. When the trellis
+has completed step ``t = 64m + 127`` (``m`` = 0, 1, ...) and ``t < T-1``, a
+traceback starts from state 0 at step ``t``, runs back to step ``64m`` and
+gives the decoded bits of steps ``64m`` to ``64m+63``. After step ``T-1`` a
+final traceback from state 0 gives the bits not yet given, up to step
+``L-9``. The result may differ from a full traceback, and the reference model
+follows this window.
+
+The decoded bits of a block are packed LSB first into 128-bit result beats,
+the first decoded bit in bit 0 of beat 0, with the last beat zero-padded.
+
+The metric spread stays inside the 12-bit modulo range. Every state is
+reachable from any other in K-1 steps. After K-1 steps the spread is at
+most (K-1) x 189, which is 1,134 for K=7 and 1,512 for K=9. The compare sees
+at most that plus one branch metric, 1,701. In the first eight K=9 steps a
+candidate from a state not yet reachable from state 0 is at most
+512 + 8 x 189 = 2,024 above the smallest. All of these are below 2,048.
+
+2.7 Survivor storage
+--------------------
+
+Each partition packs the decisions of its eight ACS units into 32-bit survivor
+words. The traceback unit reads one address in all eight partitions, 256 bits
+a cycle, and follows four K=7 steps or one K=9 step per cycle, four times the
+rate of the trellis.
+
+In K=7 a word holds four steps, with the decision of state ``s'`` in bit
+``(step mod 4)*8 + (s' - 8p)`` and the word at address ``step/4``. A block of
+at most 1,024 steps fits one macro. Blocks alternate between bank 0 (macro A)
+and bank 1 (macro B). A bank is busy from the end of its block until traceback
+has read it, and a block waits at its start for its bank, so a long block
+followed by a short one, or a result link held off, stalls the trellis
+instead of losing decisions.
+
+In K=9 a word holds one step of the partition's 32 states. State
+``32p + 4j + i`` is in bit ``8j + i`` and state ``32p + 16 + 4j + i`` in bit
+``8j + 4 + i`` (``i`` and ``j`` = 0 to 3). The two macros form one circular
+store of 512 words, word ``w`` at address ``w[7:0]`` of macro ``w[8]`` (0 for
+A). The word of a step is the running step count of the K=9 stream modulo
+512, continued across blocks. Before each survivor write the trellis checks
+the oldest word that traceback still needs and stalls when the write would
+reach it. Blocks start without waiting for a whole bank. Traceback uses the
+three cycles in four that the trellis leaves free on each single-port macro.
+
+In K=9 each partition computes, in quarter ``j`` of a step, the states
+``32p + 4j + i`` and ``32p + 16 + 4j + i``. The sources send their local old
+states ``8j`` to ``8j+7`` in each quarter, and the exchange is the same
+96-bit bus as in K=7. Partition ``p`` takes its predecessors from partitions
+``2p mod 8`` and ``2p+1 mod 8``. Path metrics are double buffered because a
+quarter writes states that a later quarter of the same step still reads.
+
+3 Throughput
+============
+
+The peak rates below are measured by the testbench's sustained workload and
+printed as ``FIGURE`` lines.
+
+============================  =================================================  ================
+Figure                        Meaning                                            Target
+============================  =================================================  ================
+``cmac_per_cycle``            complex MACs per cycle, CMAC stream                at least 16
+``correlations_per_cycle``    chip correlations per cycle, despread stream       16N, at least 64
+                              with its hold drain
+``correlators_per_lane``      N as built                                         4 to 10
+``k7_steps_per_cycle``        64-state trellis steps per cycle, K=7 blocks       at least 1.0
+``k9_steps_per_cycle``        256-state trellis steps per cycle, K=9 blocks      at least 0.25
+``bist_cycles``               core cycles of a memory test started from idle     at most 4,000
+============================  =================================================  ================
+
+The rates rest on these rules:
+
+* Consecutive CMAC operations with ``va`` and ``vb`` in different banks run
+  one step per cycle with no bubble between operations. Sources in one bank
+  take two cycles a step.
+* DESPREAD reads one register every two cycles with no bubble between
+  consecutive DESPREAD operations, and all 16N correlators work every cycle.
+* VITERBI runs one K=7 step per cycle, or one K=9 step per four cycles, back
+  to back across blocks while the survivor store is free and soft values are
+  available.
+* LOAD and STORE move one beat per cycle.
+
+Each rate is measured twice from idle, over a stream of length L and one of
+2L, with L at least 1,000 cycles of work and the far ends of the links never
+stalling. Each stream is closed by a STORE that depends on its last
+operation. The time of a stream runs from its first acceptance to the last
+beat of that STORE, and the rate is the difference in work divided by the
+difference in time, so pipeline fill and drain cancel and no queued work is
+counted untimed. Trellis steps count all steps executed, the K=7 prefix and
+suffix included.
+
+``bist_cycles`` counts core clock cycles from the ``ring_clk`` edge that takes
+the last byte (B5) of the CONTROL write starting the test into ``ring_in``, to
+the ``ring_clk`` edge at which data byte B2 of a STATUS read showing
+``bist_done`` appears on ``ring_out``. The testbench polls STATUS back to back.
+March C- takes 2,560 cycles, and the crossing of the start, the status
+handshake and the polling interval add a few ring clock periods of 8.5 core
+cycles each. A run is estimated at about 2,700 cycles.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks and modes
+--------------------
+
+The engine has a core clock ``clk`` and a ring clock ``ring_clk``. The only
+crossings between them are the request and acknowledge handshakes of the
+configuration and status transfers, each with two-flop synchronizers. The
+timing modes are listed below. Their names are those of the sign-off limits
+and are kept.
+
+=========  ============  ======================  ========================================
+Mode       ``clk``       ``ring_clk``            Case analysis
+=========  ============  ======================  ========================================
+func       1.176 ns      10 ns, asynchronous     ``scan_en`` 0, ``test_mode`` 0,
+                                                 ``bist_en`` 0
+bist       1.176 ns      10 ns, asynchronous     ``scan_en`` 0, ``test_mode`` 0,
+                                                 ``bist_en`` 1
+shift      10 ns         10 ns                   ``scan_en`` 1, ``test_mode`` 1
+=========  ============  ======================  ========================================
+
+``bist_en`` is the register ``bist_en_q`` of the BIST controller ``u_bist`` and
+an input of each partition. It selects the BIST side of the macro input muxes.
+The func mode times the functional paths through them and the bist mode the
+BIST paths at speed.
+
+Scan capture through the macro bypass (``test_mode`` 1, ``scan_en`` 0) falls in
+none of the three modes, and its bypass registers sit on macro clocks that
+lead the flops (section 6.4). It is therefore analysed as a fourth case, with
+a 10 ns clock, by the project's partition and flat timing scripts, for setup
+at SS and for hold at SS and FF. This analysis is planned and has not run.
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in all modes. Setup is
+timed at SS (0.63 V, 100 C), hold at SS and FF, both with 5% OCV.
+
+4.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because the ASAP7 scan flops
+have no asynchronous reset. ``rst_n`` passes a two-flop synchronizer in the
+``clk`` domain and becomes ``core_reset``, which reaches each partition through
+one top flip-flop as ``reset``. ``ring_rst_n`` passes a two-flop synchronizer in
+the ``ring_clk`` domain and becomes ``ring_reset``. Each reset pin must stay low
+for at least four cycles of its clock, with the clock running.
+
+The partition's root clock gate and the unit gates are forced open while
+``reset`` is asserted and for two cycles after, and their enable registers
+reset to open. The synchronous reset then sees clock edges.
+
+The effect of each reset alone is given below.
+
++----------------------+----------------------------------------------------------+
+| Reset                | Effect                                                   |
++======================+==========================================================+
+| ``rst_n`` alone      | Clears the sequencer, the op queue, the units, the path  |
+|                      | metrics and the sticky ``illegal_op``. Accepted          |
+|                      | operations and their remaining sample and result beats   |
+|                      | are dropped. A BIST run is aborted and its status        |
+|                      | returns to 0. Accumulators and correlator sums are       |
+|                      | undefined, and the first CMAC and DESPREAD must set      |
+|                      | ``clear``. The ring registers keep their values and are  |
+|                      | copied again into the core shadows, and ``op_ready``     |
+|                      | rises only after that copy.                              |
++----------------------+----------------------------------------------------------+
+| ``ring_rst_n`` alone | Returns the ring registers to their reset values and     |
+|                      | drops any frame in progress. The defaults reach the core |
+|                      | shadows by the next transfer, with the same ordering as  |
+|                      | a ring write. The core keeps running, a BIST run         |
+|                      | continues and STATUS shows the core's state again after  |
+|                      | the next status transfer.                                |
++----------------------+----------------------------------------------------------+
+| Both                 | Power-on state. ``op_ready`` rises once both domains are |
+|                      | out of reset and the shadows hold the defaults.          |
++----------------------+----------------------------------------------------------+
+
+The links in reset are described in the Interface Specification, section 2.4.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The die is about 470 um wide and 230 um tall. The partitions stand in two rows
+of four, column ``c`` holding partition ``c`` in the north row and partition
+``c+4`` in the south row. A logic spine runs the full width between the rows
+and holds all top cells. Plain channels of 10 um separate the partitions of a
+row and hold no cells. The width is four partitions and three channels,
+4 x 110 + 3 x 10 = 470 um, and the height is two partitions and the spine,
+2 x 90 + 50 = 230 um.
+
+5.2 Partition size
+------------------
+
+A partition holds 29,000 cells and four macros. At an assumed average of
+0.144 um\ :sup:`2` per cell the cells need 4,180 um\ :sup:`2`. The macros add
+2 x 8.36 x 28 + 2 x 8.36 x 42 = 1,170 um\ :sup:`2`. At 54% utilization of
+cells and macros the partition needs 9,900 um\ :sup:`2`, which is 110 um by
+90 um. The average cell area is an estimate to be replaced by the first
+synthesized area.
+
+5.3 Spine height
+----------------
+
+The top routes horizontally only inside the spine, because the partitions
+block M1 to M6 and M8 carries power. The spine height is therefore set by the
+nets that cross its middle, between columns 1 and 2. These are about 1,300:
+
+* 512 of permute stage 2, which joins columns 0 and 1 to columns 2 and 3 in
+  both rows
+* 384 of the state exchange, the outputs of partitions 2 to 5, each of which
+  feeds two partitions across the middle
+* about 400 of the issue, chip, metric and survivor buses
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 horizontal tracks per um (pitches 36,
+48 and 64 nm). M2 is counted at a third, because the cells and rails of the
+spine take most of it. At 60% use that leaves 0.6 x (9.3 + 20.8 + 15.6) = 27
+tracks per um. The nets need 48 um, and the spine is 50 um tall.
+
+5.4 Partition placement and orientation
+---------------------------------------
+
+In its frame a partition has all pins and its clock pin on its south
+edge. The instances are placed so that this edge faces the spine, as listed
+below.
+
+=======================================  =========  =======  ===========
+Instances                                Row        Columns  Orientation
+=======================================  =========  =======  ===========
+``u_lane_pair_0`` to ``u_lane_pair_3``   north      0 to 3   R0
+``u_lane_pair_4`` to ``u_lane_pair_7``   south      0 to 3   MX
+=======================================  =========  =======  ===========
+
+The worst state exchange legs cross two columns and the spine, for example
+from partition 4 (south row, column 0) to partition 2 (north row, column 2).
+Permute stage 3, between partitions ``p`` and ``p^4``, crosses the spine
+vertically.
+
+5.5 Die pins
+------------
+
+The pins are placed by edge:
+
+* West: the operation link and the ring ports, with the op input flops, the
+  sequencer, the ring node and the BIST controller at the west end of the
+  spine.
+* North: the sample and result links over the middle columns. Their wires
+  cross the north row on M7 to the link buffers in the spine.
+* South: ``clk``, ``rst_n`` and the test ports. The clock enters at the middle
+  and is carried on M7 over the south row to the spine centre.
+* East: no pins, because this edge abuts the second engine.
+
+5.6 Macros in a partition
+-------------------------
+
+Macros are never rotated, because their pins are M4 shapes on one side edge.
+Their places in the partition's frame, where the south edge faces the
+spine, are listed below.
+
+====================  ======================  ===========  ==========
+Macro                 Corner                  Orientation  Pins face
+====================  ======================  ===========  ==========
+Register bank 0       south-west (spine)      MY           east
+Survivor store B      north-west (far)        MY           east
+Register bank 1       south-east (spine)      R0           west
+Survivor store A      north-east (far)        R0           west
+====================  ======================  ===========  ==========
+
+Lane ``2p`` and its correlators lie in the west half and lane ``2p+1`` in the
+east half, with the operand flops beside the bank pins. The ACS array lies at
+the middle of the spine edge, between the exchange pins and the decision
+packer of the survivor stores.
+
+5.7 Layers and power grid
+-------------------------
+
+Partitions route on M1 to M6 and the top on M1 to M7, where M7 is vertical.
+M8 and M9 carry power.
+
+The partition grid has M1 and M2 rails, M5 straps and M6 straps, which are
+its supply pins. Each partition puts at least two M5 straps across each
+macro, over its M4 pins. The top grid adds M8 and M9 over the whole die and
+drops to the partitions' M6 through M7. The top's supply sources model the
+chip's bumps as M9 points spread over each bump's pad on a stated grid. The
+partitions reach about 1.6 W/mm\ :sup:`2`, and a single point per bump at a
+50 um pitch already drops 2.7% at that density. The bump pitch and the M8
+and M9 strap widths are set from the first power run.
+
+6 Budgets
+=========
+
+6.1 One-cycle loops
+-------------------
+
+Two loops set the design: the ACS recursion, which crosses from two other
+partitions that no row order can all place adjacent, and the register read,
+from the macro into the operand flops. Their plan at SS is given below for the
+1,176 ps period.
+
++------------------+--------------------+----------------+----------------------------+----------+
+| Path             | Source partition   | Top wire       | Destination partition      | Margin   |
++==================+====================+================+============================+==========+
+| ACS recursion,   | 150 ps, clock to   | 300 ps, two    | 450 ps, add, modulo        | 196 ps   |
+| worst crossing   | output and slice   | columns and    | compare, select and setup  |          |
+|                  | select             | the spine      |                            |          |
++------------------+--------------------+----------------+----------------------------+----------+
+| Register read    |                    |                | 240 ps macro access (10%   | about    |
+|                  |                    |                | derate), 150 ps wire, bank | 700 ps   |
+|                  |                    |                | select                     |          |
++------------------+--------------------+----------------+----------------------------+----------+
+
+For the ACS, 1,176 ps less 35 ps of uncertainty leaves 1,141 ps. An OCV of
+5% on the 900 ps of path takes 45 ps, which leaves a margin of 196 ps. The macro
+access rests on a typical-only macro model and is an estimate.
+
+6.2 Partition port budgets
+--------------------------
+
+The partition constraints take the port budgets below, counted from the mean
+clock arrival at the partition's registers. The partition is held to the
+planned source and destination times of the ACS recursion, and the whole
+margin of 196 ps is left to the top wire, the least certain leg. Registered
+ports get the same times as the exchange.
+
++--------------------------------+-----+--------------------+------------------------------+
+| Ports                          | Dir | Time at the pin    | Use                          |
++================================+=====+====================+==============================+
+| ``pm_out``                     | out | valid 150 ps after | source of the ACS recursion  |
+|                                |     | the clock          |                              |
++--------------------------------+-----+--------------------+------------------------------+
+| ``pm_in_a``, ``pm_in_b``       | in  | 450 ps before the  | add, compare, select and     |
+|                                |     | next edge          | setup                        |
++--------------------------------+-----+--------------------+------------------------------+
+| ``ctl_*``, ``wb_data``,        | in  | 450 ps after the   | pin to input flop            |
+| ``chip_*``, ``bm_data``,       |     | clock              |                              |
+| ``sv_rd_en``, ``sv_addr``,     |     |                    |                              |
+| ``reset`` and the ``bist_*``   |     |                    |                              |
+| inputs                         |     |                    |                              |
++--------------------------------+-----+--------------------+------------------------------+
+| ``opr_data``, ``sv_data``,     | out | valid 150 ps after | register to pin              |
+| ``bist_fail``                  |     | the clock          |                              |
++--------------------------------+-----+--------------------+------------------------------+
+| ``scan_in``, ``scan_en``,      | in  | 450 ps after the   | as at speed, also in shift   |
+| ``test_mode``                  |     | clock              |                              |
++--------------------------------+-----+--------------------+------------------------------+
+| ``scan_out``                   | out | valid 150 ps after | as at speed, also in shift   |
+|                                |     | the clock          |                              |
++--------------------------------+-----+--------------------+------------------------------+
+
+The exchange wires are buffered at the top with no register. Between
+``pm_out`` and ``pm_in`` they have 576 ps less uncertainty and OCV, against the
+300 ps planned. The budgets of the top ports are given in the Interface
+Specification, section 1.
+
+6.3 Clock tree
+--------------
+
+The clock tree has at most 600 ps of insertion and 100 ps of skew across both
+levels. Its plan is given below.
+
+==============================================  ============
+Segment                                         Delay
+==============================================  ============
+``clk`` pin to the eight partition clock pins   250 ps
+Root gate and tree inside a partition           200 ps
+Top registers, balanced                         about 450 ps
+==============================================  ============
+
+The insertion of 450 ps leaves 150 ps below the limit. The clock crosses the
+south row on M7 and runs as a balanced tree along the spine.
+
+6.4 Hold into the macros
+------------------------
+
+The macros need 50 ps of hold on all inputs at all corners, 58 ps with the
+uncertainty. A flop and a BIST mux close by arrive at about 42 ps at FF. The
+macro clock pins are therefore fed about 40 ps ahead of the flops, which
+gives about 82 ps. The lead costs 40 ps on the short paths into the macro
+pins and gives 40 ps to the register read. Hold buffers remain where the
+routed clock falls short of the lead, and 1,000 cells per partition are
+budgeted for them.
+
+6.5 Power, IR drop and threshold
+--------------------------------
+
+Static IR drop is at most 3% per rail. Because the drops of the levels add,
+the limit is shared as listed below.
+
+===============  ========  =============================================
+Level            Share     Macro power taken
+===============  ========  =============================================
+Partition        0.5%      2.0 mW per 256x32 macro, 2.5 mW per 64x64
+Top              2.5%      the partitions as placed
+===============  ========  =============================================
+
+SLVT cells are at most 35% of the cells. Idle standard-cell power, with no
+operation queued, is at most 15% of full load, counting the clock tree across
+all eight partitions. Each partition gates its whole tree at its clock pin
+when no operation, Viterbi block or BIST run is active, and units gate their
+registers inside. In idle only the top's tree up to the eight root gates,
+the top's ungated registers, the ring domain and leakage remain.
+
+7 Memories and test
+===================
+
+7.1 Macros
+----------
+
+The macros are listed below. Each sits in a wrapper that holds the BIST input
+muxes on its pins, a read-data comparator and a test bypass.
+
+=======================  ==========  ====================  =========  =====  ============
+Macro                    Type        Use                   Partition  Total  Size
+=======================  ==========  ====================  =========  =====  ============
+``fakeregfile_64x64``    1R1W        register banks 0, 1   2          16     8.36 x 28 um
+``fakeram7_256x32``      single      survivor stores A, B  2          16     8.36 x 42 um
+                         port
+=======================  ==========  ====================  =========  =====  ============
+
+7.2 Memory test
+---------------
+
+The BIST controller at the top runs March C- on all 32 macros at once:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid
+backgrounds. It makes one operation per cycle and ten per word, broadcast as
+address, operation and data background over a registered bus. The 256x32
+macros take 2,560 cycles and the 64x64 macros finish within them in 640. Each
+partition compares the read data locally and keeps a sticky fail bit per
+macro. The test is started and read out through the ring, as given in the
+Interface Specification, section 5.
+
+7.3 Scan
+--------
+
+In ``test_mode`` each wrapper drives its read data from bypass registers that
+capture all inputs of its macro (addresses, data, write mask and enables),
+one group for each macro clock. The logic before and after the macros is
+then on scan.
+
+Chains hold at most 500 flops and one clock each. Each partition has 12
+chains, declared as ports in its RTL, room for 6,000 flops. The top has 16
+chains, and the last of them (port 111) holds the ``ring_clk`` flops. The top therefore
+has 112 ``scan_in`` and 112 ``scan_out`` ports. Scan flops are swapped in after
+the floorplan, and chains are stitched by location after the first global
+placement. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
+has a buffer tree of its own.
+
+8 Cell budget
+=============
+
+The planned cell counts are given below. Synthesized counts will be added
+after the first synthesis.
+
+==============================================================  ============  ============
+Unit                                                            Level         Planned
+==============================================================  ============  ============
+MAC lanes (2 x 4 multipliers 16x16, 40-bit accumulators)        partition     12,000
+Correlator bank (2 x N, sums and hold registers, N = 8)         partition     4,300
+ACS array (8 units, 2 x 32 metrics, slice select, packer)       partition     4,000
+Macro wrappers, BIST collars, test bypass                       partition     2,500
+Hold buffers on the 368 macro inputs                            partition     1,000
+Operands, write-back, lane ALU, control                         partition     5,200
+**Partition total**                                             partition     **29,000**
+Issue sequencer, op queue, scoreboard, link buffers             top           5,000
+Permute network (4 stages x 512 bits, registered)               top           5,000
+Code generators, branch metric unit, traceback                  top           3,000
+BIST controller, ring node, reset synchronizers                 top           1,500
+Exchange and broadcast repeaters, clock tree                    top           1,500
+**Top total**                                                   top           **16,000**
+**Engine as placed** (8 x 29,000 + 16,000)                                    **248,000**
+==============================================================  ============  ============
+
+9 Status
+========
+
+No synthesis, layout, timing or power run has been made yet. Every figure in
+this document is planned or estimated, and the figures that depend on the
+macros' typical-only models are estimates.

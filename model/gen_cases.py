@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py
+# Writes the testbench vector files of tests/cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import pathlib
+import random
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import ve_model as vm
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+OPS_DIGITS    = 24
+BEAT_DIGITS   = 32
+CONFIG_DIGITS = 10
+MARK_DIGITS   = 8
+
+FILE_LIMIT    = 2_000_000
+CYCLE_BUDGET  = 20_000
+
+# ---- Package constants ------------------------------------------------------
+
+def read_correlators(package):
+    text = pathlib.Path(package).read_text()
+    match = re.search(r"CORRELATORS_PER_LANE\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit(f"{package}: CORRELATORS_PER_LANE not found")
+    return int(match.group(1))
+
+
+# ---- Case builder -----------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, correlators):
+        self.name = name
+        self.random = random.Random(seed)
+        self.correlators = correlators
+        self.operations = []
+        self.samples = []
+        self.config = []
+        self.switch = []
+        self.marks = []
+
+    def op(self, opcode, **values):
+        self.operations.append(vm.encode_op(opcode, **values))
+
+    def mark(self):
+        self.marks.append(len(self.operations))
+
+    def configure(self, address, data, switch=False):
+        (self.switch if switch else self.config).append((address, data))
+
+    def load(self, vd, registers):
+        for start in range(0, len(registers), 64):
+            chunk = registers[start:start + 64]
+            self.op(vm.OP_LOAD, vd=(vd + start) % vm.VREGS, length=len(chunk))
+            for register in chunk:
+                self.samples.extend(vm.register_to_beats(register))
+
+    def store(self, va, length):
+        for start in range(0, length, 64):
+            self.op(vm.OP_STORE, va=(va + start) % vm.VREGS, length=min(64, length - start))
+
+    def viterbi(self, k9, rate13, length, soft):
+        self.op(vm.OP_VITERBI, k9=int(k9), rate13=int(rate13), vlen=length)
+        beats = vm.pack_soft(soft, self.random)
+        assert len(beats) == vm.soft_beats(k9, rate13, length)
+        self.samples.extend(beats)
+
+    def expected(self):
+        engine = vm.VectorEngine(self.correlators)
+        for address, data in self.config:
+            engine.ring_write(address, data)
+        switches = {self.marks[1]: self.switch} if self.switch else None
+        return engine.run(self.operations, self.samples, switches)
+
+    def cycles(self):
+        total = len(self.samples)
+        for word in self.operations:
+            operation = vm.Operation(word)
+            if operation.opcode == vm.OP_STORE:
+                total += 4 * operation.length
+            elif operation.opcode == vm.OP_CMAC:
+                same_bank = (operation.va ^ operation.vb) & 1 == 0
+                total += operation.length * (2 if same_bank else 1)
+            elif operation.opcode == vm.OP_DESPREAD:
+                total += 2 * operation.length
+            elif operation.opcode == vm.OP_VITERBI:
+                steps = vm.trellis_steps(operation.k9, operation.vlen)
+                total += 4 * steps if operation.k9 else steps
+            else:
+                total += 1
+        return total
+
+
+# ---- Data -------------------------------------------------------------------
+
+def random_register(rng):
+    return tuple(rng.getrandbits(32) for _ in range(vm.LANES))
+
+
+def constant_register(real, imaginary):
+    return (vm.element(real, imaginary),) * vm.LANES
+
+
+def edge_register(rng):
+    values = (-32768, -32767, -1, 0, 1, 32766, 32767, -16384, 16384)
+    return tuple(vm.element(rng.choice(values), rng.choice(values)) for _ in range(vm.LANES))
+
+
+def clip8(value):
+    return max(-128, min(127, int(round(value))))
+
+
+def chip_registers(chips):
+    registers = []
+    for start in range(0, len(chips), 32):
+        register = []
+        for lane in range(vm.LANES):
+            halves = chips[start + 2 * lane:start + 2 * lane + 2]
+            value = 0
+            for half, (real, imaginary) in enumerate(halves):
+                value |= (((imaginary & 0xFF) << 8) | (real & 0xFF)) << (16 * half)
+            register.append(value)
+        registers.append(tuple(register))
+    return registers
+
+
+def spread_chips(rng, codes, x_init, y_init, count, spreading, amplitude, noise):
+    scrambling = vm.ScramblingCode(x_init, y_init).take(count)
+    chips = []
+    symbols = []
+    for index in range(count):
+        if index % spreading == 0:
+            symbols = [(rng.choice((-1, 1)), rng.choice((-1, 1))) for _ in codes]
+        real = rng.gauss(0, noise)
+        imaginary = rng.gauss(0, noise)
+        for (mask, rotation), (data_real, data_imaginary) in zip(codes, symbols):
+            code_real, code_imaginary = vm.rotate(*scrambling[index], vm.channel_rotation(index, mask, rotation))
+            real += amplitude * (data_real * code_real - data_imaginary * code_imaginary)
+            imaginary += amplitude * (data_real * code_imaginary + data_imaginary * code_real)
+        chips.append((clip8(real), clip8(imaginary)))
+    return chips
+
+
+def random_codes(rng, correlators):
+    codes = [(0, 0)]
+    while len(codes) < correlators:
+        codes.append((rng.getrandbits(9), rng.getrandbits(2)))
+    return codes
+
+
+def configure_codes(case, codes, x_init, y_init, switch=False):
+    case.configure(vm.RR_SCR_X_INIT, x_init, switch)
+    case.configure(vm.RR_SCR_Y_INIT, y_init, switch)
+    for index, (mask, rotation) in enumerate(codes):
+        case.configure(vm.RR_CODE_BASE + index, (rotation << 9) | mask, switch)
+
+
+def noisy_soft(rng, symbols, amplitude, noise):
+    values = []
+    for outputs in symbols:
+        for bit in outputs:
+            values.append(clip8(amplitude * (1 - 2 * bit) + rng.gauss(0, noise)))
+    return values
+
+
+def viterbi_block(case, k9, rate13, length, amplitude=24, noise=14):
+    rng = case.random
+    if k9:
+        bits = [rng.getrandbits(1) for _ in range(length - 8)] + [0] * 8
+        symbols, _ = vm.encode(bits, True, rate13, 0)
+        soft = noisy_soft(rng, symbols, amplitude, noise)
+    else:
+        bits = [rng.getrandbits(1) for _ in range(length)]
+        symbols, _ = vm.encode(bits, False, rate13, vm.tail_biting_state(bits))
+        block = noisy_soft(rng, symbols, amplitude, noise)
+        rate = 3 if rate13 else 2
+        steps = [block[rate * step:rate * step + rate] for step in range(length)]
+        window = vm.TAIL_WINDOW
+        prefix = [steps[(length - window + index) % length] for index in range(window)]
+        suffix = [steps[index % length] for index in range(window)]
+        soft = [value for step in prefix + steps + suffix for value in step]
+    case.viterbi(k9, rate13, length, soft)
+
+
+# ---- Cases ------------------------------------------------------------------
+
+def build_basic(case):
+    rng = case.random
+
+    # setup
+    case.load(0, [random_register(rng) for _ in range(24)] + [edge_register(rng) for _ in range(8)])
+    case.load(64, [constant_register(-32768, -32768)] * 17)
+    case.mark()
+
+    # loads across the top of the register file
+    case.load(126, [random_register(rng) for _ in range(4)])
+    case.op(vm.OP_NOP, vd=5, va=6, vb=7, length=9)
+    case.store(126, 4)
+
+    # saturating add and subtract
+    case.op(vm.OP_VADD, vd=40, va=24, vb=25, length=4)
+    case.op(vm.OP_VSUB, vd=44, va=26, vb=24, length=4)
+    case.op(vm.OP_VADD, vd=127, va=28, vb=29, length=3)
+    case.store(40, 8)
+    case.store(127, 3)
+
+    # multiply-accumulate and read-out
+    case.op(vm.OP_CMAC, va=2, vb=3, acc=0, clear=1, length=8)
+    case.op(vm.OP_CMAC, va=4, vb=6, acc=1, clear=1, conj=1, length=6)
+    case.op(vm.OP_CMAC, va=127, vb=0, acc=2, clear=1, length=4)
+    case.op(vm.OP_CMAC, va=11, vb=13, acc=0, conj=1, length=5)
+    case.op(vm.OP_CMAC, va=24, vb=30, acc=2, length=2)
+    case.op(vm.OP_ACCRD, vd=50, acc=0, shift=0)
+    case.op(vm.OP_ACCRD, vd=51, acc=0, shift=17)
+    case.op(vm.OP_ACCRD, vd=52, acc=1, shift=33)
+    case.op(vm.OP_ACCRD, vd=53, acc=2, shift=20)
+    case.op(vm.OP_ACCRD, vd=54, acc=2, shift=1)
+    case.op(vm.OP_ACCRD, vd=55, acc=1, shift=63)
+    case.store(50, 6)
+
+    # the 40-bit accumulator wraps after 256 full-scale products
+    for index in range(20):
+        case.op(vm.OP_CMAC, va=64, vb=65, acc=3, clear=int(index == 0), conj=1, length=16)
+    case.op(vm.OP_ACCRD, vd=56, acc=3, shift=24)
+    case.op(vm.OP_FENCE)
+    case.store(56, 1)
+
+    # permute
+    controls = [0, 0xFFFFFFFF] + [rng.getrandbits(32) for _ in range(4)]
+    for index, control in enumerate(controls):
+        case.op(vm.OP_PERM, vd=96 + 2 * index, va=(2 * index) % 32, perm=control, length=2)
+    case.store(96, 2 * len(controls))
+
+    # unknown opcodes are ignored
+    case.op(0x0C, vd=0, va=1, vb=2, length=64)
+    case.op(0x3F, vd=24, va=25, vb=26, length=64, clear=1)
+    case.op(vm.OP_FENCE)
+    case.store(0, 32)
+
+
+def build_despread(case):
+    rng = case.random
+    codes = random_codes(rng, case.correlators)
+    x_init = rng.getrandbits(18) | 1
+    y_init = rng.getrandbits(18)
+    configure_codes(case, codes, x_init, y_init)
+    case.configure(vm.RR_CODE_BASE + case.correlators, 0x7FF)
+
+    chips = spread_chips(rng, codes, x_init, y_init, 48 * 32, 256, 5, 6)
+    case.load(0, chip_registers(chips))
+    case.mark()
+
+    spreading = {128: 0, 256: 1, 512: 2, 1024: 3}
+    size = case.correlators
+
+    case.op(vm.OP_DESPREAD, va=0, vd=48, shift=2, clear=1, sf=spreading[128], length=8)
+    case.store(48, 2 * size)
+
+    # one symbol and a half, continued, then closed early
+    case.op(vm.OP_DESPREAD, va=8, vd=72, shift=3, clear=1, sf=spreading[256], length=12)
+    case.op(vm.OP_DESPREAD, va=20, vd=0, shift=0, clear=0, sf=spreading[256], length=5)
+    case.op(vm.OP_CORRD, vd=100, shift=1)
+    case.store(72, 2 * size)
+    case.store(100, size)
+
+    case.op(vm.OP_DESPREAD, va=0, vd=120, shift=4, clear=1, sf=spreading[512], length=32)
+    case.op(vm.OP_DESPREAD, va=16, vd=48, shift=5, clear=1, sf=spreading[1024], length=32)
+    case.store(120, 2 * size)
+    case.store(48, size)
+
+
+def build_k7(case):
+    case.load(0, [random_register(case.random)])
+    case.mark()
+    viterbi_block(case, False, False, 200, noise=22)
+    case.store(0, 1)
+    viterbi_block(case, False, True, 960, noise=22)
+    viterbi_block(case, False, False, 40, noise=22)
+    viterbi_block(case, False, True, 3, amplitude=40)
+    case.store(0, 1)
+
+
+def build_k9(case):
+    case.load(0, [random_register(case.random)])
+    case.mark()
+    viterbi_block(case, True, False, 512, noise=22)
+    viterbi_block(case, True, True, 512, noise=22)
+    case.store(0, 1)
+    viterbi_block(case, True, True, 129, noise=22)
+    viterbi_block(case, True, False, 48, noise=22)
+    viterbi_block(case, True, False, 9, amplitude=40)
+    case.store(0, 1)
+
+
+def build_work_cmac(case, operations):
+    rng = case.random
+    case.load(0, [random_register(rng) for _ in range(vm.VREGS)])
+    case.mark()
+    for index in range(operations):
+        va = 2 * rng.randrange(64)
+        vb = 2 * rng.randrange(64) + 1
+        case.op(vm.OP_CMAC, va=va, vb=vb, acc=index % 4, clear=int(index < 4),
+                conj=rng.getrandbits(1), length=64)
+    for slot in range(4):
+        case.op(vm.OP_ACCRD, vd=100 + slot, acc=slot, shift=20)
+    case.store(100, 4)
+
+
+def build_work_dsp(case, operations):
+    rng = case.random
+    codes = random_codes(rng, case.correlators)
+    x_init = rng.getrandbits(18) | 1
+    y_init = rng.getrandbits(18)
+    configure_codes(case, codes, x_init, y_init)
+    chips = spread_chips(rng, codes, x_init, y_init, 64 * 32, 128, 5, 6)
+    case.load(0, chip_registers(chips))
+    case.mark()
+    for index in range(operations):
+        case.op(vm.OP_DESPREAD, va=16 * (index % 4), vd=64, shift=2, clear=1, sf=0, length=16)
+    case.store(64 + 3 * case.correlators, case.correlators)
+
+
+def build_work_k7(case, blocks):
+    case.load(0, [random_register(case.random)])
+    case.mark()
+    for _ in range(blocks):
+        viterbi_block(case, False, True, 960)
+    case.store(0, 1)
+
+
+def build_work_k9(case, blocks):
+    case.load(0, [random_register(case.random)])
+    case.mark()
+    for _ in range(blocks):
+        viterbi_block(case, True, False, 512)
+    case.store(0, 1)
+
+
+def build_cfgswitch(case):
+    rng = case.random
+    size = case.correlators
+    codes_a = random_codes(rng, size)
+    codes_b = [(rng.getrandbits(9), rng.getrandbits(2)) for _ in range(size)]
+    x_a, y_a = rng.getrandbits(18) | 1, rng.getrandbits(18)
+    x_b, y_b = rng.getrandbits(18) | 1, y_a
+    configure_codes(case, codes_a, x_a, y_a)
+    configure_codes(case, codes_b, x_b, y_b, switch=True)
+
+    chips = spread_chips(rng, codes_a, x_a, y_a, 64 * 32, 256, 5, 6)
+    case.mark()
+    case.load(0, chip_registers(chips))
+
+    # eight stores keep the switch point far enough behind the despread's issue
+    case.op(vm.OP_DESPREAD, va=0, vd=64, shift=3, clear=1, sf=1, length=64)
+    for symbol in range(8):
+        case.store(64 + symbol * size, size)
+    case.marks.append(len(case.operations) - 1)
+
+    case.op(vm.OP_DESPREAD, va=0, vd=64, shift=3, clear=1, sf=1, length=16)
+    case.store(64, 2 * size)
+
+
+CASES = {
+    "basic":       (101, build_basic),
+    "despread":    (102, build_despread),
+    "k7":          (103, build_k7),
+    "k9":          (104, build_k9),
+    "work_cmac_a": (111, lambda case: build_work_cmac(case, 16)),
+    "work_cmac_b": (112, lambda case: build_work_cmac(case, 32)),
+    "work_dsp_a":  (113, lambda case: build_work_dsp(case, 32)),
+    "work_dsp_b":  (114, lambda case: build_work_dsp(case, 64)),
+    "work_k7_a":   (115, lambda case: build_work_k7(case, 2)),
+    "work_k7_b":   (116, lambda case: build_work_k7(case, 4)),
+    "work_k9_a":   (117, lambda case: build_work_k9(case, 2)),
+    "work_k9_b":   (118, lambda case: build_work_k9(case, 4)),
+    "cfgswitch":   (121, build_cfgswitch),
+}
+
+
+def build(name, correlators):
+    seed, builder = CASES[name]
+    case = Case(name, seed, correlators)
+    builder(case)
+    return case
+
+
+# ---- Files ------------------------------------------------------------------
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in [len(values), *values])
+
+
+def case_files(case):
+    config = [(address << 32) | data for address, data in case.config]
+    files = {
+        "ops":  hex_lines(case.operations, OPS_DIGITS),
+        "smp":  hex_lines(case.samples, BEAT_DIGITS),
+        "res":  hex_lines(case.expected(), BEAT_DIGITS),
+        "cfg":  hex_lines(config, CONFIG_DIGITS),
+        "mark": hex_lines(case.marks, MARK_DIGITS),
+    }
+    if case.switch:
+        files["cfg2"] = hex_lines([(address << 32) | data for address, data in case.switch], CONFIG_DIGITS)
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files.")
+    parser.add_argument("--out", default=ROOT / "tests" / "cases", type=pathlib.Path)
+    parser.add_argument("--package", default=ROOT / "rtl" / "ve_pkg.sv", type=pathlib.Path)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    unknown = sorted(set(arguments.names) - set(CASES))
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    correlators = read_correlators(arguments.package)
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    failed = False
+    for name in arguments.names or CASES:
+        case = build(name, correlators)
+        files = case_files(case)
+        for kind, text in files.items():
+            (arguments.out / f"{name}.{kind}.hex").write_text(text)
+        largest = max(len(text) for text in files.values())
+        cycles = case.cycles()
+        print(f"{name:12s} N={correlators} ops={len(case.operations):4d} smp={len(case.samples):5d} "
+              f"res={int(files['res'].split()[0], 16):5d} cycles~{cycles:6d} largest={largest} bytes")
+        if largest > FILE_LIMIT or cycles > CYCLE_BUDGET:
+            print(f"{name}: over the file or cycle budget", file=sys.stderr)
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

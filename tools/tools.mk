@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands and options of every flow step
+# ----------------------------------------------------------------------------
+
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# ----------------------------------------------------------------------------
+# Slow corner libraries, standard cells first
+# ----------------------------------------------------------------------------
+
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeram7_256x32.lib
+
+empty        :=
+comma        := ,
+LIBERTY_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR          := laypnr
+PNR_FLAGS    := -exit -no_splash -threads $(THREADS)
+SIM          := poppy
+EQUIV        := eqcheck
+PICTURE      := openroad
+PICTURE_ENV  := QT_QPA_PLATFORM=offscreen
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# A step runs only when the content of its inputs ($^) differs from its last run. A skipped
+# step leaves its output's date alone, so that only changed content reaches later steps.
+define content_step
+	@mkdir -p $(dir $@)logs
+	@sum=$$(sha256sum $^ | sha256sum | cut -c1-64); \
+	log=$(dir $@)logs/$(basename $(notdir $@)).log; \
+	if [ -f $@ ] && [ "$$(cat $@.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(notdir $@): inputs unchanged, skipped"; \
+	else \
+	  echo "$(notdir $@): running, log in $$log"; \
+	  rm -f $@.inputs; \
+	  { $(1); } > $$log 2>&1 || { tail -25 $$log; exit 1; }; \
+	  echo "$$sum" > $@.inputs; \
+	fi
+endef
+
+# Synthesis of one level: top, file list, constraints, black boxes
+define synthesize
+	$(call content_step,SYNTH_TOP=$(1) SYNTH_SOURCES=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" \
+	  SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(strip $(SLOW_LIBS))" \
+	  $(SYNTH) $(SYNTH_SCRIPT))
+endef
+
+# One layout stage: script, then any environment settings
+define layout_stage
+	$(call content_step,$(2) $(PNR) $(PNR_FLAGS) $(1))
+endef
+
+# Picture of a DEF: picture script, DEF
+define layout_picture
+	$(PICTURE_ENV) PICTURE_DEF=$(2) PICTURE_PNG=$@ $(PICTURE) -exit -no_splash $(1) > $(basename $@).log 2>&1
+endef
+
+# Equivalence of a layout netlist with the RTL: top, file list, netlist, synthesis stages.
+# The checker refuses linked paths and inputs beside its job, so it runs in the real
+# folder with its inputs one level down. Scan is held off, and the chains' outputs are
+# taken off both sides because the RTL ties them low.
+define equivalence
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
+	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
+	  -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
+	@sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(3) > $(dir $@)inputs/netlist.v
+	@! grep -q 'output.* scan_out;' $(dir $@)inputs/netlist.v
+	@hints=$$(realpath $(4)); cd $$(realpath $(dir $@)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "hints: ['$$hints']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -3 $(dir $@)equivalence.log
+	@touch $@
+endef

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the lane-pair partition
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design          lane_pair
+set platform        $::env(PLATFORM_DIR)
+set site            asap7sc7p5t
+set flavors         {R L SL}
+set register_bank   fakeregfile_64x64
+set survivor_store  fakeram7_256x32
+
+# Cells the layout never adds. DFFHQx4 has no scan twin, and the others ease congestion.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization as placed; port buffers and timing repair add about 6% to the synthesized cells
+set utilization     0.54
+set repair_growth   1.06
+set aspect_ratio    [expr {110.0 / 90.0}]
+set core_margin     1.08
+set clock_port      clk
+set pin_layer       M5
+set pin_side_layer  M4
+
+# Macro roles: master, instance pattern, corner and orientation.
+# Instance names keep the netlist's escaped brackets, so the patterns match indexes with *.
+set macros {
+  register_bank_0   fakeregfile_64x64  *.g_bank*0*.u_bank.*    south_west  MY
+  register_bank_1   fakeregfile_64x64  *.g_bank*1*.u_bank.*    south_east  R0
+  survivor_store_a  fakeram7_256x32    *.g_macro*0*.u_store.*  north_east  R0
+  survivor_store_b  fakeram7_256x32    *.g_macro*1*.u_store.*  north_west  MY
+}
+
+# Keep-out around each macro in um: pin side, then the other sides
+set macro_pin_halo  2.16
+set macro_halo      1.08
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.018
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        5.4
+set m5_offset       0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+
+# Two straps of each supply cross every macro (8.36 um wide)
+set macro_m5_pitch  2.7
+set macro_m5_offset 0.6
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# M1 carries only cell pins and rails, and M7 belongs to the top
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.62
+set setup_margin    0.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     12
+set scan_max_length 500
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_enable     scan_en
+
+# DFFHQNx1 to x3 become SDFHx1 to x3 of the same flavor
+set scan_twin_rule  {{^DFFHQN(x[1-3]_ASAP7_75t_\w+)$} {SDFH\1}}
+
+# A chain never ends on a synchronizer's first stage
+set first_stage     *meta_q*

@@ -1,0 +1,4 @@
+rtl/ve_pkg.sv
+rtl/vector_engine.sv
+-y rtl
++libext+.sv

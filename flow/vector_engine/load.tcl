@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# load.tcl
+# Opens the top for one layout stage
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set build $::env(VE_BUILD)
+set views $build/views
+set sdc   $::env(VE_SDC)
+if {![info exists ::SIGNOFF_MODE]} {
+  set ::SIGNOFF_MODE [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+}
+
+# Kit cells and macros at the slow corner
+proc read_kit {} {
+  global platform flavors kit_macros
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor $flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $kit_macros {
+    read_lef $platform/lef/$macro.lef
+  }
+
+  set nldm $platform/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $kit_macros {
+    read_liberty $nldm/$macro.lib
+  }
+}
+
+# Reads an SDC and fails on a constraint that matches nothing
+proc read_checked_sdc {file} {
+  utl::redirectStringBegin
+  read_sdc $file
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $messages]
+  if {$unmatched > 0} {
+    error "$file: $unmatched constraints match nothing"
+  }
+}
+
+# Kit views, the partition's abstract and its timing view of this mode, the design and its constraints
+proc open_stage {input} {
+  global design sdc views partition layout_dont_use platform
+
+  read_kit
+  read_lef $views/$partition.lef
+  read_liberty $views/${partition}_$::SIGNOFF_MODE.lib
+
+  if {[file extension $input] eq ".v"} {
+    read_verilog $input
+    link_design $design
+  } else {
+    read_db $input
+  }
+
+  read_checked_sdc $sdc
+  source $platform/setRC.tcl
+  set_dont_use $layout_dont_use
+}
+
+# The eight partitions, found by name, as a dict of index to instance
+proc partition_instances {} {
+  global partition partition_pattern
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $partition_pattern [$inst getName] -> index]} {
+      if {[[$inst getMaster] getName] ne $partition} {
+        error "[$inst getName] is a [[$inst getMaster] getName], not a $partition"
+      }
+      dict set found $index $inst
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "no instance matches $partition_pattern"
+  }
+  return [lsort -integer -stride 2 -index 0 $found]
+}
+
+# Fails on an unconstrained endpoint
+proc check_endpoints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set report [utl::redirectStringEnd]
+  if {[regexp -nocase {unconstrained} $report]} {
+    puts -nonewline $report
+    error "endpoints: check_setup reports unconstrained endpoints"
+  }
+}
+
+# Saves the stage as a database and as DEF
+proc save_stage {name} {
+  global build
+  write_db  $build/$name.odb
+  write_def $build/$name.def
+}

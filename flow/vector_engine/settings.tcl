@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the vector engine top
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design            vector_engine
+set platform          $::env(PLATFORM_DIR)
+set site              asap7sc7p5t
+set flavors           {R L SL}
+set kit_macros        {fakeregfile_64x64 fakeram7_256x32}
+set partition         lane_pair
+set partition_pattern {^u_lane_pair_(\d+)$}
+
+# Cells the layout never adds, as in the partition
+set layout_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Partition p stands in column p mod 4, row 0 (north, R0) for p < 4 and row 1 (south, MX)
+set columns           4
+set row_orientations  {R0 MX}
+set channel_width     10.0
+
+# The spine height is set by the horizontal wires across its middle, and the halo is a
+# band along each partition pin edge that is kept free of rows for pin access
+set spine_height      72.0
+set partition_halo    4.32
+
+# Pin slots are lost where a block touches the die edge, so the rows keep off the north and south edges
+set edge_margin       2.16
+
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# Pin groups by edge: port patterns, layers, and the stretch of the edge in partition columns
+set west_pins         {op_* ring_*}
+set north_pins        {smp_* res_*}
+set north_columns     {1 2}
+set south_pins        {clk rst_n scan_en test_mode scan_in* scan_out*}
+set clock_port        clk
+set edge_pin_layer    M7
+set side_pin_layers   {M4 M6}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width        0.018
+
+# Die-wide mesh: M7 drops onto the partitions' M6 pins and onto the spine's rails,
+# M8 and M9 carry the supply. M9 repeats within a pad, so every pad covers a strap of its net.
+set m7_width          0.544
+set m7_spacing        0.256
+set m7_pitch          10.8
+set m7_offset         2.0
+set m8_width          1.6
+set m8_spacing        1.6
+set m8_pitch          21.6
+set m8_offset         4.0
+set m9_width          1.6
+set m9_spacing        1.6
+set m9_pitch          10.8
+set m9_offset         4.0
+
+# pdngen's default cut pitches break V6 and V8 spacing
+set m7_cut_pitch      0.078
+set m8_m9_cut_pitch   0.114
+
+# The kit gives M8 and M9 no resistance, so the drop analysis takes the extraction rules' values
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# Bumps: each supply on its own square grid, VSS offset by half a pitch in x and y.
+# Each pad feeds the M9 straps of its net under it at points source_step apart.
+set bump_pitch        50.0
+set bump_pad          16.0
+set bump_offset       12.5
+set source_step       2.0
+set supply_volts      0.63
+
+# Partition power density for the drop at the top, until the partitions' own power is known (W/mm2)
+set partition_power_density 1.6
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.45
+set setup_margin      0.0

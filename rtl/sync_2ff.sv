@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// sync_2ff.sv
+// Two-flop single-bit synchronizer
+// ----------------------------------------------------------------------------
+
+module sync_2ff #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_q <= RESET_VALUE;
+      sync_q <= RESET_VALUE;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
+endmodule

@@ -6,7 +6,7 @@
 package ve_pkg;
 
   // Sizes
-  localparam int CORRELATORS_PER_LANE = 8;
+  localparam int CORRELATORS_PER_LANE = 9;
   localparam int LANES                = 16;
   localparam int PARTITIONS           = 8;
   localparam int VREGS                = 128;

@@ -409,9 +409,9 @@ The effect of each reset alone is given below.
 |                      | operations and their remaining sample and result beats   |
 |                      | are dropped. A BIST run is aborted and its status        |
 |                      | returns to 0. Accumulators and correlator sums are       |
-|                      | undefined, and the first CMAC and DESPREAD must set      |
-|                      | ``clear``. The ring registers keep their values and are  |
-|                      | copied again into the core shadows, and ``op_ready``     |
+|                      | cleared to zero. The ring registers keep their values    |
+|                      | and are copied again into the core shadows, and          |
+|                      | ``op_ready``                                             |
 |                      | rises only after that copy.                              |
 +----------------------+----------------------------------------------------------+
 | ``ring_rst_n`` alone | Returns the ring registers to their reset values and     |

@@ -105,3 +105,20 @@ define equivalence
 	@tail -3 $(dir $@)equivalence.log
 	@touch $@
 endef
+
+# ----------------------------------------------------------------------------
+# Scan shift and capture simulation
+# ----------------------------------------------------------------------------
+
+SCAN_SIM_FLAGS := -nospecify --threads 4
+
+# Level, netlist, chain list, scan ports; for the top also the partition's netlist and chain list
+define scan_simulation
+	@rm -f $@ && mkdir -p $(dir $@)
+	python3 tests/scan/scan_sequence.py --level $(1) --netlist $(2) --chains $(3) \
+	  $(if $(5),--partition-netlist $(5) --partition-chains $(6)) --out $(dir $@) > $(dir $@)sequence.log
+	cd $(dir $@) && $(SIM) sim -f scan.f --top scan_tb $(SCAN_SIM_FLAGS) -G PORTS=$(4) +sequence=scan \
+	  > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
+	@grep -E '^scan: [0-9]+ cycles' $(dir $@)simulation.log
+	@touch $@
+endef

@@ -118,7 +118,7 @@ set_output_delay {*}$ring -min 0            [get_ports {ring_out[*]}]
 
 # Scan ports get 40% of the clock on each side, since the tester's figures are not known yet
 set test_budget [expr {0.4 * $period}]
-set ring_chain  111
+set ring_chain  [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 
 set test_inputs [get_ports {scan_en test_mode}]
 set core_scan_in  {}

@@ -32,13 +32,13 @@ Port              Dir  Width  Clock         Edge   Budget
 ``ring_out``      out  8      ``ring_clk``  west   output 4.0 ns
 ``scan_en``       in   1                    south  static, case analysis
 ``test_mode``     in   1                    south  static, case analysis
-``scan_in``       in   112    ``clk``,      south  input 4.0 ns in shift
+``scan_in``       in   116    ``clk``,      south  input 4.0 ns in shift
                               ``ring_clk``
-``scan_out``      out  112    ``clk``,      south  output 4.0 ns in shift
+``scan_out``      out  116    ``clk``,      south  output 4.0 ns in shift
                               ``ring_clk``
 ================  ===  =====  ============  =====  ===============================
 
-Chain 111 of ``scan_in`` and ``scan_out`` runs on ``ring_clk`` and the others on
+Chain 115 of ``scan_in`` and ``scan_out`` runs on ``ring_clk`` and the others on
 ``clk``. The east edge abuts the second engine and has no pins.
 
 Port delays count from the mean clock arrival at the engine's port registers,
@@ -283,7 +283,7 @@ Capture                0            1              macros are bypassed, each wra
 =====================  ===========  =============  ===================================
 
 ``scan_in[12p+c]`` and ``scan_out[12p+c]`` (``c`` = 0 to 11) are chain ``c`` of
-partition ``p``, and ``scan_in[96+c]`` and ``scan_out[96+c]`` (``c`` = 0 to 15)
+partition ``p``, and ``scan_in[96+c]`` and ``scan_out[96+c]`` (``c`` = 0 to 19)
 are the top's chains. Each chain holds at most 500 flops on one clock. The
 chains are stitched in the layout, and ``scan_out`` is tied to 0 in the RTL. In
 functional use ``scan_en`` and ``test_mode`` are held at 0.

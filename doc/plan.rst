@@ -690,9 +690,9 @@ one group for each macro clock. The logic before and after the macros is
 then on scan.
 
 Chains hold at most 500 flops and one clock each. Each partition has 12
-chains, declared as ports in its RTL, room for 6,000 flops. The top has 16
-chains, and the last of them (port 111) holds the ``ring_clk`` flops. The top therefore
-has 112 ``scan_in`` and 112 ``scan_out`` ports. Scan flops are swapped in after
+chains, declared as ports in its RTL, room for 6,000 flops. The top has 20
+chains, and the last of them (port 115) holds the ``ring_clk`` flops. The top therefore
+has 116 ``scan_in`` and 116 ``scan_out`` ports. Scan flops are swapped in after
 the floorplan, and chains are stitched by location after the first global
 placement. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
 has a buffer tree of its own.

@@ -11,7 +11,7 @@ package ve_pkg;
   localparam int PARTITIONS           = 8;
   localparam int VREGS                = 128;
   localparam int LP_SCAN_CHAINS       = 12;
-  localparam int TOP_SCAN_CHAINS      = 16;
+  localparam int TOP_SCAN_CHAINS      = 20;
   localparam int VE_SCAN_PORTS        = PARTITIONS * LP_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int CHIP_OVSF_BITS       = 4 * CORRELATORS_PER_LANE;
 

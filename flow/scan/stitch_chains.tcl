@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # stitch_chains.tcl
-# Scan chains by placement, one per port pair
+# Scan chains by placement, one clock per chain
 # ----------------------------------------------------------------------------
 
 # The port whose net reaches a clock pin, through clock gates and buffers
@@ -38,10 +38,14 @@ proc scan_port_x {block name} {
   expr {([$box xMin] + [$box xMax]) / 2}
 }
 
-# Flops of master pattern are cut into as many stripes as the in_port bus has bits, each
+# Flops of master pattern are cut into as many stripes as their clock has chains, each
 # stripe walked up its west half and down its east half, so chains start and end at the
 # south edge. Chain i runs from in_port[i] to out_port[i].
-proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
+#
+# With -groups {clock indexes ...} each clock port gets the chains of its own indexes and
+# every flop must reach one of these clocks. Without it, every in_port bit takes a chain
+# and all flops must share one clock.
+proc stitch_scan_chains {pattern in_port out_port max_length first_stage args} {
   set block [ord::get_db_block]
 
   set ports {}
@@ -50,9 +54,22 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
       lappend ports $index
     }
   }
-  set chain_count [llength $ports]
-  if {$chain_count == 0} {
+  if {[llength $ports] == 0} {
     error "scan stitch: no $in_port ports"
+  }
+
+  set groups {}
+  if {[llength $args] == 2 && [lindex $args 0] eq "-groups"} {
+    set groups [lindex $args 1]
+    dict for {clock indexes} $groups {
+      foreach index $indexes {
+        if {$index ni $ports} {
+          error "scan stitch: chain $index of $clock has no port $in_port\[$index\]"
+        }
+      }
+    }
+  } elseif {[llength $args] != 0} {
+    error "scan stitch: unknown options $args"
   }
 
   # Flops and their clock
@@ -66,19 +83,43 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
     set root [scan_clock_root [$inst findITerm CLK]]
     dict incr roots $root
     lassign [scan_flop_center $inst] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst $root]
   }
-  if {[dict size $roots] != 1 || [lindex [dict keys $roots] 0] eq ""} {
-    error "scan stitch: flops are clocked from [dict keys $roots], one clock port is needed"
+
+  if {$groups eq ""} {
+    if {[dict size $roots] != 1 || [lindex [dict keys $roots] 0] eq ""} {
+      error "scan stitch: flops are clocked from [dict keys $roots], one clock port is needed"
+    }
+    set groups [dict create [lindex [dict keys $roots] 0] $ports]
   }
-  set flop_count [llength $flops]
+  dict for {root count} $roots {
+    if {![dict exists $groups $root]} {
+      error "scan stitch: $count flops are clocked from '$root', which has no chains"
+    }
+  }
+
+  set chain_count 0
+  dict for {clock indexes} $groups {
+    set members {}
+    foreach flop $flops {
+      if {[lindex $flop 3] eq $clock} { lappend members $flop }
+    }
+    incr chain_count [scan_stitch_group $block $members $indexes $in_port $out_port $max_length $first_stage $clock]
+  }
+  return $chain_count
+}
+
+# Stitches the flops of one clock into the chains of the given port indexes
+proc scan_stitch_group {block flops indexes in_port out_port max_length first_stage clock} {
+  set chain_count [llength $indexes]
+  set flop_count  [llength $flops]
   if {$flop_count > $chain_count * $max_length} {
-    error "scan stitch: $flop_count flops exceed $chain_count chains of $max_length"
+    error "scan stitch: $flop_count flops on $clock exceed $chain_count chains of $max_length"
   }
 
   # Port pairs in order along the edge
   set pairs {}
-  foreach index $ports {
+  foreach index $indexes {
     set x [expr {([scan_port_x $block ${in_port}\[$index\]] + [scan_port_x $block ${out_port}\[$index\]]) / 2}]
     lappend pairs [list $x $index]
   }
@@ -91,6 +132,10 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
     set end [expr {($chain + 1) * $flop_count / $chain_count}]
     set stripe [lrange $flops $start [expr {$end - 1}]]
     set start $end
+    set index [lindex $pairs $chain 1]
+    if {[llength $stripe] == 0} {
+      error "scan stitch: chain $index on $clock gets no flops"
+    }
 
     set half [expr {[llength $stripe] / 2}]
     set west [lsort -real -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
@@ -104,11 +149,10 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
       if {![string match $first_stage [$inst getName]] && ($output eq "NULL" || [llength [$output getBTerms]] == 0)} break
     }
     if {$last < 0} {
-      error "scan stitch: chain $chain has no flop that may end it"
+      error "scan stitch: chain $index has no flop that may end it"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-    set index [lindex $pairs $chain 1]
     set in_bterm  [$block findBTerm ${in_port}\[$index\]]
     set out_bterm [$block findBTerm ${out_port}\[$index\]]
 
@@ -146,4 +190,101 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage} {
     puts "scan stitch: chain $index holds [llength $order] flops"
   }
   return $chain_count
+}
+
+# ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+
+# The loads of a net that a chain may continue to: scan inputs and out_port bits, each with
+# the parity of the inverters on the way. Timing repair may put buffers and inverter
+# pairs between two flops of a chain, and these are followed.
+proc scan_chain_next {net out_port} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets item]
+    lassign $item net parity
+    foreach bterm [$net getBTerms] {
+      if {[string match "${out_port}\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName] $parity] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst $parity]
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master kind]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets [list $output [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Follows every chain from its in_port bit through the database and writes one header
+# line per chain (port index, clock, length) and the flops from scan input to output. A
+# flop whose scan input sees an odd number of inverters after the previous flop is
+# marked inverted, and so is the out_port bit. Fails on a chain that forks, stops short
+# of its out_port bit or exceeds max_length. With indexes, only those chains are followed,
+# since other bits may feed a partition's own chains.
+proc write_scan_chains {file in_port out_port max_length {indexes {}}} {
+  set block [ord::get_db_block]
+
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${in_port}\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} continue
+    if {[llength $indexes] > 0 && $index ni $indexes} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "scan chains: $in_port\[$index\] is not connected"
+    }
+
+    set flops {}
+    set clock ""
+    while {1} {
+      set next [scan_chain_next $net $out_port]
+      if {[llength $next] != 1} {
+        set names [lmap item $next { expr {[lindex $item 0] eq "port" ? [lindex $item 1] : [[lindex $item 1] getName]} }]
+        error "scan chains: chain $index continues to [llength $next] loads after [llength $flops] flops: $names"
+      }
+      lassign [lindex $next 0] kind item parity
+      set mark [expr {$parity ? " inverted" : ""}]
+      if {$kind eq "port"} {
+        if {$item ne "${out_port}\[$index\]"} {
+          error "scan chains: chain $index ends on $item"
+        }
+        break
+      }
+      set root [scan_clock_root [$item findITerm CLK]]
+      if {$clock eq ""} {
+        set clock $root
+      } elseif {$root ne $clock} {
+        error "scan chains: chain $index mixes $clock and $root at [$item getName]"
+      }
+      lappend flops "[$item getName]$mark"
+      set net [[$item findITerm QN] getNet]
+      if {[llength $flops] > $max_length} {
+        error "scan chains: chain $index exceeds $max_length flops"
+      }
+    }
+    if {[llength $flops] == 0} continue
+    lappend chains [list $index $clock $flops $mark]
+  }
+
+  set channel [open $file w]
+  foreach chain [lsort -integer -index 0 $chains] {
+    lassign $chain index clock flops mark
+    puts $channel "chain $index $clock [llength $flops]$mark"
+    foreach flop $flops {
+      puts $channel "  $flop"
+    }
+  }
+  close $channel
+  puts "scan chains: [llength $chains] chains written to $file"
+  return [llength $chains]
 }

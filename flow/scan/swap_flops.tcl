@@ -58,5 +58,18 @@ proc swap_scan_flops {rule enable_port} {
     incr swapped
   }
   puts "scan swap: $swapped flops replaced by scan flops"
+
+  # A storage cell left without a scan input would break its chain's clock group
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm SI] ne "NULL"} continue
+    if {[$master findMTerm Q] ne "NULL" || [$master findMTerm QN] ne "NULL"} {
+      dict incr left [$master getName]
+    }
+  }
+  if {[dict size $left] > 0} {
+    error "scan swap: flops without a scan twin remain: $left"
+  }
   return $swapped
 }

@@ -11,7 +11,9 @@ MODES := func bist shift
 
 .PHONY: all synth ci-flow lane_pair-floorplan lane_pair-power-grid lane_pair-scan-swap \
         lane_pair-global-place lane_pair-scan-stitch lane_pair-place lane_pair-reports \
-        lane_pair-picture lane_pair-equivalence clean
+        lane_pair-picture lane_pair-equivalence lane_pair-clock-tree lane_pair-tree-repair \
+        lane_pair-global-route lane_pair-route lane_pair-fill lane_pair-final lane_pair-views \
+        lane_pair-ir-drop clean
 
 all: lane_pair-reports
 
@@ -62,6 +64,52 @@ $(LP_BUILD)/5_scan_stitch.odb: $(LP_FLOW)/scan_stitch.tcl flow/scan/stitch_chain
 $(LP_BUILD)/6_place.odb: $(LP_FLOW)/place.tcl $(LP_COMMON) $(LP_BUILD)/5_scan_stitch.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
+LP_CORNERS := $(LP_FLOW)/corners.tcl $(LP_COMMON)
+
+$(LP_BUILD)/7_clock_tree.odb: $(LP_FLOW)/clock_tree.tcl $(LP_CORNERS) $(LP_BUILD)/6_place.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/8_tree_repair.odb: $(LP_FLOW)/tree_repair.tcl $(LP_CORNERS) $(LP_BUILD)/7_clock_tree.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/9_global_route.odb: $(LP_FLOW)/global_route.tcl $(LP_CORNERS) $(LP_BUILD)/8_tree_repair.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/10_detailed_route.odb: $(LP_FLOW)/detailed_route.tcl $(LP_CORNERS) $(LP_BUILD)/9_global_route.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/11_fill.odb: $(LP_FLOW)/fill.tcl $(LP_COMMON) $(LP_BUILD)/10_detailed_route.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+# Database, DEF, netlist and SPEF for sign-off and the views
+$(LP_BUILD)/final/lane_pair.odb: $(LP_FLOW)/final.tcl $(LP_CORNERS) $(LP_BUILD)/11_fill.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/final/lane_pair.def $(LP_BUILD)/final/lane_pair.spef: $(LP_BUILD)/final/lane_pair.odb ;
+
+# Stream: the DEF merged with the cells' layouts; the macros ship none
+LP_KIT  := $(PLATFORM_DIR)
+LP_LEFS := $(LP_KIT)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(LP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(LP_KIT)/lef/fakeregfile_64x64.lef $(LP_KIT)/lef/fakeram7_256x32.lef
+LP_GDS  := $(foreach vt,R L SL,$(LP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LP_BUILD)/stream/lane_pair.gds: $(LP_FLOW)/gds_merge.py $(LP_BUILD)/final/lane_pair.def
+	$(call content_step,PLATFORM_DIR=$(LP_KIT) GDS_DESIGN=lane_pair GDS_DEF=$(LP_BUILD)/final/lane_pair.def \
+	  GDS_OUT=$@ GDS_LEFS="$(LP_LEFS)" GDS_CELLS="$(LP_GDS)" GDS_EMPTY="^fake" klayout -zz -r $<)
+
+# Views for the top: abstract, then one Liberty per corner, each in a session of its own
+LP_VIEWS := $(LP_BUILD)/views
+
+$(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb
+	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$* LP_VIEWS=$(LP_VIEWS))
+
+$(LP_VIEWS)/lane_pair.lef: $(LP_VIEWS)/lane_pair_SS.lib ;
+
+# Static drop at SS with the macros' planned power
+$(LP_BUILD)/reports/ir_drop.rpt: $(LP_FLOW)/ir_drop.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb
+	$(call layout_stage,$<,$(LP_ENV) LP_REPORT=$@)
+
 # Setup at the slow corner, hold at the fast one
 $(LP_BUILD)/reports/slow_%.rpt: $(LP_FLOW)/report.tcl $(LP_COMMON) $(LP_BUILD)/6_place.odb
 	$(call layout_stage,$<,$(LP_ENV) SIGNOFF_MODE=$* LP_CORNER=SS LP_REPORT=$@)
@@ -78,6 +126,14 @@ lane_pair-scan-swap:    $(LP_BUILD)/3_scan_swap.odb
 lane_pair-global-place: $(LP_BUILD)/4_global_place.odb
 lane_pair-scan-stitch:  $(LP_BUILD)/5_scan_stitch.odb
 lane_pair-place:        $(LP_BUILD)/6_place.odb
+lane_pair-clock-tree:   $(LP_BUILD)/7_clock_tree.odb
+lane_pair-tree-repair:  $(LP_BUILD)/8_tree_repair.odb
+lane_pair-global-route: $(LP_BUILD)/9_global_route.odb
+lane_pair-route:        $(LP_BUILD)/10_detailed_route.odb
+lane_pair-fill:         $(LP_BUILD)/11_fill.odb
+lane_pair-final:        $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/stream/lane_pair.gds
+lane_pair-views:        $(LP_VIEWS)/lane_pair.lef $(foreach corner,SS TT FF,$(LP_VIEWS)/lane_pair_$(corner).lib)
+lane_pair-ir-drop:      $(LP_BUILD)/reports/ir_drop.rpt
 lane_pair-reports:      $(foreach mode,$(MODES),$(LP_BUILD)/reports/slow_$(mode).rpt $(LP_BUILD)/reports/fast_$(mode).rpt)
 lane_pair-picture:      $(LP_BUILD)/lane_pair.png
 
@@ -99,3 +155,20 @@ include flow/vector_engine/rules.mk
 
 # The part of the flow that runs on every landing: through global placement and stitching
 ci-flow: lane_pair-scan-stitch lane_pair-equivalence
+
+# ----------------------------------------------------------------------------
+# Test structures
+# ----------------------------------------------------------------------------
+
+SCAN_BENCH := tests/scan/scan_sequence.py tests/scan/scan_tb.sv rtl/ve_pkg.sv
+VE_BUILD   ?= $(BUILD)/vector_engine
+
+$(BUILD)/dft/lane_pair/passed: $(SCAN_BENCH) tests/scan/lane_pair/scan_dut.sv $(LP_BUILD)/6_place.v $(LP_BUILD)/5_scan_stitch.chains
+	$(call scan_simulation,lane_pair,$(LP_BUILD)/6_place.v,$(LP_BUILD)/5_scan_stitch.chains,12)
+
+$(BUILD)/dft/vector_engine/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_BUILD)/5_scan_stitch.v \
+                                   $(VE_BUILD)/5_scan_stitch.chains $(LP_BUILD)/6_place.v $(LP_BUILD)/5_scan_stitch.chains
+	$(call scan_simulation,vector_engine,$(VE_BUILD)/5_scan_stitch.v,$(VE_BUILD)/5_scan_stitch.chains,116,$(LP_BUILD)/6_place.v,$(LP_BUILD)/5_scan_stitch.chains)
+
+.PHONY: scan-simulation
+scan-simulation: $(BUILD)/dft/lane_pair/passed $(BUILD)/dft/vector_engine/passed

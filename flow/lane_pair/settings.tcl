@@ -94,3 +94,58 @@ set scan_twin_rule  {{^DFFHQN(x[1-3]_ASAP7_75t_\w+)$} {SDFH\1}}
 
 # A chain never ends on a synchronizer's first stage
 set first_stage     *meta_q*
+
+# ----------------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------------
+
+set timing_corners  {SS FF}
+set setup_corner    SS
+set hold_corner     FF
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx12f_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew      25
+set clock_max_slew      60
+
+# The macros need 50 ps of hold at every corner, so their clock pins are fed this
+# much ahead of the mean register arrival at SS
+set macro_clock_pins    {clk rclk wclk}
+set macro_clock_lead    40
+set macro_clock_buffer  BUFx8_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+
+set tree_setup_margin   10
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment    0.25
+set route_setup_margin  5
+set route_bottom_layer  M1
+set route_top_layer     M6
+set route_seed          1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+# SS supply; the partition may drop 0.5% of it, 3.15 mV
+set supply_voltage      0.63
+set macro_power         {fakeram7_256x32 2.0e-3 fakeregfile_64x64 2.5e-3}

@@ -122,3 +122,18 @@ define scan_simulation
 	@grep -E '^scan: [0-9]+ cycles' $(dir $@)simulation.log
 	@touch $@
 endef
+
+# ----------------------------------------------------------------------------
+# Activity of the testbench's workload run, for power
+# ----------------------------------------------------------------------------
+
+# The kit's sequential cell models supply the clock gate cell that the RTL instantiates
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_DUMP        := -vcd
+
+# Run, dump file, log
+define workload_activity
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	$(SIM) sim -f tb/vector_engine_tb.f -v $(SIM_CELL_MODELS) --top vector_engine_tb $(1) \
+	  --threads $(THREADS) $(SIM_DUMP) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef

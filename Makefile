@@ -172,3 +172,9 @@ $(BUILD)/dft/vector_engine/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_d
 
 .PHONY: scan-simulation
 scan-simulation: $(BUILD)/dft/lane_pair/passed $(BUILD)/dft/vector_engine/passed
+
+# ----------------------------------------------------------------------------
+# Own target checks
+# ----------------------------------------------------------------------------
+
+include targets.mk

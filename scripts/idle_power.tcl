@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# idle_power.tcl
+# Idle against full-load standard-cell power, flat
+# ----------------------------------------------------------------------------
+
+set power_dir $::env(POWER_DIR)
+set stage     [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
+set summary   $::env(POWER_SUMMARY)
+set limit     15.0
+
+foreach name {POWER_TOP_NETLIST POWER_TOP_SPEF POWER_PARTITION_NETLIST POWER_PARTITION_SPEF} {
+  if {![file readable $::env($name)]} {
+    error "idle power: $::env($name) cannot be read"
+  }
+}
+foreach window {busy idle} {
+  if {![file readable $power_dir/${window}_activity.tcl]} {
+    error "idle power: no activity of the $window window in $power_dir"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Both levels at the specification's corner
+# ----------------------------------------------------------------------------
+
+set nldm $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
+}
+read_liberty $nldm/fakeregfile_64x64.lib
+read_liberty $nldm/fakeram7_256x32.lib
+
+read_verilog $::env(POWER_PARTITION_NETLIST)
+read_verilog $::env(POWER_TOP_NETLIST)
+link_design vector_engine
+
+read_spef $::env(POWER_TOP_SPEF)
+foreach cell [get_cells -filter "ref_name == lane_pair" *] {
+  read_spef -path [get_full_name $cell] $::env(POWER_PARTITION_SPEF)
+}
+
+set ::SIGNOFF_MODE func
+read_sdc constraints/vector_engine.sdc
+set period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]
+
+# ----------------------------------------------------------------------------
+# Power of each window
+# ----------------------------------------------------------------------------
+
+# Registers and clock gates carry the simulated activity, and the logic between them
+# takes what the timer propagates. Ports are held still, because the bench drives
+# them only in the busy window.
+proc pin_activity {name density duty} {
+  global period_ns missing
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    incr missing
+    return
+  }
+  set_power_activity -pins $pin -activity [expr {$density * $period_ns}] -duty $duty -clock clk
+}
+
+set_power_activity -input -activity 0 -duty 0
+
+foreach window {busy idle} {
+  set missing 0
+  source $power_dir/${window}_activity.tcl
+  if {$missing > 0} {
+    error "idle power: $missing pins of the $window window are not in the netlist"
+  }
+  set report [with_output_to_variable text {report_power -format json -digits 4}]
+  regsub -all {\s} $text {} compact
+  foreach group {Sequential Combinational Clock Macro Total} {
+    if {![regexp "\"$group\":\{\[^\}\]*\"total\":(\[-0-9.eE+\]+)" $compact -> value]} {
+      error "idle power: the report has no total of $group power"
+    }
+    dict set power $window $group $value
+  }
+  dict set power $window cells [expr {[dict get $power $window Total] - [dict get $power $window Macro]}]
+  dict set power $window span $window_ns
+  puts "Window $window, $window_ns ns"
+  report_power
+}
+
+# ----------------------------------------------------------------------------
+# Ratio
+# ----------------------------------------------------------------------------
+
+set busy  [dict get $power busy cells]
+set idle  [dict get $power idle cells]
+if {$busy <= 0} {
+  error "idle power: no standard-cell power at full load"
+}
+set ratio [expr {100.0 * $idle / $busy}]
+set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+
+set lines {}
+foreach window {busy idle} {
+  lappend lines [format "power    %-5s standard cells %8.3f mW  (clock %7.3f mW, macros %7.3f mW left out)" \
+    $window [expr {1e3 * [dict get $power $window cells]}] [expr {1e3 * [dict get $power $window Clock]}] \
+    [expr {1e3 * [dict get $power $window Macro]}]]
+}
+lappend lines [format "power    idle/full %6.2f %%  limit %.0f %%  %s  (%s)" $ratio $limit $verdict $stage]
+set handle [open $summary w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+if {$verdict eq "FAIL"} {
+  error "idle power: idle is [format %.2f $ratio]% of full load, over $limit%"
+}

@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=basic",
       "+test=basic +seed=2 +stall=70",
+      "+test=basic +seed=6 +stall=0",
       "+test=despread",
       "+test=despread +seed=3 +stall=60",
       "+test=k7",
@@ -76,6 +77,7 @@
       "+test=cfgswitch",
       "+test=resets",
       "+test=bist",
+      "+test=mixed +seed=5 +stall=30",
       "+test=workload"
     ]
   },

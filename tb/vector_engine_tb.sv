@@ -1,0 +1,1354 @@
+// ----------------------------------------------------------------------------
+// vector_engine_tb.sv
+// Self-checking top-level testbench of the vector engine
+// ----------------------------------------------------------------------------
+
+module vector_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ve_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int  OPS_MAX       = 4096;
+  localparam int  BEATS_MAX     = 32768;
+  localparam int  CFG_MAX       = 256;
+  localparam int  N             = CORRELATORS_PER_LANE;
+  localparam real RING_PHASE_NS = 3.7;
+  localparam int  STALL_LIMIT   = 20000;
+  localparam int  RESET_SETTLE  = 4;
+  localparam int  MARCH_CYCLES  = 2560;
+
+  localparam logic [31:0] ID_VALUE = 32'h5645_0001 | (32'(N) << 8);
+
+  localparam logic [31:0] ST_BIST_BUSY  = 32'h01;
+  localparam logic [31:0] ST_BIST_DONE  = 32'h02;
+  localparam logic [31:0] ST_BIST_FAIL  = 32'h04;
+  localparam logic [31:0] ST_ILLEGAL    = 32'h08;
+  localparam logic [31:0] ST_CORE_READY = 32'h10;
+  localparam logic [31:0] ST_CFG_SYNCED = 32'h20;
+
+  string  test_name      = "basic";
+  int     seed           = 1;
+  int     op_gap         = 20;
+  int     smp_gap        = 20;
+  int     res_stall      = 20;
+  int     hold_cycles    = 0;
+  real    period_ns      = 1.176;
+  real    ring_period_ns = 10.0;
+  real    timeout_us     = 400.0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                     clk        = 1'b0;
+  logic                     rst_n      = 1'b0;
+  logic                     ring_clk   = 1'b0;
+  logic                     ring_rst_n = 1'b0;
+  logic                     op_valid   = 1'b0;
+  logic                     op_ready;
+  logic [95:0]              op_data    = '0;
+  logic                     smp_valid  = 1'b0;
+  logic                     smp_ready;
+  logic [127:0]             smp_data   = '0;
+  logic                     res_valid;
+  logic                     res_ready  = 1'b0;
+  logic [127:0]             res_data;
+  logic [7:0]               ring_in    = '0;
+  logic [7:0]               ring_out;
+  logic                     scan_en    = 1'b0;
+  logic                     test_mode  = 1'b0;
+  logic [VE_SCAN_PORTS-1:0] scan_in    = '0;
+  logic [VE_SCAN_PORTS-1:0] scan_out;
+
+  vector_engine dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .op_valid   (op_valid),
+    .op_ready   (op_ready),
+    .op_data    (op_data),
+    .smp_valid  (smp_valid),
+    .smp_ready  (smp_ready),
+    .smp_data   (smp_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The odd phase keeps ring edges off the core edges for the whole run
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(RING_PHASE_NS);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL with %0d errors", error_count);
+    end
+  endtask
+
+  task automatic abort(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    #(timeout_us * 1000.0);
+    abort($sformatf("watchdog: run still going after %0.1f us", timeout_us));
+  end
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [95:0]  ops_mem  [0:OPS_MAX];
+  logic [127:0] smp_mem  [0:BEATS_MAX];
+  logic [127:0] res_mem  [0:BEATS_MAX];
+  logic [39:0]  cfg_mem  [0:CFG_MAX];
+  logic [31:0]  mark_mem [0:3];
+  int           smp_prefix [0:OPS_MAX+1];
+  int           res_prefix [0:OPS_MAX+1];
+  int           op_count   = 0;
+  int           smp_count  = 0;
+  int           res_count  = 0;
+  int           cfg_count  = 0;
+  bit           case_illegal = 1'b0;
+  string        case_name  = "";
+
+  function automatic int op_length(input logic [95:0] op);
+    return int'(op[OPF_LEN +: 6]) + 1;
+  endfunction
+
+  function automatic int viterbi_steps(input logic [95:0] op);
+    int block;
+    block = int'(op[OPF_VLEN +: 11]);
+    return op[OPF_K9] ? block : block + 2 * TB_WINDOW_K7;
+  endfunction
+
+  function automatic int op_smp_beats(input logic [95:0] op);
+    case (op[OPF_OPCODE +: 6])
+      OP_LOAD:    return 4 * op_length(op);
+      OP_VITERBI: return (viterbi_steps(op) * (op[OPF_RATE13] ? 3 : 2) + 15) / 16;
+      default:    return 0;
+    endcase
+  endfunction
+
+  function automatic int op_res_beats(input logic [95:0] op);
+    int bits;
+    bits = op[OPF_K9] ? int'(op[OPF_VLEN +: 11]) - 8 : int'(op[OPF_VLEN +: 11]);
+    case (op[OPF_OPCODE +: 6])
+      OP_STORE:   return 4 * op_length(op);
+      OP_VITERBI: return (bits + 127) / 128;
+      default:    return 0;
+    endcase
+  endfunction
+
+  // Work units of the throughput figures
+  function automatic longint op_work(input logic [95:0] op);
+    case (op[OPF_OPCODE +: 6])
+      OP_CMAC:     return 16 * op_length(op);
+      OP_DESPREAD: return 32 * N * op_length(op);
+      OP_VITERBI:  return longint'(viterbi_steps(op));
+      default:     return 0;
+    endcase
+  endfunction
+
+  function automatic int read_count(input logic [127:0] entry, input int limit, input string what);
+    if ($isunknown(entry) || entry > 128'(limit)) begin
+      fail($sformatf("%s of case %s: missing or over %0d entries", what, case_name, limit));
+      return 0;
+    end
+    return int'(entry);
+  endfunction
+
+  task automatic load_case(input string name, input bit with_marks);
+    string base;
+    case_name = name;
+    base = {"tests/cases/", name};
+    ops_mem[0] = 'x;
+    smp_mem[0] = 'x;
+    res_mem[0] = 'x;
+    cfg_mem[0] = 'x;
+    mark_mem[0] = 'x;
+    $readmemh({base, ".ops.hex"}, ops_mem);
+    $readmemh({base, ".smp.hex"}, smp_mem);
+    $readmemh({base, ".res.hex"}, res_mem);
+    $readmemh({base, ".cfg.hex"}, cfg_mem);
+    op_count  = read_count(128'(ops_mem[0]), OPS_MAX - 2, "ops");
+    smp_count = read_count(smp_mem[0], BEATS_MAX, "sample beats");
+    res_count = read_count(res_mem[0], BEATS_MAX, "result beats");
+    cfg_count = read_count(128'(cfg_mem[0]), CFG_MAX, "ring writes");
+    if (with_marks) begin
+      $readmemh({base, ".mark.hex"}, mark_mem);
+      void'(read_count(128'(mark_mem[0]), 3, "marks"));
+      if ($isunknown(mark_mem[1]) || int'(mark_mem[1]) >= op_count)
+        fail($sformatf("mark of case %s is outside its ops", name));
+    end
+
+    // Every case has ops and results, and a file that could not be read
+    // leaves a count of zero in a two-state simulator
+    if (op_count == 0 || res_count == 0)
+      fail($sformatf("case %s has no ops or no result beats", name));
+
+    count_beats();
+    if (smp_prefix[op_count] != smp_count)
+      fail($sformatf("case %s: its ops take %0d sample beats, the file holds %0d",
+                     name, smp_prefix[op_count], smp_count));
+    if (res_prefix[op_count] != res_count)
+      fail($sformatf("case %s: its ops give %0d result beats, the file holds %0d",
+                     name, res_prefix[op_count], res_count));
+    $display("case %s: %0d ops, %0d sample beats, %0d result beats, %0d ring writes",
+             name, op_count, smp_count, res_count, cfg_count);
+  endtask
+
+  // Beats each operation moves
+  function automatic void count_beats();
+    case_illegal = 1'b0;
+    smp_prefix[0] = 0;
+    res_prefix[0] = 0;
+    for (int i = 0; i < op_count; i++) begin
+      if ($isunknown(ops_mem[i + 1]))
+        fail($sformatf("op %0d of case %s is unknown", i, case_name));
+      smp_prefix[i + 1] = smp_prefix[i] + op_smp_beats(ops_mem[i + 1]);
+      res_prefix[i + 1] = res_prefix[i] + op_res_beats(ops_mem[i + 1]);
+      if (ops_mem[i + 1][OPF_OPCODE +: 6] > OP_FENCE)
+        case_illegal = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [95:0] op_word(input logic [5:0] opcode, input int vd, input int va,
+                                          input int vb, input int length, input int accumulator);
+    logic [95:0] op;
+    op = '0;
+    op[OPF_OPCODE +: 6] = opcode;
+    op[OPF_VD +: 7]     = 7'(vd);
+    op[OPF_VA +: 7]     = 7'(va);
+    op[OPF_VB +: 7]     = 7'(vb);
+    op[OPF_LEN +: 6]    = 6'(length - 1);
+    op[OPF_ACC +: 2]    = 2'(accumulator);
+    return op;
+  endfunction
+
+  // A core reset clears the accumulators and the correlator sums, so
+  // reading them out and storing the registers gives zeros
+  function automatic void make_zero_case();
+    localparam int BASE = 100;
+    case_name = "zero_after_reset";
+    op_count  = 0;
+    for (int k = 0; k < 4; k++) begin
+      op_count++;
+      ops_mem[op_count] = op_word(OP_ACCRD, BASE + k, 0, 0, 1, k);
+    end
+    op_count++;
+    ops_mem[op_count] = op_word(OP_CORRD, BASE + 4, 0, 0, 1, 0);
+    op_count++;
+    ops_mem[op_count] = op_word(OP_STORE, 0, BASE, 0, 4 + N, 0);
+    smp_count = 0;
+    cfg_count = 0;
+    res_count = 4 * (4 + N);
+    for (int i = 1; i <= res_count; i++)
+      res_mem[i] = '0;
+    count_beats();
+  endfunction
+
+  logic [31:0] alu_random = 32'h5;
+
+  // Extremes often, so that every lane saturates both ways
+  function automatic logic [15:0] alu_component();
+    alu_random = next_random(alu_random);
+    case (alu_random[2:0])
+      3'd0:    return 16'h7FFF;
+      3'd1:    return 16'h8000;
+      3'd2:    return 16'h7FFF - 16'(alu_random[7:4]);
+      3'd3:    return 16'h8000 + 16'(alu_random[7:4]);
+      default: return alu_random[31:16];
+    endcase
+  endfunction
+
+  function automatic logic [15:0] saturate16(input int value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // Lane add and subtract on registers 0 to 7 and 8 to 15, with the
+  // saturated results worked out here
+  function automatic void make_alu_case();
+    logic [511:0] first  [8];
+    logic [511:0] second [8];
+    logic [511:0] value;
+    int           left;
+    int           right;
+    case_name = "lane_alu";
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 32; c++) begin
+        first[r][16 * c +: 16]  = alu_component();
+        second[r][16 * c +: 16] = alu_component();
+      end
+    end
+
+    smp_count = 0;
+    for (int r = 0; r < 16; r++) begin
+      value = r < 8 ? first[r] : second[r - 8];
+      for (int beat = 0; beat < 4; beat++) begin
+        smp_count++;
+        smp_mem[smp_count] = value[128 * beat +: 128];
+      end
+    end
+
+    op_count = 4;
+    ops_mem[1] = op_word(OP_LOAD, 0, 0, 0, 16, 0);
+    ops_mem[2] = op_word(OP_VADD, 16, 0, 8, 8, 0);
+    ops_mem[3] = op_word(OP_VSUB, 24, 0, 8, 8, 0);
+    ops_mem[4] = op_word(OP_STORE, 0, 16, 0, 16, 0);
+
+    res_count = 0;
+    for (int op = 0; op < 2; op++) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int c = 0; c < 32; c++) begin
+          left  = int'($signed(first[r][16 * c +: 16]));
+          right = int'($signed(second[r][16 * c +: 16]));
+          value[16 * c +: 16] = saturate16(op == 0 ? left + right : left - right);
+        end
+        for (int beat = 0; beat < 4; beat++) begin
+          res_count++;
+          res_mem[res_count] = value[128 * beat +: 128];
+        end
+      end
+    end
+    cfg_count = 0;
+    count_beats();
+  endfunction
+
+  // ==========================================================================
+  // Op link driver
+  // ==========================================================================
+
+  bit          links_on    = 1'b0;
+  int          op_limit    = 0;
+  int          op_accepted = 0;
+  longint      op_accept_cycle [0:OPS_MAX];
+  real         op_accept_time  [0:OPS_MAX];
+  longint      last_progress = 0;
+  logic [31:0] op_random   = 32'h1;
+
+  always @(posedge clk) begin
+    op_random = next_random(op_random);
+    if (op_valid && op_ready === 1'b1) begin
+      if (links_on) begin
+        op_accept_cycle[op_accepted] = cycle;
+        op_accept_time[op_accepted] = $realtime;
+        op_accepted++;
+      end
+      last_progress = cycle;
+    end
+    if (!links_on) begin
+      op_valid <= 1'b0;
+      op_data  <= {3{op_random}};
+    end else if (!op_valid || op_ready === 1'b1) begin
+      if (op_accepted < op_limit && op_random % 100 >= 32'(op_gap)) begin
+        op_valid <= 1'b1;
+        op_data  <= ops_mem[op_accepted + 1];
+      end else begin
+        op_valid <= 1'b0;
+        op_data  <= {3{op_random}};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sample link driver
+  // ==========================================================================
+
+  int          smp_limit  = 0;
+  int          smp_taken  = 0;
+  logic [31:0] smp_random = 32'h2;
+
+  always @(posedge clk) begin
+    smp_random = next_random(smp_random);
+    if (smp_valid && smp_ready === 1'b1) begin
+      if (links_on)
+        smp_taken++;
+      last_progress = cycle;
+    end
+    if (!links_on) begin
+      smp_valid <= 1'b0;
+      smp_data  <= {4{smp_random}};
+    end else if (!smp_valid || smp_ready === 1'b1) begin
+      if (smp_taken < smp_limit && smp_random % 100 >= 32'(smp_gap)) begin
+        smp_valid <= 1'b1;
+        smp_data  <= smp_mem[smp_taken + 1];
+      end else begin
+        smp_valid <= 1'b0;
+        smp_data  <= {4{smp_random}};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Result link monitor
+  // ==========================================================================
+
+  int          res_limit      = 0;
+  int          res_taken      = 0;
+  int          res_errors     = 0;
+  longint      res_last_cycle = 0;
+  real         res_last_time  = 0.0;
+  int          hold_left      = 0;
+  int          hold_point [0:3];
+  bit          hold_done  [0:3];
+  int          hold_count     = 0;
+  logic [31:0] res_random     = 32'h3;
+
+  function automatic int op_of_beat(input int beat);
+    for (int i = 0; i < op_count; i++)
+      if (res_prefix[i + 1] > beat)
+        return i;
+    return op_count;
+  endfunction
+
+  always @(posedge clk) begin
+    res_random = next_random(res_random);
+    if (res_valid === 1'b1 && res_ready) begin
+      if (links_on) begin
+        if (res_taken >= res_limit) begin
+          fail($sformatf("case %s: result beat %0d beyond the %0d expected (%h)",
+                         case_name, res_taken, res_limit, res_data));
+        end else if (res_data !== res_mem[res_taken + 1]) begin
+          res_errors++;
+          if (res_errors <= 8)
+            fail($sformatf("case %s: result beat %0d (op %0d) is %h, expected %h",
+                           case_name, res_taken, op_of_beat(res_taken), res_data,
+                           res_mem[res_taken + 1]));
+        end
+        res_taken++;
+        res_last_cycle = cycle;
+        res_last_time  = $realtime;
+      end
+      last_progress = cycle;
+    end
+
+    for (int i = 0; i < hold_count; i++) begin
+      if (!hold_done[i] && links_on && res_valid === 1'b1 && res_taken >= hold_point[i]) begin
+        hold_done[i] = 1'b1;
+        hold_left = hold_cycles;
+      end
+    end
+
+    if (!links_on) begin
+      res_ready <= 1'b0;
+    end else if (hold_left > 0) begin
+      hold_left--;
+      res_ready <= 1'b0;
+    end else begin
+      res_ready <= res_random % 100 >= 32'(res_stall);
+    end
+  end
+
+  // ==========================================================================
+  // Link protocol and core reset checks
+  // ==========================================================================
+
+  int           reset_edges   = 0;
+  int           release_edges = 1000;
+  bit           reset_long    = 1'b0;
+  bit           core_up       = 1'b0;
+  bit           beat_held     = 1'b0;
+  logic [127:0] held_data     = '0;
+  longint       release_cycle = 0;
+
+  always @(posedge clk) begin
+    bit window;
+    // A pulse shorter than the synchronizer delay reaches the core only after
+    // the pin has risen again, so the release window follows long resets alone
+    window = (!rst_n && reset_edges >= RESET_SETTLE) ||
+             (rst_n && release_edges < 2 && reset_long);
+
+    if (window) begin
+      if (op_ready !== 1'b0)
+        fail("op_ready is not low while the core is in reset");
+      if (smp_ready !== 1'b0)
+        fail("smp_ready is not low while the core is in reset");
+      if (res_valid !== 1'b0)
+        fail("res_valid is not low while the core is in reset");
+    end else if (core_up) begin
+      if ($isunknown({op_ready, smp_ready, res_valid}))
+        fail("a link handshake output is unknown");
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail("res_data is unknown while res_valid is high");
+    end
+
+    // A presented result beat stays until it is taken
+    if (beat_held && rst_n) begin
+      if (res_valid !== 1'b1)
+        fail("res_valid dropped before its beat was taken");
+      else if (res_data !== held_data)
+        fail("res_data changed while its beat waited for res_ready");
+    end
+    beat_held = rst_n && release_edges >= RESET_SETTLE + 2 && res_valid === 1'b1 && !res_ready;
+    held_data = res_data;
+
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      reset_long = reset_edges > RESET_SETTLE;
+    end else begin
+      reset_edges = 0;
+      if (release_edges < 1000)
+        release_edges++;
+      if (release_edges >= 2)
+        core_up = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Ring driver
+  // ==========================================================================
+
+  // Bit 8 marks the last byte of a timed frame
+  logic [8:0]  tx_queue [$];
+  bit          tx_mark_pending = 1'b0;
+  real         tx_mark_time    = 0.0;
+  logic [31:0] ring_random     = 32'h4;
+
+  always @(posedge ring_clk) begin
+    logic [8:0] entry;
+    ring_random = next_random(ring_random);
+    if (tx_mark_pending) begin
+      tx_mark_time = $realtime;
+      tx_mark_pending = 1'b0;
+    end
+    if (tx_queue.size() > 0) begin
+      entry = tx_queue.pop_front();
+      ring_in <= entry[7:0];
+      tx_mark_pending = entry[8];
+    end else begin
+      ring_in <= {1'b0, ring_random[6:0]};
+    end
+  end
+
+  task automatic ring_send(input logic [7:0] head, input logic [7:0] address,
+                           input logic [31:0] data, input bit timed);
+    tx_queue.push_back({1'b0, head});
+    tx_queue.push_back({1'b0, address});
+    for (int i = 0; i < 4; i++)
+      tx_queue.push_back({timed && i == 3, data[8 * i +: 8]});
+  endtask
+
+  // ==========================================================================
+  // Ring monitor and ring reset checks
+  // ==========================================================================
+
+  logic [47:0] rx_queue      [$];
+  real         rx_time_queue [$];
+  logic [7:0]  rx_bytes [0:5];
+  int          rx_position         = 0;
+  real         rx_b2_time          = 0.0;
+  int          ring_reset_edges    = 0;
+  int          ring_release_edges  = 1000;
+  bit          ring_up             = 1'b0;
+
+  always @(posedge ring_clk) begin
+    bit window;
+    window = (!ring_rst_n && ring_reset_edges >= RESET_SETTLE) ||
+             (ring_rst_n && ring_release_edges < 2);
+
+    if (window && ring_out[7] !== 1'b0)
+      fail("ring_out carries a frame byte while the ring is in reset");
+    else if (!window && ring_up && $isunknown(ring_out))
+      fail("ring_out is unknown");
+
+    if (!ring_rst_n || window) begin
+      rx_position = 0;
+    end else if (rx_position == 0) begin
+      if (ring_out[7] === 1'b1) begin
+        rx_bytes[0] = ring_out;
+        rx_position = 1;
+      end
+    end else begin
+      rx_bytes[rx_position] = ring_out;
+      // ring_out is registered, so the byte left the design one edge ago
+      if (rx_position == 2)
+        rx_b2_time = $realtime - ring_period_ns;
+      rx_position++;
+      if (rx_position == 6) begin
+        rx_queue.push_back({rx_bytes[5], rx_bytes[4], rx_bytes[3], rx_bytes[2],
+                            rx_bytes[1], rx_bytes[0]});
+        rx_time_queue.push_back(rx_b2_time);
+        rx_position = 0;
+      end
+    end
+
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_release_edges = 0;
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_release_edges < 1000)
+        ring_release_edges++;
+      if (ring_release_edges >= 2)
+        ring_up = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Ring accesses
+  // ==========================================================================
+
+  logic [31:0] ring_model [0:255];
+
+  function automatic logic [31:0] ring_write_mask(input logic [7:0] address);
+    if (address == RR_SCR_X_INIT || address == RR_SCR_Y_INIT)
+      return 32'h3_FFFF;
+    if (address >= RR_CODE_BASE && address < RR_CODE_BASE + 8'(N))
+      return 32'h7FF;
+    return 32'h0;
+  endfunction
+
+  function automatic void ring_model_reset();
+    for (int i = 0; i < 256; i++)
+      ring_model[i] = 32'h0;
+    ring_model[RR_ID]         = ID_VALUE;
+    ring_model[RR_SCR_X_INIT] = 32'h0_0001;
+    ring_model[RR_SCR_Y_INIT] = 32'h3_FFFF;
+  endfunction
+
+  function automatic void drop_stray_frames(input string where);
+    if (rx_queue.size() != 0)
+      fail($sformatf("%0d unrequested ring frame(s) before %s", rx_queue.size(), where));
+    rx_queue.delete();
+    rx_time_queue.delete();
+  endfunction
+
+  task automatic ring_transfer(input bit write, input logic [5:0] hop, input logic [7:0] address,
+                               input logic [31:0] data, input bit timed,
+                               output logic [31:0] returned);
+    logic [47:0] frame;
+    logic [5:0]  hop_back;
+    int          waited;
+    drop_stray_frames("a ring access");
+    ring_send({1'b1, write, hop}, address, data, timed);
+    waited = 0;
+    while (rx_queue.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("ring frame to address %h never came back", address));
+        returned = 'x;
+        return;
+      end
+    end
+    frame = rx_queue.pop_front();
+    void'(rx_time_queue.pop_front());
+    hop_back = (hop == 6'd0 || hop == 6'd63) ? 6'd63 : hop - 6'd1;
+    if (frame[7:0] !== {1'b1, write, hop_back})
+      fail($sformatf("ring frame came back with start byte %h, expected %h",
+                     frame[7:0], {1'b1, write, hop_back}));
+    if (frame[15:8] !== address)
+      fail($sformatf("ring frame came back with address %h, expected %h", frame[15:8], address));
+    if ((write || hop != 6'd0) && frame[47:16] !== data)
+      fail($sformatf("ring frame data changed from %h to %h (hop %0d)", data, frame[47:16], hop));
+    returned = frame[47:16];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ring_transfer(1'b1, 6'd0, address, data, 1'b0, unused);
+    ring_model[address] = (ring_model[address] & ~ring_write_mask(address)) |
+                          (data & ring_write_mask(address));
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data);
+    ring_transfer(1'b0, 6'd0, address, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (data !== expected)
+      fail($sformatf("ring register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic check_ring_registers();
+    ring_expect(RR_ID, ID_VALUE);
+    ring_expect(RR_SCR_X_INIT, ring_model[RR_SCR_X_INIT]);
+    ring_expect(RR_SCR_Y_INIT, ring_model[RR_SCR_Y_INIT]);
+    for (int k = 0; k < N; k++)
+      ring_expect(RR_CODE_BASE + 8'(k), ring_model[RR_CODE_BASE + 8'(k)]);
+  endtask
+
+  // Reads STATUS back to back until (STATUS & mask) == value
+  task automatic ring_poll(input logic [31:0] mask, input logic [31:0] value, input int max_frames,
+                           input bit after_write, output logic [31:0] status,
+                           output real match_time, output bit busy_seen);
+    logic [47:0] frame;
+    real         b2_time;
+    int          sent;
+    int          received;
+    int          waited;
+    int          skip;
+    bit          found;
+    drop_stray_frames("a STATUS poll");
+    skip = after_write ? 1 : 0;
+    sent = 0;
+    received = 0;
+    waited = 0;
+    found = 1'b0;
+    busy_seen = 1'b0;
+    match_time = 0.0;
+    status = 'x;
+    while (!found || received < sent) begin
+      if (!found && sent < max_frames && tx_queue.size() < 6) begin
+        ring_send({2'b10, 6'd0}, RR_STATUS, 32'h0, 1'b0);
+        sent++;
+      end
+      @(posedge ring_clk);
+      waited++;
+      while (rx_queue.size() > 0) begin
+        frame = rx_queue.pop_front();
+        b2_time = rx_time_queue.pop_front();
+        if (skip > 0) begin
+          if (frame[15:0] !== {RR_CONTROL, 8'hFF})
+            fail($sformatf("CONTROL write came back as %h", frame));
+          skip--;
+          continue;
+        end
+        received++;
+        if (frame[15:0] !== {RR_STATUS, 8'hBF})
+          fail($sformatf("STATUS poll frame came back as %h", frame));
+        if ((frame[47:16] & ST_BIST_BUSY) === ST_BIST_BUSY)
+          busy_seen = 1'b1;
+        if (!found) begin
+          status = frame[47:16];
+          if ((frame[47:16] & mask) === value) begin
+            found = 1'b1;
+            match_time = b2_time;
+          end
+        end
+      end
+      if (!found && sent >= max_frames && received >= sent) begin
+        fail($sformatf("STATUS never showed %h under mask %h (last %h)", value, mask, status));
+        return;
+      end
+      if (waited > 6 * max_frames + 400) begin
+        fail("STATUS poll frames stopped coming back");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_synced();
+    logic [31:0] status;
+    real         unused_time;
+    bit          unused_busy;
+    ring_poll(ST_CORE_READY | ST_CFG_SYNCED, ST_CORE_READY | ST_CFG_SYNCED, 200, 1'b0,
+              status, unused_time, unused_busy);
+  endtask
+
+  task automatic apply_cfg();
+    for (int i = 1; i <= cfg_count; i++)
+      ring_write(cfg_mem[i][39:32], cfg_mem[i][31:0]);
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  task automatic power_on();
+    links_on = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_model_reset();
+    repeat (24) @(posedge clk);
+    repeat (RESET_SETTLE + 2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic clear_counters();
+    op_accepted = 0;
+    smp_taken   = 0;
+    res_taken   = 0;
+    res_errors  = 0;
+    hold_left   = 0;
+    for (int i = 0; i < 4; i++)
+      hold_done[i] = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // Holds start at the first beat of each long Viterbi block
+  task automatic set_holds(input int limit);
+    hold_count = 0;
+    for (int i = 0; i < limit && hold_count < 4 && hold_cycles > 0; i++) begin
+      if (ops_mem[i + 1][OPF_OPCODE +: 6] == OP_VITERBI && viterbi_steps(ops_mem[i + 1]) >= 512) begin
+        hold_point[hold_count] = res_prefix[i];
+        hold_count++;
+      end
+    end
+  endtask
+
+  task automatic set_limit(input int limit);
+    op_limit  = limit;
+    smp_limit = smp_prefix[limit];
+    res_limit = res_prefix[limit];
+  endtask
+
+  task automatic start_case(input int limit);
+    @(negedge clk);
+    clear_counters();
+    set_limit(limit);
+    set_holds(limit);
+    links_on = 1'b1;
+  endtask
+
+  function automatic string link_state();
+    return $sformatf("ops %0d/%0d, sample beats %0d/%0d, result beats %0d/%0d",
+                     op_accepted, op_limit, smp_taken, smp_limit, res_taken, res_limit);
+  endfunction
+
+  task automatic wait_progress(input string what);
+    @(posedge clk);
+    if (cycle - last_progress > longint'(STALL_LIMIT))
+      abort($sformatf("case %s stalled %0d cycles waiting for %s: %s",
+                      case_name, STALL_LIMIT, what, link_state()));
+  endtask
+
+  task automatic wait_accepted(input int count);
+    while (op_accepted < count)
+      wait_progress($sformatf("op %0d", count - 1));
+  endtask
+
+  task automatic wait_case();
+    while (op_accepted < op_limit || smp_taken < smp_limit || res_taken < res_limit)
+      wait_progress("the end of the case");
+  endtask
+
+  // Trailing beats would show up as beats beyond the expected count
+  task automatic end_case();
+    repeat (64) @(posedge clk);
+    @(negedge clk);
+    links_on = 1'b0;
+    $display("case %s done at cycle %0d: %s", case_name, cycle, link_state());
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name, 1'b0);
+    apply_cfg();
+    wait_synced();
+    start_case(op_count);
+    wait_case();
+    end_case();
+  endtask
+
+  task automatic check_illegal_status();
+    logic [31:0] status;
+    real         unused_time;
+    bit          unused_busy;
+    ring_poll(ST_ILLEGAL, case_illegal ? ST_ILLEGAL : 32'h0, 40, 1'b0, status, unused_time,
+              unused_busy);
+    if (case_illegal) begin
+      ring_write(RR_CONTROL, 32'h2);
+      ring_poll(ST_ILLEGAL, 32'h0, 40, 1'b0, status, unused_time, unused_busy);
+    end
+  endtask
+
+  // Links go quiet first, so no beat of the old stream is counted
+  task automatic core_reset_assert(input bit present_first);
+    @(negedge clk);
+    rst_n = 1'b0;
+    links_on = 1'b0;
+    repeat (RESET_SETTLE + 1) @(posedge clk);
+    @(negedge clk);
+    clear_counters();
+    links_on = present_first;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  task automatic core_reset(input int low_cycles, input bit present_first);
+    core_reset_assert(present_first);
+    repeat (low_cycles) @(posedge clk);
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset(input int low_cycles);
+    logic [47:0] frame;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RESET_SETTLE + 1) @(posedge ring_clk);
+
+    // A write inside the reset must not land
+    drop_stray_frames("a ring reset");
+    ring_send({2'b11, 6'd0}, RR_SCR_X_INIT, 32'h0002_AAAA, 1'b0);
+    repeat (low_cycles) @(posedge ring_clk);
+    if (rx_queue.size() != 0)
+      fail("a ring frame came back while the ring was in reset");
+    rx_queue.delete();
+    rx_time_queue.delete();
+
+    // STATUS read whose start byte is on ring_in in the first cycle after the reset
+    @(negedge ring_clk);
+    ring_send({2'b10, 6'd0}, RR_STATUS, 32'h0, 1'b0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_model_reset();
+    repeat (40) @(posedge ring_clk);
+    if (rx_queue.size() > 1) begin
+      fail("one ring read right after the ring reset came back more than once");
+    end else if (rx_queue.size() == 1) begin
+      frame = rx_queue[0];
+      if (frame[15:0] !== {RR_STATUS, 8'hBF})
+        fail($sformatf("ring read right after the ring reset came back as %h", frame));
+      $display("ring read in the first cycle after the ring reset was served");
+    end else begin
+      $display("ring read in the first cycle after the ring reset was dropped");
+    end
+    rx_queue.delete();
+    rx_time_queue.delete();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_basic();
+    logic [31:0] status;
+    logic [31:0] data;
+    real         unused_time;
+    bit          unused_busy;
+    power_on();
+    wait_synced();
+    ring_poll(32'h3F, ST_CORE_READY | ST_CFG_SYNCED, 4, 1'b0, status, unused_time, unused_busy);
+
+    // Reset values, reserved addresses and write masks
+    check_ring_registers();
+    ring_expect(RR_BIST_FAILMAP, 32'h0);
+    ring_expect(RR_BIST_CYCLES, 32'h0);
+    ring_expect(8'h05, 32'h0);
+    ring_expect(8'h7F, 32'h0);
+    ring_expect(RR_CODE_BASE + 8'(N), 32'h0);
+    ring_write(RR_ID, 32'hFFFF_FFFF);
+    ring_write(8'h05, 32'hFFFF_FFFF);
+    ring_write(RR_SCR_X_INIT, 32'hFFFF_FFFF);
+    ring_write(RR_CODE_BASE + 8'(N - 1), 32'hFFFF_FFFF);
+    check_ring_registers();
+    ring_expect(8'h05, 32'h0);
+    ring_write(RR_SCR_X_INIT, 32'h0_0001);
+    ring_write(RR_CODE_BASE + 8'(N - 1), 32'h0);
+
+    // Frames for other nodes pass through untouched
+    ring_transfer(1'b1, 6'd3, RR_SCR_X_INIT, 32'h0001_5555, 1'b0, data);
+    ring_transfer(1'b0, 6'd1, RR_ID, 32'hA5C3_0F96, 1'b0, data);
+    ring_transfer(1'b0, 6'd63, RR_ID, 32'h1234_5678, 1'b0, data);
+    ring_transfer(1'b1, 6'd63, RR_SCR_Y_INIT, 32'h0000_0000, 1'b0, data);
+    check_ring_registers();
+
+    run_case("basic");
+    check_illegal_status();
+
+    make_alu_case();
+    start_case(op_count);
+    wait_case();
+    end_case();
+  endtask
+
+  task automatic test_viterbi(input string name);
+    if (hold_cycles == 0)
+      hold_cycles = 1500;
+    power_on();
+    run_case(name);
+  endtask
+
+  task automatic test_cfgswitch();
+    int last_a;
+    power_on();
+    load_case("cfgswitch", 1'b1);
+    last_a = int'(mark_mem[2]);
+    if ($isunknown(mark_mem[2]) || last_a >= op_count)
+      abort("cfgswitch: its second mark is outside its ops");
+    apply_cfg();
+    wait_synced();
+    start_case(last_a + 1);
+    wait_accepted(last_a + 1);
+    repeat (32) @(posedge clk);
+
+    // Second code set lands while the long despread runs
+    cfg_mem[0] = 'x;
+    $readmemh("tests/cases/cfgswitch.cfg2.hex", cfg_mem);
+    cfg_count = read_count(128'(cfg_mem[0]), CFG_MAX, "second ring writes");
+    apply_cfg();
+    wait_synced();
+    @(negedge clk);
+    set_limit(op_count);
+    wait_case();
+    end_case();
+  endtask
+
+  // The first op is presented through the reset and in the first cycle after it
+  task automatic core_reset_zero_check();
+    int saved_op_gap;
+    $display("core reset at cycle %0d in case %s: %s", cycle, case_name, link_state());
+    saved_op_gap = op_gap;
+    op_gap = 0;
+    core_reset_assert(1'b0);
+    @(negedge clk);
+    make_zero_case();
+    set_limit(op_count);
+    set_holds(op_count);
+    links_on = 1'b1;
+    repeat (20) @(posedge clk);
+    core_reset_release();
+    wait_accepted(1);
+    $display("first op after the core reset accepted %0d cycles after release",
+             op_accept_cycle[0] - release_cycle);
+    op_gap = saved_op_gap;
+    wait_case();
+    end_case();
+  endtask
+
+  // One cycle of rst_n, which the gates must still let through to every unit
+  task automatic short_reset_zero_check();
+    $display("one-cycle core reset at cycle %0d in case %s: %s", cycle, case_name, link_state());
+    @(negedge clk);
+    rst_n = 1'b0;
+    links_on = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RESET_SETTLE + 4) @(posedge clk);
+    @(negedge clk);
+    clear_counters();
+    make_zero_case();
+    set_limit(op_count);
+    set_holds(op_count);
+    links_on = 1'b1;
+    wait_case();
+    end_case();
+  endtask
+
+  task automatic test_resets();
+    int saved_op_gap;
+    int saved_smp_gap;
+    power_on();
+
+    // Core reset alone, in the middle of a multiply-accumulate stream
+    load_case("work_cmac_a", 1'b1);
+    apply_cfg();
+    wait_synced();
+    start_case(op_count);
+    wait_accepted(int'(mark_mem[1]) + 4);
+    repeat (20) @(posedge clk);
+    core_reset_zero_check();
+    // Short core reset on an idle engine whose unit gates have closed over
+    // full accumulators
+    load_case("work_cmac_a", 1'b1);
+    wait_synced();
+    start_case(op_count);
+    wait_case();
+    end_case();
+    repeat (100) @(posedge clk);
+    short_reset_zero_check();
+
+    // Core reset alone, in the middle of a despread case
+    load_case("despread", 1'b0);
+    apply_cfg();
+    wait_synced();
+    start_case(op_count);
+    wait_accepted((op_count + 1) / 2);
+    repeat (20) @(posedge clk);
+    core_reset_zero_check();
+    load_case("despread", 1'b0);
+    wait_synced();
+    start_case(op_count);
+    wait_case();
+    end_case();
+    check_ring_registers();
+    saved_op_gap = op_gap;
+    saved_smp_gap = smp_gap;
+    op_gap = 0;
+    smp_gap = 0;
+
+    // Codes change on the ring while the core is held in reset, and the
+    // ops follow the release at once: only a reload before op_ready rises
+    // gives the expected results
+    for (int k = 0; k < N; k++)
+      ring_write(RR_CODE_BASE + 8'(k), 32'h0);
+    ring_write(RR_SCR_X_INIT, 32'h0_0001);
+    ring_write(RR_SCR_Y_INIT, 32'h3_FFFF);
+    wait_synced();
+    set_limit(op_count);
+    core_reset_assert(1'b1);
+    apply_cfg();
+    repeat (16) @(posedge clk);
+    core_reset_release();
+    wait_accepted(1);
+    $display("first op after the reload accepted %0d cycles after release",
+             op_accept_cycle[0] - release_cycle);
+    op_gap = saved_op_gap;
+    smp_gap = saved_smp_gap;
+    wait_case();
+    end_case();
+    check_ring_registers();
+
+    // Ring reset alone, in the middle of a basic case
+    load_case("basic", 1'b0);
+    start_case(op_count);
+    wait_accepted((op_count + 2) / 3);
+    $display("ring reset at cycle %0d: %s", cycle, link_state());
+    ring_reset(16);
+    wait_case();
+    end_case();
+    wait_synced();
+    check_ring_registers();
+    ring_expect(RR_BIST_FAILMAP, 32'h0);
+    ring_expect(RR_BIST_CYCLES, 32'h0);
+  endtask
+
+  // The op that starts the longest Viterbi block, else the last store
+  function automatic int bist_point();
+    int best;
+    int longest;
+    best = -1;
+    longest = 0;
+    for (int i = 0; i < op_count; i++) begin
+      if (ops_mem[i + 1][OPF_OPCODE +: 6] == OP_VITERBI && viterbi_steps(ops_mem[i + 1]) > longest) begin
+        longest = viterbi_steps(ops_mem[i + 1]);
+        best = i;
+      end
+    end
+    if (best < 0)
+      for (int i = 0; i < op_count; i++)
+        if (ops_mem[i + 1][OPF_OPCODE +: 6] == OP_STORE)
+          best = i;
+    return best < 0 ? op_count / 2 : best;
+  endfunction
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] data;
+    real         unused_time;
+    bit          busy_seen;
+    int          point;
+    longint      done_cycle;
+    power_on();
+    load_case("k7", 1'b0);
+    apply_cfg();
+    wait_synced();
+    point = bist_point();
+    $display("BIST starts once op %0d of %0d has been accepted", point, op_count);
+
+    // A NOP follows the chosen op and waits out the memory test
+    ops_mem[point + 2] = '0;
+    smp_prefix[point + 2] = smp_prefix[point + 1];
+    res_prefix[point + 2] = res_prefix[point + 1];
+    start_case(point + 1);
+    wait_accepted(point + 1);
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    hold_left = 400;
+    ring_write(RR_CONTROL, 32'h1);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    op_limit = point + 2;
+
+    ring_poll(ST_BIST_DONE, ST_BIST_DONE, 700, 1'b0, status, unused_time, busy_seen);
+    done_cycle = cycle;
+    if (!busy_seen)
+      fail("STATUS never showed bist_busy during the run");
+    if ((status & (ST_BIST_BUSY | ST_BIST_FAIL | ST_CORE_READY)) !== ST_CORE_READY)
+      fail($sformatf("STATUS after BIST is %h", status));
+    if (res_taken != res_limit)
+      fail($sformatf("BIST finished with %0d of %0d result beats taken", res_taken, res_limit));
+    wait_case();
+    if (op_accept_cycle[point + 1] < done_cycle - 300)
+      fail($sformatf("an op was accepted at cycle %0d, during BIST (done seen at %0d)",
+                     op_accept_cycle[point + 1], done_cycle));
+    end_case();
+    ring_expect(RR_BIST_FAILMAP, 32'h0);
+    ring_read(RR_BIST_CYCLES, data);
+    $display("BIST_CYCLES reads %0d", data);
+    if (data < MARCH_CYCLES || data > 20000)
+      fail($sformatf("BIST_CYCLES reads %0d, under a March C- run or far over it", data));
+
+    // The engine works again, from undefined registers
+    run_case("basic");
+    check_illegal_status();
+  endtask
+
+  task automatic test_workload();
+    string  kinds   [4] = '{"cmac", "dsp", "k7", "k9"};
+    string  figures [4] = '{"cmac_per_cycle", "correlations_per_cycle",
+                            "k7_steps_per_cycle", "k9_steps_per_cycle"};
+    longint work    [2];
+    longint cycles  [2];
+    real    busy_start = 0.0;
+    real    busy_end   = 0.0;
+    real    idle_start;
+    real    idle_end;
+    real    done_time;
+    logic [31:0] status;
+    bit     busy_seen;
+    int     mark;
+
+    op_gap = 0;
+    smp_gap = 0;
+    res_stall = 0;
+    hold_cycles = 0;
+    power_on();
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (k + s > 0)
+          core_reset(24, 1'b0);
+        load_case({"work_", kinds[k], s == 0 ? "_a" : "_b"}, 1'b1);
+        apply_cfg();
+        wait_synced();
+        start_case(op_count);
+        wait_case();
+        mark = int'(mark_mem[1]);
+        work[s] = 0;
+        for (int i = mark; i < op_count; i++)
+          work[s] += op_work(ops_mem[i + 1]);
+        cycles[s] = res_last_cycle - op_accept_cycle[mark];
+        $display("stream %s: work %0d in %0d cycles from op %0d", case_name, work[s], cycles[s], mark);
+        if (k == 0 && s == 1) begin
+          busy_start = op_accept_time[mark];
+          busy_end = res_last_time;
+        end
+        end_case();
+      end
+      if (work[1] <= work[0] || cycles[1] <= cycles[0])
+        fail($sformatf("work_%s: the long stream is not longer (work %0d, %0d; cycles %0d, %0d)",
+                       kinds[k], work[0], work[1], cycles[0], cycles[1]));
+      else
+        $display("FIGURE %s %0.3f", figures[k], real'(work[1] - work[0]) / real'(cycles[1] - cycles[0]));
+    end
+    $display("FIGURE correlators_per_lane %0d", N);
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+
+    // Idle window with nothing queued
+    repeat (200) @(posedge clk);
+    idle_start = $realtime;
+    repeat (3000) @(posedge clk);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    // Memory test from an idle engine, polled right behind the start
+    drop_stray_frames("the BIST start");
+    ring_send({2'b11, 6'd0}, RR_CONTROL, 32'h1, 1'b1);
+    ring_poll(ST_BIST_DONE, ST_BIST_DONE, 700, 1'b1, status, done_time, busy_seen);
+    if ((status & (ST_BIST_BUSY | ST_BIST_FAIL)) !== 32'h0)
+      fail($sformatf("STATUS after BIST is %h", status));
+    $display("FIGURE bist_cycles %0d", $rtoi((done_time - tx_mark_time) / period_ns + 0.5));
+    ring_expect(RR_BIST_FAILMAP, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int stall;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("op_gap=%d", op_gap));
+    void'($value$plusargs("smp_gap=%d", smp_gap));
+    void'($value$plusargs("res_stall=%d", res_stall));
+    void'($value$plusargs("hold=%d", hold_cycles));
+    if ($value$plusargs("stall=%d", stall)) begin
+      op_gap = stall;
+      smp_gap = stall;
+      res_stall = stall;
+    end
+    op_random   = next_random(32'h9E37_79B9 ^ 32'(seed));
+    smp_random  = next_random(32'h85EB_CA6B ^ 32'(seed));
+    res_random  = next_random(32'hC2B2_AE35 ^ 32'(seed));
+    ring_random = next_random(32'h27D4_EB2F ^ 32'(seed));
+    alu_random  = next_random(32'h1656_67B1 ^ 32'(seed));
+    $display("test %s, seed %0d, clk %0.3f ns, gaps op %0d%% smp %0d%%, res stall %0d%%",
+             test_name, seed, period_ns, op_gap, smp_gap, res_stall);
+
+    case (test_name)
+      "basic":     test_basic();
+      "despread":  begin power_on(); run_case("despread"); end
+      "k7":        test_viterbi("k7");
+      "k9":        test_viterbi("k9");
+      "cfgswitch": test_cfgswitch();
+      "resets":    test_resets();
+      "bist":      test_bist();
+      "workload":  test_workload();
+      "mixed":     begin
+                     power_on();
+                     run_case("basic");
+                     run_case("k9");
+                     run_case("despread");
+                     run_case("k7");
+                   end
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

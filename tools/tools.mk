@@ -137,3 +137,17 @@ define workload_activity
 	$(SIM) sim -f tb/vector_engine_tb.f -v $(SIM_CELL_MODELS) --top vector_engine_tb $(1) \
 	  --threads $(THREADS) $(SIM_DUMP) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# File list, then the pass file; the clock gate cell comes from the kit's models
+define reset_xcheck
+	@mkdir -p $(dir $@)
+	$(SIM) sim -f $(1) -v $(SIM_CELL_MODELS) --top reset_xcheck_tb --seed 1 \
+	  > $(dir $@)reset_xcheck.log 2>&1 || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(dir $@)reset_xcheck.log || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
+	@grep '^XCHECK' $(dir $@)reset_xcheck.log
+	@touch $@
+endef

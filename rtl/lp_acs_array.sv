@@ -218,9 +218,13 @@ module lp_acs_array
   // --------------------------------------------------------------------------
   // Decision packer
   // --------------------------------------------------------------------------
+  // Constant byte selects. A variable select here is rewritten by Yosys as a
+  // part-select with a negative base, which Verilator reads without the shift.
   always_ff @(posedge clk) begin
-    if (enable_s1) begin
-      packed_decisions[8*slot_s1 +: 8] <= decisions;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (enable_s1 && slot_s1 == 2'(slot)) begin
+        packed_decisions[8*slot +: 8] <= decisions;
+      end
     end
   end
 

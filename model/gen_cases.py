@@ -190,6 +190,44 @@ def viterbi_block(case, k9, rate13, length, amplitude=24, noise=14):
     case.viterbi(k9, rate13, length, soft)
 
 
+def decoded_from(decisions, steps, length, state):
+    bits = vm.traceback(decisions, 7, state, steps - 1, 0)
+    return [bits[step] for step in range(vm.TAIL_WINDOW, vm.TAIL_WINDOW + length)]
+
+
+def best_state_blocks(rng, closeness=8, attempts=20000):
+    """Short K=7 blocks of random soft values, one for each pair of states.
+
+    In each block the best final state lies in its own pair, its partner's
+    metric is within the closeness, and a traceback from the partner or from
+    most other states decodes different bits, so a wrong best state shows.
+    """
+    blocks = {}
+    for _ in range(attempts):
+        if len(blocks) == 32:
+            break
+        rate13 = rng.random() < 0.5
+        length = rng.choice((1, 2, 3, 4, 6, 8, 12))
+        amplitude = rng.choice((6, 12, 31))
+        steps = vm.trellis_steps(False, length)
+        soft = [rng.randint(-amplitude, amplitude) for _ in range(steps * (3 if rate13 else 2))]
+        decisions, metrics = vm.trellis(soft, False, rate13, steps)
+        best = vm.best_state(metrics)
+        partner = best ^ 1
+        if best // 2 in blocks:
+            continue
+        if (metrics[partner] - metrics[best]) % vm.PM_MODULO > closeness:
+            continue
+        reference = decoded_from(decisions, steps, length, best)
+        if decoded_from(decisions, steps, length, partner) == reference:
+            continue
+        others = rng.sample([state for state in range(64) if state != best], 8)
+        if sum(decoded_from(decisions, steps, length, state) != reference for state in others) < 6:
+            continue
+        blocks[best // 2] = (rate13, length, soft)
+    return [blocks[pair] for pair in sorted(blocks)]
+
+
 # ---- Cases ------------------------------------------------------------------
 
 def build_basic(case):
@@ -300,6 +338,92 @@ def build_k9(case):
     case.store(0, 1)
 
 
+def build_hazards(case):
+    rng = case.random
+    case.load(0, [random_register(rng) for _ in range(32)])
+    case.mark()
+
+    # Every write edge followed at once by a read of its register, in both banks
+    for bank in range(2):
+        base = 32 + 16 * bank
+        case.load(base + bank, [random_register(rng)])
+        case.op(vm.OP_VADD, vd=base + 2 + bank, va=base + bank, vb=bank + 1, length=1)
+        case.op(vm.OP_VSUB, vd=base + 4 + bank, va=base + 2 + bank, vb=bank + 3, length=1)
+        case.op(vm.OP_PERM, vd=base + 6 + bank, va=base + 4 + bank, perm=rng.getrandbits(32))
+        case.op(vm.OP_VADD, vd=base + 8 + bank, va=bank, vb=base + 6 + bank, length=1)
+        case.op(vm.OP_PERM, vd=base + 10 + bank, va=base + 8 + bank, perm=rng.getrandbits(32))
+        case.store(base + 10 + bank, 1)
+        case.op(vm.OP_CMAC, va=base + bank, vb=base + 10 + bank, acc=bank, clear=1, length=1)
+        case.op(vm.OP_ACCRD, vd=base + 12 + bank, acc=bank, shift=12)
+        case.op(vm.OP_PERM, vd=base + 14 + bank, va=base + 12 + bank, perm=rng.getrandbits(32))
+        case.store(base + 14 + bank, 1)
+
+    # Later writes of shorter latency to the register of an earlier one
+    case.op(vm.OP_PERM, vd=64, va=3, perm=rng.getrandbits(32))
+    case.load(64, [random_register(rng)])
+    case.op(vm.OP_PERM, vd=65, va=4, perm=rng.getrandbits(32))
+    case.op(vm.OP_VADD, vd=65, va=5, vb=6, length=1)
+    case.op(vm.OP_ACCRD, vd=66, acc=0, shift=3)
+    case.op(vm.OP_VSUB, vd=66, va=7, vb=9, length=1)
+    case.op(vm.OP_ACCRD, vd=67, acc=1, shift=5)
+    case.load(67, [random_register(rng)])
+    case.store(64, 4)
+
+    # Reads of a register that a later op overwrites
+    case.op(vm.OP_PERM, vd=68, va=10, perm=rng.getrandbits(32))
+    case.load(10, [random_register(rng)])
+    case.op(vm.OP_VADD, vd=69, va=11, vb=12, length=1)
+    case.op(vm.OP_VSUB, vd=11, va=13, vb=14, length=1)
+    case.store(12, 1)
+    case.load(12, [random_register(rng)])
+    case.store(10, 4)
+    case.store(68, 2)
+
+    # Multi-step ops that read what the op before them wrote
+    case.load(70, [random_register(rng) for _ in range(5)])
+    case.op(vm.OP_VADD, vd=76, va=70, vb=71, length=4)
+    case.op(vm.OP_PERM, vd=80, va=76, perm=rng.getrandbits(32), length=4)
+    case.op(vm.OP_VSUB, vd=84, va=80, vb=77, length=3)
+    case.store(70, 5)
+    case.store(76, 11)
+
+    # Register pairs in one bank read back to back
+    for index in range(4):
+        case.op(vm.OP_PERM, vd=90 + index, va=2 * index, perm=rng.getrandbits(32))
+        case.op(vm.OP_VADD, vd=94 + index, va=90 + index, vb=90 + index, length=1)
+    case.store(90, 8)
+
+
+def build_vitmix(case):
+    rng = case.random
+    case.load(0, [random_register(rng)])
+    case.mark()
+
+    # Code changes in one stream, each waiting for the blocks before it
+    viterbi_block(case, True, False, 64, noise=22)
+    viterbi_block(case, False, True, 40, noise=22)
+    viterbi_block(case, True, True, 33, noise=22)
+    viterbi_block(case, True, False, 20, noise=22)
+    viterbi_block(case, False, False, 16, noise=22)
+    case.store(0, 1)
+
+    # Blocks whose bits depend on the best final state
+    for rate13, length, soft in best_state_blocks(rng):
+        case.viterbi(False, rate13, length, soft)
+
+    # Short blocks of one result beat, with stores between
+    for length in (1, 5, 127, 128):
+        viterbi_block(case, False, length % 2 == 1, length, noise=22)
+        case.store(0, 1)
+    viterbi_block(case, True, True, 9, amplitude=40)
+    case.store(0, 1)
+
+    # The last step of the last block starts at byte 14 of its beat, and no
+    # beat follows it on the sample link
+    viterbi_block(case, False, False, 24, noise=22)
+    case.store(0, 1)
+
+
 def build_work_cmac(case, operations):
     rng = case.random
     case.load(0, [random_register(rng) for _ in range(vm.VREGS)])
@@ -382,6 +506,8 @@ CASES = {
     "work_k9_a":   (117, lambda case: build_work_k9(case, 2)),
     "work_k9_b":   (118, lambda case: build_work_k9(case, 4)),
     "cfgswitch":   (121, build_cfgswitch),
+    "hazards":     (122, build_hazards),
+    "vitmix":      (123, build_vitmix),
 }
 
 

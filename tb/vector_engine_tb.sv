@@ -1012,6 +1012,8 @@ module vector_engine_tb;
     start_case(op_count);
     wait_case();
     end_case();
+
+    run_case("hazards");
   endtask
 
   task automatic test_viterbi(input string name);
@@ -1019,6 +1021,8 @@ module vector_engine_tb;
       hold_cycles = 1500;
     power_on();
     run_case(name);
+    if (name == "k7")
+      run_case("vitmix");
   endtask
 
   task automatic test_cfgswitch();
@@ -1345,6 +1349,7 @@ module vector_engine_tb;
                      run_case("k9");
                      run_case("despread");
                      run_case("k7");
+                     run_case("vitmix");
                    end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

@@ -61,6 +61,8 @@ $(LP_BUILD)/4_global_place.odb: $(LP_FLOW)/global_place.tcl $(LP_COMMON) $(LP_BU
 $(LP_BUILD)/5_scan_stitch.odb: $(LP_FLOW)/scan_stitch.tcl flow/scan/stitch_chains.tcl $(LP_COMMON) $(LP_BUILD)/4_global_place.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
+$(LP_BUILD)/5_scan_stitch.chains: $(LP_BUILD)/5_scan_stitch.odb ;
+
 $(LP_BUILD)/6_place.odb: $(LP_FLOW)/place.tcl $(LP_COMMON) $(LP_BUILD)/5_scan_stitch.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
@@ -178,3 +180,36 @@ scan-simulation: $(BUILD)/dft/lane_pair/passed $(BUILD)/dft/vector_engine/passed
 # ----------------------------------------------------------------------------
 
 include targets.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+include ci.mk
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+$(BUILD)/xcheck/passed: tb/reset_xcheck_tb.f tb/reset_xcheck_tb.sv $(RTL)
+	$(call reset_xcheck,tb/reset_xcheck_tb.f)
+
+.PHONY: reset-xcheck
+reset-xcheck: $(BUILD)/xcheck/passed
+
+# The check must fail on a copy whose link buffer level has no reset
+XCHECK_FAULT := $(BUILD)/xcheck_fault
+.PHONY: reset-xcheck-fail-test
+reset-xcheck-fail-test: tests/faults/xcheck_level_unreset.patch tb/reset_xcheck_tb.f
+	@rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)
+	@cp -r rtl tb $(XCHECK_FAULT)/
+	@patch -s -d $(XCHECK_FAULT) -p1 < tests/faults/xcheck_level_unreset.patch
+	@sed -E "s#^(rtl/|tb/)#$(XCHECK_FAULT)/\1#" tb/reset_xcheck_tb.f > $(XCHECK_FAULT)/files.f
+	@if $(MAKE) -s --no-print-directory $(XCHECK_FAULT)/check/passed XCHECK_FILES=$(XCHECK_FAULT)/files.f > $(XCHECK_FAULT)/make.log 2>&1; then \
+	  echo "reset-xcheck-fail-test: the check passed on a faulty copy"; exit 1; \
+	else \
+	  grep -m2 '^XCHECK' $(XCHECK_FAULT)/make.log; echo "reset-xcheck-fail-test: failed as it should"; \
+	fi
+
+$(XCHECK_FAULT)/check/passed:
+	$(call reset_xcheck,$(XCHECK_FILES))

@@ -56,7 +56,18 @@
     "seconds": 40,
     "instance": "dut.u_lane_pair_0",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=basic +seed=2 +stall=70",
+      "+test=basic +seed=6 +stall=0",
+      "+test=despread",
+      "+test=despread +seed=3 +stall=60",
+      "+test=k7",
+      "+test=k9",
+      "+test=cfgswitch",
+      "+test=resets",
+      "+test=bist",
+      "+test=mixed +seed=5 +stall=30",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -132,8 +132,3 @@ driver    = "BUFx4_ASAP7_75t_R"
 name      = "test_mode"
 input_ns  = [0.0, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
-
-# Clock pin, driven like the other inputs
-[[timing.port]]
-name      = "clk"
-driver    = "BUFx4_ASAP7_75t_R"

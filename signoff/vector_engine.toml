@@ -134,7 +134,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "lane_pair"
 lef  = "$partition/views/lane_pair.lef"
-gds  = "$partition/final/lane_pair.gds"
+gds  = "$partition/stream/lane_pair.gds"
 lib  = { slow = "$partition/views/lane_pair_SS.lib", typical = "$partition/views/lane_pair_TT.lib", fast = "$partition/views/lane_pair_FF.lib" }
 
 # ----------------------------------------------------------------------------

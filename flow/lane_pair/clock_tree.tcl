@@ -36,9 +36,26 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 
+# ----------------------------------------------------------------------------
+# Late ACS groups
+# ----------------------------------------------------------------------------
+
+# Useful skew: the ACS registers that capture the exchange inputs sit behind their own
+# gates and come out of the tree about 20 ps early, so their input paths miss by a few
+# ps while their outputs to pm_out keep 15 ps. One buffer behind each of these gates
+# moves them later.
+foreach inst [$block getInsts] {
+  if {![regexp {g_group\\?\[(\d+)\\?\]\.u_gate\.u_icg$} [$inst getName] -> group]} continue
+  if {$group ni $late_clock_groups} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  insert_buffer -net [$gated getName] -buffer_cell $late_clock_buffer \
+    -buffer_name acs_group_${group}_late -net_name acs_group_${group}_late
+  puts "clock tree: ACS group $group clocked one buffer later"
+}
+
 detailed_placement
-constrain_built_tree
 estimate_parasitics -placement
+constrain_built_tree
 
 # ----------------------------------------------------------------------------
 # Early macro clocks
@@ -170,6 +187,31 @@ foreach pass {1 2} {
   }
 }
 
+# Tap arrivals come in steps of a tree level, so the buffer's strength trims what is
+# left: a stronger one drives its long wire faster and brings the macro earlier
+foreach pass {1 2 3} {
+  set register_arrival [mean_register_arrival]
+  set changed 0
+  dict for {name entry} $macro_buffers {
+    set buffer [$block findInst [lindex $entry 0]]
+    set arrival [get_property [get_pins $name/[lindex [dict get $macro_clocks $name] 0 0]] arrival_max_rise]
+    set lead [expr {$register_arrival - $arrival}]
+    set size [lsearch $macro_clock_trim [[$buffer getMaster] getName]]
+    if {$lead < $macro_clock_lead - $macro_lead_window && $size < [llength $macro_clock_trim] - 1} {
+      incr size
+    } elseif {$lead > $macro_clock_lead + $macro_lead_window && $size > 0} {
+      incr size -1
+    } else {
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $macro_clock_trim $size]]
+    puts [format "clock tree: %s leads by %.1f ps, buffer set to %s" $name $lead [lindex $macro_clock_trim $size]]
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -190,8 +232,8 @@ global_connect
 check_supplies
 check_placement -verbose
 
-report_clock_skew -setup -corner $setup_corner
-report_clock_skew -hold -corner $hold_corner
+report_clock_skew -setup -scenes $setup_scene
+report_clock_skew -hold -scenes $hold_scene
 report_corners
 
 save_stage 7_clock_tree

@@ -22,6 +22,7 @@ write_verilog $final/$design.v
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$design.spef
+constrain_built_tree
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -51,9 +52,9 @@ puts [format "final: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cells $ce
 puts [format "final: utilization %.1f%% of a %.1f um2 core" [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
 puts [format "final: SLVT %.1f%% of cells" [expr {100.0 * $slvt / $cells}]]
 
-report_clock_skew -setup -corner $setup_corner
-report_clock_skew -hold -corner $hold_corner
-report_clock_latency -corner $setup_corner
+report_clock_skew -setup -scenes $setup_scene
+report_clock_skew -hold -scenes $hold_scene
+report_clock_latency -scenes $setup_scene
 report_corners
-report_checks -path_delay max -scenes $setup_corner -fields {slew cap fanout}
-report_checks -path_delay min -scenes $hold_corner -fields {slew cap fanout}
+report_checks -path_delay max -scenes $setup_scene -fields {slew cap fanout}
+report_checks -path_delay min -scenes $hold_scene -fields {slew cap fanout}

@@ -17,6 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
+constrain_built_tree
 report_corners
 
 # ----------------------------------------------------------------------------
@@ -40,9 +41,9 @@ check_supplies
 check_placement -verbose
 check_endpoints
 
-report_clock_skew -setup -corner $setup_corner
-report_clock_skew -hold -corner $hold_corner
+report_clock_skew -setup -scenes $setup_scene
+report_clock_skew -hold -scenes $hold_scene
 report_corners
-report_checks -path_delay max -scenes $setup_corner -fields {slew cap fanout}
+report_checks -path_delay max -scenes $setup_scene -fields {slew cap fanout}
 
 save_stage 9_global_route

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage $build/5_scan_stitch.odb
 
 set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -14,6 +15,43 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports passes over inputs under case analysis, and bist_en still switches in
+# shift mode, so every input that meets logic directly gets a buffer here
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$master getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 1.0}]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name ${name}_input -net_name ${name}_buffered]
+
+  # Repairs would hand the loads back to the port net otherwise
+  set_dont_touch $buffer
+  set_dont_touch [get_nets [$net getName]]
+  puts "place: [$bterm getName] buffered"
+}
+
+# The exchange ports sit on the one-cycle ACS loop, where a small port buffer costs
+# 10 to 20 ps, so their buffers are set strong and kept so
+foreach bterm [$block getBTerms] {
+  if {![string match pm_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set strength [expr {[$bterm getIoType] eq "INPUT" ? $exchange_input_buffer : $exchange_output_buffer}]
+    $inst swapMaster [[ord::get_db] findMaster $strength]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -45,7 +83,6 @@ check_endpoints
 # Figures
 # ----------------------------------------------------------------------------
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set cell_area 0.0

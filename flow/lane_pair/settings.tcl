@@ -50,10 +50,13 @@ set tap_distance    25
 # Power grid
 # ----------------------------------------------------------------------------
 
+# The rails reach M5 only through the via stacks under each strap, which set most of
+# the static drop. Straps every 2.7 um instead of 5.4 um double the stacks and halve
+# the rail run, and the drop fell from 0.85% to 0.42% against the 0.5% share.
 set rail_width      0.018
 set m5_width        0.12
 set m5_spacing      0.072
-set m5_pitch        5.4
+set m5_pitch        2.7
 set m5_offset       0.3
 set m6_width        0.288
 set m6_spacing      0.096
@@ -76,8 +79,11 @@ set clock_layers    M4-M6
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density   0.62
-set setup_margin    0.0
+set place_density          0.62
+set setup_margin           0.0
+set port_buffer            BUFx4_ASAP7_75t_R
+set exchange_input_buffer  BUFx6f_ASAP7_75t_SL
+set exchange_output_buffer BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -99,9 +105,13 @@ set first_stage     *meta_q*
 # Timing corners
 # ----------------------------------------------------------------------------
 
+# Every mode is timed at both corners in one session, so repairs serve them all
+set timing_modes    {func bist shift}
 set timing_corners  {SS FF}
 set setup_corner    SS
 set hold_corner     FF
+set setup_scene     func_SS
+set hold_scene      func_FF
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -113,25 +123,33 @@ set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_
 set clock_max_skew      25
 set clock_max_slew      60
 
+# ACS clock groups that take the exchange inputs (old_second and the three shadow sets)
+set late_clock_groups   {1 4 5 6}
+set late_clock_buffer   BUFx4_ASAP7_75t_SL
+
 # The macros need 50 ps of hold at every corner, so their clock pins are fed this
 # much ahead of the mean register arrival at SS
 set macro_clock_pins    {clk rclk wclk}
 set macro_clock_lead    40
 set macro_clock_buffer  BUFx8_ASAP7_75t_SL
+set macro_clock_trim    {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set macro_lead_window   4
 
 # ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------
 
-set tree_setup_margin   10
-set hold_margin         10
+# A wider hold margin pads the short exchange paths that share their last gates with
+# the ACS setup paths, and sign-off reads hold within 3 ps of these estimates
+set tree_setup_margin   20
+set hold_margin         4
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 set route_adjustment    0.25
-set route_setup_margin  5
+set route_setup_margin  15
 set route_bottom_layer  M1
 set route_top_layer     M6
 set route_seed          1

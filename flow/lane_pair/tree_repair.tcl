@@ -8,6 +8,7 @@ open_corners $build/7_clock_tree.odb 1
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
+constrain_built_tree
 report_corners
 
 # ----------------------------------------------------------------------------
@@ -41,9 +42,9 @@ check_supplies
 check_placement -verbose
 check_endpoints
 
-report_clock_skew -setup -corner $setup_corner
-report_clock_skew -hold -corner $hold_corner
-report_clock_latency -corner $setup_corner
+report_clock_skew -setup -scenes $setup_scene
+report_clock_skew -hold -scenes $hold_scene
+report_clock_latency -scenes $setup_scene
 report_corners
 
 save_stage 8_tree_repair

@@ -30,6 +30,10 @@ open_stage $final/$design.odb
 set_propagated_clock [all_clocks]
 read_spef $final/$design.spef
 
+# Port budgets count from the register nearest the mean, picked with the wires known
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Layers that the partition uses are closed whole, so the top routes over it on M7 alone

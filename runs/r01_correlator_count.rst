@@ -1,6 +1,6 @@
-=============================================
+===============================================
 R01: Correlator count from the placed partition
-=============================================
+===============================================
 
 The sizing parameter ``CORRELATORS_PER_LANE`` was set from placed partitions
 at N = 8, 9 and 10, each built by ``make lane_pair-place`` from commit

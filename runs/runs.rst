@@ -1,0 +1,50 @@
+=========
+Run table
+=========
+
+Each run that decided something is listed below, with the stage it reached
+and its figures. Setup WNS and TNS are at SS in ``func`` (``bist`` where it
+differs), hold is the worst of every mode at FF, overflow is global-route
+overflow in gcells and DRC is the router's violation count. A dash marks a
+figure that the run did not produce. The record of each run is in the file
+named in the first column.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01_correlator_count.rst
+     - ee4b706
+     - partition placed, N = 8, 9, 10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,449 core at N = 8
+   * - r02_partition_first_route.rst
+     - 47f1fba
+     - partition routed
+     - -9.3
+     - -59
+     - -14.4
+     - 0
+     - 0
+     - 4,061 cells
+   * - r03_partition_closure.rst
+     - 1aa17dc
+     - partition routed
+     - +5.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,176 cells

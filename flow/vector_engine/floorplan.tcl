@@ -112,10 +112,26 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# The grid draws its M7 straps, a VDD and VSS pair each pitch centred from the offset on,
+# out to the die edge. Pins on M7 keep off them by the end-of-line keep-out, and the
+# wires that leave the pins keep their own tracks.
+set strap_pair  [expr {2 * $m7_width + $m7_spacing}]
+set strap_clear 0.4
+set strap_bands {}
+for {set x [expr {$m7_offset - $m7_width / 2}]} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
+  lappend strap_bands [list [expr {max(0.0, $x - $strap_clear)}] [expr {min($die_width, $x + $strap_pair + $strap_clear)}]]
+}
+
 # The clock enters in the channel at the middle of the south edge
 set track_offset 0.016
 set track_pitch  0.064
 set clock_x [expr {$track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch}]
+foreach band $strap_bands {
+  lassign $band left right
+  if {$clock_x > $left && $clock_x < $right} {
+    error [format "floorplan: the clock pin at %.3f um lies on an M7 strap" $clock_x]
+  }
+}
 place_pin -pin_name $clock_port -layer $edge_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 
 # Side pins can only leave the die between the rows, where the spine meets the west edge
@@ -128,7 +144,16 @@ set south_pins  [lsearch -all -inline -not -exact [ports_matching $south_pins] $
 set_io_pin_constraint -pin_names $west_pins  -region left:$rows_bottom-$rows_top
 set_io_pin_constraint -pin_names $north_pins -region top:$north_start-$north_end
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layer -exclude right:* -corner_avoidance 2.0
+
+set strap_exclusions {}
+foreach band $strap_bands {
+  lassign $band left right
+  foreach edge {bottom top} {
+    lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge $left $right]
+  }
+}
+place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layer -exclude right:* \
+  {*}$strap_exclusions -corner_avoidance 2.0
 
 # ----------------------------------------------------------------------------
 # Checks

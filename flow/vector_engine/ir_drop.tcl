@@ -3,8 +3,8 @@
 # Static IR drop of the top grid from the bumps
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] load.tcl]
-open_stage $build/4_place.odb
+source [file join [file dirname [info script]] corners.tcl]
+open_corners $build/final/$design.odb 1
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

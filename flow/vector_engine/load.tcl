@@ -51,7 +51,7 @@ proc read_checked_sdc {file} {
 
 # Kit views, the partition's abstract and its timing view of this mode, the design and its constraints
 proc open_stage {input} {
-  global design sdc views partition layout_dont_use platform
+  global design sdc views partition layout_dont_use platform signal_wire_layers
 
   read_kit
   read_lef $views/$partition.lef
@@ -66,7 +66,16 @@ proc open_stage {input} {
 
   read_checked_sdc $sdc
   source $platform/setRC.tcl
+  set_wire_rc -signal -layers $signal_wire_layers
   set_dont_use $layout_dont_use
+  source_layout_hooks
+}
+
+# Settings of the layout tool's own, kept with the tools
+proc source_layout_hooks {} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOKS)]
+  }
 }
 
 # The eight partitions, found by name, as a dict of index to instance
@@ -87,14 +96,49 @@ proc partition_instances {} {
   return [lsort -integer -stride 2 -index 0 $found]
 }
 
-# Fails on an unconstrained endpoint
-proc check_endpoints {} {
+# Fails on an unconstrained endpoint. An endpoint that check_setup lists but that a
+# set_max_delay bounds (the reset synchronizers' first stages) counts as constrained.
+# With -unstitched, scan inputs that have no net yet are allowed, since the chains are
+# stitched after global placement.
+proc check_endpoints {args} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints
   set report [utl::redirectStringEnd]
-  if {[regexp -nocase {unconstrained} $report]} {
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoint} $report -> count]} return
+
+  set unstitched 0
+  if {"-unstitched" in $args} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set scan_input [$inst findITerm SI]
+      if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} { incr unstitched }
+    }
+    puts "endpoints: $unstitched scan inputs are not stitched yet"
+  }
+
+  set scan_inputs 0
+  set open {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
+    if {[string match */SI $name]} {
+      incr scan_inputs
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set bound ""
+    if {[llength $pin] == 1} {
+      utl::redirectStringBegin
+      report_checks -to $pin -path_delay max
+      set bound [utl::redirectStringEnd]
+    }
+    if {[regexp {max_delay} $bound]} {
+      puts "endpoints: $name is bounded by a path delay"
+    } else {
+      lappend open $name
+    }
+  }
+  if {$scan_inputs > $unstitched || [llength $open] > 0} {
     puts -nonewline $report
-    error "endpoints: check_setup reports unconstrained endpoints"
+    error "endpoints: [expr {max(0, $scan_inputs - $unstitched) + [llength $open]}] of $count are unconstrained"
   }
 }
 

@@ -4,10 +4,40 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build/3_global_place.odb
+open_stage $build/5_scan_stitch.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Test enables
+# ----------------------------------------------------------------------------
+
+# Repairs in the functional mode leave the nets of ports under case analysis as they are,
+# so each partition pin of these ports gets a buffer of its own in the nearest spine row
+set rows_bottom {}
+set rows_top    {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$rows_bottom eq "" || [$box yMin] < $rows_bottom} { set rows_bottom [$box yMin] }
+  if {$rows_top eq ""    || [$box yMax] > $rows_top}    { set rows_top [$box yMax] }
+}
+
+foreach port $case_ports {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {min(max([$box yMin], $rows_bottom), $rows_top) / double($dbu)}]
+    set name [$inst getName]_$port
+    set buffer [insert_buffer -buffer_cell $case_port_buffer \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list $x $y] -buffer_name ${name}_buffer -net_name ${name}_net]
+    set_dont_touch $buffer
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -88,4 +118,4 @@ report_wns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout}
 
-save_stage 4_place
+save_stage 6_place

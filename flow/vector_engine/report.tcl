@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build/4_place.odb
+open_stage $build/6_place.odb
 estimate_parasitics -placement
 
 set report $::env(VE_REPORT)

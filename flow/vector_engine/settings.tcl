@@ -94,9 +94,72 @@ set partition_power_density 1.6
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 
+# Estimates price signal wires as M4 across and M5 along the partitions, where the spine's
+# long nets run, instead of the platform's average of the thin lower layers
+set signal_wire_layers {M4 M5}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density     0.45
 set setup_margin      0.0
+
+# Timing-driven placement repairs at an overflow of 0.3, while the cells still lie in heaps, and
+# kept 10,300 buffers from it on the first placed top. At 0 its repairs only steer the placement,
+# and repair_design buffers the settled placement once, which takes about 3,600.
+set place_kept_repairs 0.0
+
+# Test ports that case analysis holds in the functional mode, and the buffer that each
+# partition pin of theirs gets
+set case_ports        {scan_en test_mode}
+set case_port_buffer  BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------------
+
+set timing_corners    {SS FF}
+set setup_corner      SS
+set hold_corner       FF
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_slew    60
+set clock_max_skew    30
+
+# Insertion and skew limits across both levels, each partition's own tree included
+set clock_insertion_limit 600
+set clock_skew_limit      100
+
+# A clock with this many registers or fewer may be left without a tree by the builder
+set small_clock_sinks 10
+set small_clock_buffer BUFx4_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+
+set tree_setup_margin 10
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_setup_margin 5
+set route_bottom_layer M1
+set route_top_layer    M7
+set route_seed         1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_cells      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl
+# Clock trees of the top, balanced to the partitions
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corners $build/6_place.odb
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The builder reads each partition's own tree from its view (max_clock_tree_path on clk),
+# so the top registers come out balanced to the partitions' registers, not to their pins
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+detailed_placement
+constrain_built_tree
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Small clocks
+# ----------------------------------------------------------------------------
+
+# A clock port that still drives register clock pins itself gets one buffer, so that
+# every clock has a tree
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set net [[$block findBTerm $name] getNet]
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk}} {
+      lappend direct [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $direct] == 0} continue
+  if {[llength $direct] > $small_clock_sinks} {
+    error "clock tree: $name drives [llength $direct] clock pins without a tree"
+  }
+  insert_buffer -buffer_cell $small_clock_buffer -load_pins $direct \
+    -buffer_name ${name}_tree -net_name ${name}_tree_net
+  puts "clock tree: $name drove [llength $direct] clock pins itself and now has a buffer"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion across both levels
+# ----------------------------------------------------------------------------
+
+clock_insertion $setup_corner
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+
+report_clock_skew -setup -corner $setup_corner
+report_clock_skew -hold -corner $hold_corner
+report_corners
+
+save_routed_stage 7_clock_tree

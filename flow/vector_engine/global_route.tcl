@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing on M2 to M7 and repair on routed wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corners $build/8_tree_repair.odb 1
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_corners
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_endpoints
+
+report_clock_skew -setup -corner $setup_corner
+report_clock_skew -hold -corner $hold_corner
+report_corners
+report_checks -path_delay max -scenes $setup_corner -fields {slew cap fanout}
+
+save_routed_stage 9_global_route

@@ -433,30 +433,34 @@ The links in reset are described in the Interface Specification, section 2.4.
 5.1 Outline
 -----------
 
-The die is about 470 um wide and 230 um tall. The partitions stand in two rows
-of four, column ``c`` holding partition ``c`` in the north row and partition
-``c+4`` in the south row. A logic spine runs the full width between the rows
-and holds all top cells. Plain channels of 10 um separate the partitions of a
-row and hold no cells. The width is four partitions and three channels,
-4 x 110 + 3 x 10 = 470 um, and the height is two partitions and the spine,
-2 x 90 + 50 = 230 um.
+The partitions stand in two rows of four, column ``c`` holding partition
+``c`` in the north row and partition ``c+4`` in the south row. A logic spine
+runs the full width between the rows and holds all top cells. Plain channels
+of 10 um separate the partitions of a row and hold no cells. The width is
+four partitions and three channels, and the height is two partitions and the
+spine. The plan of 110 x 90 um partitions and a 50 um spine gave about
+470 x 230 um. As built, the partition is 109.5 x 90.2 um and the spine
+72 um, so the die is 473.9 x 258.9 um (run R04 in runs/).
 
 5.2 Partition size
 ------------------
 
-A partition holds 29,000 cells and four macros. At an assumed average of
-0.144 um\ :sup:`2` per cell the cells need 4,180 um\ :sup:`2`. The macros add
-2 x 8.36 x 28 + 2 x 8.36 x 42 = 1,170 um\ :sup:`2`. At 54% utilization of
-cells and macros the partition needs 9,900 um\ :sup:`2`, which is 110 um by
-90 um. The average cell area is an estimate to be replaced by the first
-synthesized area.
+A partition was planned at 29,000 cells and four macros. At an assumed
+average of 0.144 um\ :sup:`2` per cell the cells needed 4,180 um\ :sup:`2`,
+and the macros add 2 x 8.36 x 28 + 2 x 8.36 x 42 = 1,170 um\ :sup:`2`. At 54%
+utilization of cells and macros that is 9,900 um\ :sup:`2`, or 110 um by
+90 um. The floorplan stage derives the outline from the synthesized cell
+area, with flops counted at the area of their scan twins, at 54%. At N = 9
+the placed partition holds 4,032 um\ :sup:`2` of cells in a 9,685
+um\ :sup:`2` core (53.7%), and 55.2% after the clock tree and hold repair.
 
 5.3 Spine height
 ----------------
 
 The top routes horizontally only inside the spine, because the partitions
 block M1 to M6 and M8 carries power. The spine height is therefore set by the
-nets that cross its middle, between columns 1 and 2. These are about 1,300:
+nets that cross its middle, between columns 1 and 2. The plan counted about
+1,300:
 
 * 512 of permute stage 2, which joins columns 0 and 1 to columns 2 and 3 in
   both rows
@@ -467,7 +471,11 @@ nets that cross its middle, between columns 1 and 2. These are about 1,300:
 M2, M4 and M6 give 27.8, 20.8 and 15.6 horizontal tracks per um (pitches 36,
 48 and 64 nm). M2 is counted at a third, because the cells and rails of the
 spine take most of it. At 60% use that leaves 0.6 x (9.3 + 20.8 + 15.6) = 27
-tracks per um. The nets need 48 um, and the spine is 50 um tall.
+tracks per um, so 1,300 nets need 48 um. The first placed top had 1,817 nets
+across the middle, mainly wider broadcast buses than planned, and global
+routing overflowed 6,109, 545 and 260 gcells at spine heights of 50, 64 and
+72 um. The spine is 72 um, and the routed top has no global-routing
+overflow and no router violations (run R04).
 
 5.4 Partition placement and orientation
 ---------------------------------------
@@ -700,8 +708,7 @@ has a buffer tree of its own.
 8 Cell budget
 =============
 
-The planned cell counts are given below. Synthesized counts will be added
-after the first synthesis.
+The planned cell counts are given below.
 
 ==============================================================  ============  ============
 Unit                                                            Level         Planned
@@ -721,6 +728,36 @@ Exchange and broadcast repeaters, clock tree                    top           1,
 **Top total**                                                   top           **16,000**
 **Engine as placed** (8 x 29,000 + 16,000)                                    **248,000**
 ==============================================================  ============  ============
+
+The counts as built are given below, by level, at N = 9. Placed counts are
+after placement and its repair, routed counts include the clock trees and
+hold buffers.
+
+=====================  ============  ==========  ==========
+Level                  Synthesized   Placed      Routed
+=====================  ============  ==========  ==========
+``lane_pair``          23,643        25,413      27,108
+``vector_engine``      35,542        39,813      41,367
+Engine (8 x + top)     224,686       243,117     258,231
+=====================  ============  ==========  ==========
+
+A trial synthesis of the partition with its hierarchy kept, at N = 8 and one
+threshold voltage, gave these unit counts: MAC lanes 11,740, correlator bank
+8,424, ACS array 3,373, register bank with operands and write pipeline 1,678,
+survivor store 517, lane ALU 399 and about 1,100 of control and clock gates.
+The correlator bank is twice its plan, because every correlator carries
+20-bit I and Q sums and hold registers with their read-out. The top's
+Viterbi control came to about 13,900 cells in its own trial synthesis,
+against 3,000 planned for the code generators, branch metrics and traceback,
+mostly in the 1,024-bit decoded-bit buffer (5,400) and the best-state search
+(4,000). The top's 35,542 cells therefore exceed its planned 16,000, while
+the partition stays under its planned 29,000.
+
+N was set to 9 from the first placed partition and the first placed top
+(run R01), which then held 45,690 cells. After the top's placement settings
+were corrected it holds 39,813, and N = 10 would place about 252,300 against
+243,117 at N = 9. The two lie within the 6,000 cells by which the top's count
+moved between placement settings (run R04), so N stays at 9.
 
 9 Status
 ========

@@ -48,3 +48,12 @@ named in the first column.
      - 0
      - 0
      - 4,176 cells
+   * - r04_top_first_route.rst
+     - b1ad079
+     - top routed, flat GDS
+     - +185.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 6,453 cells

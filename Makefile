@@ -213,3 +213,34 @@ reset-xcheck-fail-test: tests/faults/xcheck_level_unreset.patch tb/reset_xcheck_
 
 $(XCHECK_FAULT)/check/passed:
 	$(call reset_xcheck,$(XCHECK_FILES))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_FULL := signoff run -j 8
+
+.PHONY: signoff signoff-lane_pair signoff-vector_engine
+
+# The partition's run is the one that the top's levels check reads
+signoff-lane_pair: lane_pair-final lane_pair-views lane_pair-ir-drop
+	$(SIGNOFF_FULL) signoff/lane_pair.toml --out $(BUILD)/signoff/lane_pair
+
+signoff-vector_engine: vector_engine-final
+	$(SIGNOFF_FULL) signoff/vector_engine.toml --out $(BUILD)/signoff/vector_engine
+
+# Every level rebuilt, both whole runs, then the own checks; every step runs
+SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
+                 scan-simulation reset-xcheck reset-xcheck-fail-test \
+                 floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/failed_steps
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff/failed_steps; \
+	done
+	@if [ -s $(BUILD)/signoff/failed_steps ]; then \
+	  echo "SIGNOFF STEPS FAILED: $$(tr '\n' ' ' < $(BUILD)/signoff/failed_steps)"; exit 1; fi
+	@echo "SIGNOFF STEPS PASSED"

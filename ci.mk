@@ -38,8 +38,9 @@ ci:
 # Sign-off of the sources
 # ----------------------------------------------------------------------------
 
+# Mutants draw over every module of the design, the partition's included
 ci-design-vector_engine:
-	$(SIGNOFF) signoff/vector_engine.toml --only lock,design,bench --out $(CI_OUT)/ci_vector_engine
+	signoff run -j 8 signoff/vector_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_vector_engine
 
 ci-design-lane_pair:
 	$(SIGNOFF) signoff/lane_pair.toml --only lock,design,bench --out $(CI_OUT)/ci_lane_pair

@@ -57,3 +57,12 @@ named in the first column.
      - 0
      - 0
      - 6,453 cells
+   * - r05_mutants.rst
+     - 6d1fde2
+     - testbench, mutants 23 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -66,3 +66,12 @@ named in the first column.
      - -
      - -
      - -
+   * - r06_partition_signoff.rst
+     - 9ec0714
+     - partition signed off
+     - +5.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,176 cells

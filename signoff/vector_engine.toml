@@ -174,6 +174,20 @@ from   = ["u_ring.status_snapshot_q"]
 reason = "the status snapshot is held while the synchronized request is up, and the ring side copies it only on that request"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "op_data[76]", "op_data[77]", "op_data[78]", "op_data[79]", "op_data[80]",
+  "op_data[81]", "op_data[82]", "op_data[83]", "op_data[84]", "op_data[85]",
+  "op_data[86]", "op_data[87]", "op_data[88]", "op_data[89]", "op_data[90]",
+  "op_data[91]", "op_data[92]", "op_data[93]", "op_data[94]", "op_data[95]"
+]
+reason = "reserved bits of the operation word, which every operation ignores (Complex Vector Engine Interface Specification, section 3)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

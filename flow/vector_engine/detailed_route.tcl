@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # detailed_route.tcl
-# Detailed routing on M1 to M7
+# Detailed routing on M2 to M7
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]

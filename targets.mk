@@ -5,7 +5,7 @@
 
 BUILD         ?= build
 TARGETS_BUILD ?= $(BUILD)/targets
-TARGETS_STAGE ?= partition routed, top placed with estimated parasitics
+TARGETS_STAGE ?= both levels routed, extracted parasitics
 PYTHON        ?= python3
 
 .PHONY: targets targets-flat targets-slvt targets-idle-power targets-fail-tests targets-always
@@ -19,10 +19,8 @@ LP_TARGET_NETLIST ?= $(BUILD)/lane_pair/final/lane_pair.v
 LP_TARGET_SPEF_SS ?= $(BUILD)/lane_pair/final/lane_pair.spef
 LP_TARGET_SPEF_FF ?= $(LP_TARGET_SPEF_SS)
 
-# Until the top is routed, its netlist and parasitics come from the placed database
-VE_TARGET_DB      ?= $(BUILD)/vector_engine/4_place.odb
-VE_TARGET_NETLIST ?= $(TARGETS_BUILD)/estimated/vector_engine.v
-VE_TARGET_SPEF_SS ?= $(TARGETS_BUILD)/estimated/vector_engine.spef
+VE_TARGET_NETLIST ?= $(BUILD)/vector_engine/final/vector_engine.v
+VE_TARGET_SPEF_SS ?= $(BUILD)/vector_engine/final/vector_engine.spef
 VE_TARGET_SPEF_FF ?= $(VE_TARGET_SPEF_SS)
 
 FLAT_SDC    ?= constraints/vector_engine.sdc

@@ -244,3 +244,24 @@ signoff:
 	@if [ -s $(BUILD)/signoff/failed_steps ]; then \
 	  echo "SIGNOFF STEPS FAILED: $$(tr '\n' ' ' < $(BUILD)/signoff/failed_steps)"; exit 1; fi
 	@echo "SIGNOFF STEPS PASSED"
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# Views of both levels, the constraints by mode and the partition's port budgets, collected
+# with the checksum of each file
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_FILES := $(LP_VIEWS)/lane_pair.lef $(foreach corner,SS TT FF,$(LP_VIEWS)/lane_pair_$(corner).lib) \
+                 $(LP_BUILD)/stream/lane_pair.gds $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef \
+                 $(VE_HANDOFF)/vector_engine.lef $(foreach corner,SS TT FF,$(VE_HANDOFF)/vector_engine_$(corner).lib) \
+                 $(VE_BUILD)/final/vector_engine_top.gds $(VE_BUILD)/final/vector_engine.gds \
+                 $(VE_BUILD)/final/vector_engine.v $(VE_BUILD)/final/vector_engine.spef \
+                 $(wildcard constraints/*.sdc)
+
+.PHONY: handoff
+handoff: lane_pair-final lane_pair-views vector_engine-final vector_engine-handoff-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST

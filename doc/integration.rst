@@ -10,28 +10,62 @@ them side by side. It holds eight hardened ``lane_pair`` partitions and 32
 SRAM macros of the ASAP7 kit, routes signals on M1 to M7 and carries its
 supply on M8 and M9. The east edge abuts the second engine and has no pins.
 Ports, links and registers are given in the Interface Specification, and the
-test ports in the Test Port Description.
+test ports in the BIST and Scan Port Description.
 
 2 Hand-off views
 ================
 
-The views below are built by ``make`` from the repository and are not kept in
-it. Each is written by the flow stage named in the table.
+``make handoff`` builds both levels from the repository and collects their
+views in ``build/handoff/``. None of them is kept in the repository. The
+folder also holds ``MANIFEST``, which gives the SHA-256 sum of every file in
+the form that ``sha256sum -c`` reads.
 
-=====================  ==========================================  ==================================
-View                   Level                                       Written by
-=====================  ==========================================  ==================================
-GDS                    ``lane_pair``, ``vector_engine``, flat      GDS merge after fill
-LEF abstract           ``lane_pair``, ``vector_engine``            partition and top view stages
-Liberty (SS, TT, FF)   ``lane_pair``, ``vector_engine``            one session per corner
-Netlist                both levels, with scan                      final stage of each level
-SPEF                   both levels                                 final stage of each level
-SDC                    ``constraints/vector_engine.sdc`` by mode   committed
-=====================  ==========================================  ==================================
+The files of the folder and the make target that writes each are listed
+below.
 
-The Liberty views are written from the constraints without their driving
-cell, because the timer counts a port driver into every arc. A view holds
-the timing of one corner only.
+=========================  =============================================  ===============================
+File                       Contents                                       Make target
+=========================  =============================================  ===============================
+``lane_pair.lef``          partition abstract, M1 to M6 closed, supply    ``lane_pair-views``
+                           pins on the M6 straps
+``lane_pair_SS.lib``,      partition timing view of each corner           ``lane_pair-views``
+``lane_pair_TT.lib``,
+``lane_pair_FF.lib``
+``lane_pair.gds``          routed partition with the kit's cells          ``lane_pair-final``
+``lane_pair.v``            routed partition netlist with scan             ``lane_pair-final``
+``lane_pair.spef``         partition parasitics                           ``lane_pair-final``
+``lane_pair.sdc``          partition constraints and port budgets         committed
+``vector_engine.lef``      top abstract, M1 to M9 closed, supply pins     ``vector_engine-handoff-views``
+                           on the full M9 straps
+``vector_engine_SS.lib``,  top timing view of each corner                 ``vector_engine-handoff-views``
+``vector_engine_TT.lib``,
+``vector_engine_FF.lib``
+``vector_engine_top.gds``  routed top with ``lane_pair`` left empty       ``vector_engine-final``
+``vector_engine.gds``      flat stream, ``lane_pair`` drawn in its cell   ``vector_engine-final``
+``vector_engine.v``        routed top netlist with scan, partitions as    ``vector_engine-final``
+                           cells
+``vector_engine.spef``     parasitics of the top's own nets               ``vector_engine-final``
+``vector_engine.sdc``      top constraints of the three modes             committed
+=========================  =============================================  ===============================
+
+Flat timing reads ``vector_engine.spef`` for the top and ``lane_pair.spef``
+once for each of the eight instances. The partition's port budgets are
+derived in the Specification, section 6, and stand in ``lane_pair.sdc``. Both
+constraint files place their port delays at the mean register clock arrival
+through the port budget helper of the sign-off command, which must be
+installed where they are read.
+
+Each Liberty view holds the timing of one corner only, written in a session
+of its own. The views are written from the functional constraints without
+their driving cells, because the timer counts a port driver into every arc.
+The top's views time the partitions by their views of the same corner. The
+SRAM macros have a typical view only, which stands in at every corner, so
+SS and FF arcs through a macro are estimates. The top's timing model leaves
+out path exceptions given with ``-to``, which the constraints use only for
+the crossings between ``clk`` and ``ring_clk`` inside the engine.
+
+The kit has no layout for the SRAM macros, so their cells are empty in every
+stream.
 
 3 Clocks
 ========
@@ -78,5 +112,5 @@ rail at least that density over the engine.
 ======
 
 The engine's 116 scan chains, their lengths and the memory test are given in
-the Test Port Description. The memory test is started and read over the
+the BIST and Scan Port Description. The memory test is started and read over the
 ring and needs no other port.

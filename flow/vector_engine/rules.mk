@@ -27,7 +27,8 @@ VE_ENV    := VE_BUILD=$(VE_BUILD) VE_SDC=$(VE_SDC) VE_NETLIST=$(VE_NETLIST) SIGN
         vector_engine-scan-swap vector_engine-global-place vector_engine-scan-stitch \
         vector_engine-place vector_engine-reports vector_engine-picture \
         vector_engine-clock-tree vector_engine-tree-repair vector_engine-global-route \
-        vector_engine-route vector_engine-fill vector_engine-final vector_engine-ir-drop
+        vector_engine-route vector_engine-fill vector_engine-final vector_engine-ir-drop \
+        vector_engine-handoff-views
 
 # ----------------------------------------------------------------------------
 # Placed partition views
@@ -115,9 +116,9 @@ VE_GDS  := PLATFORM_DIR=$(LP_KIT) GDS_DESIGN=vector_engine GDS_PARTITION=lane_pa
            GDS_DEF=$(VE_BUILD)/final/vector_engine.def GDS_LEFS="$(VE_LEFS)" GDS_CELLS="$(LP_GDS)"
 
 $(VE_BUILD)/final/vector_engine.gds: $(VE_FLOW)/gds_merge.py $(VE_BUILD)/final/vector_engine.def \
-                                     $(LP_VIEWS)/lane_pair.lef $(LP_BUILD)/final/lane_pair.gds
+                                     $(LP_VIEWS)/lane_pair.lef $(LP_BUILD)/stream/lane_pair.gds
 	$(call content_step,$(VE_GDS) GDS_OUT=$@ GDS_EMPTY="^fake" \
-	  GDS_PARTITION_STREAM=$(LP_BUILD)/final/lane_pair.gds klayout -zz -r $<)
+	  GDS_PARTITION_STREAM=$(LP_BUILD)/stream/lane_pair.gds klayout -zz -r $<)
 
 $(VE_BUILD)/final/vector_engine_top.gds: $(VE_FLOW)/gds_merge.py $(VE_BUILD)/final/vector_engine.def $(LP_VIEWS)/lane_pair.lef
 	$(call content_step,$(VE_GDS) GDS_OUT=$@ GDS_EMPTY="^(fake|lane_pair)" klayout -zz -r $<)
@@ -127,23 +128,40 @@ $(VE_BUILD)/reports/ir_drop.rpt: $(VE_FLOW)/ir_drop.tcl $(VE_CORNERS) $(VE_BUILD
 	$(call layout_stage,$<,$(VE_BACK_ENV) VE_REPORT=$@)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract, then one Liberty per corner, each in a session of its own with the partition's
+# view of the same corner
+VE_HANDOFF := $(VE_BUILD)/handoff
+
+$(VE_HANDOFF)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl $(VE_FLOW)/corners.tcl $(VE_FLOW)/settings.tcl \
+                                   $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_VIEWS)/lane_pair.lef \
+                                   $(LP_VIEWS)/lane_pair_%.lib $(VE_BUILD)/final/vector_engine.odb \
+                                   $(VE_BUILD)/final/vector_engine.spef
+	$(call layout_stage,$<,$(VE_BACK_ENV) VE_CORNER=$* VE_HANDOFF=$(VE_HANDOFF))
+
+$(VE_HANDOFF)/vector_engine.lef: $(VE_HANDOFF)/vector_engine_SS.lib ;
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-vector_engine-views:        $(foreach mode,$(MODES),$(VE_VIEWS)/lane_pair_$(mode).lib)
-vector_engine-floorplan:    $(VE_BUILD)/1_floorplan.odb
-vector_engine-power-grid:   $(VE_BUILD)/2_power_grid.odb
-vector_engine-scan-swap:    $(VE_BUILD)/3_scan_swap.odb
-vector_engine-global-place: $(VE_BUILD)/4_global_place.odb
-vector_engine-scan-stitch:  $(VE_BUILD)/5_scan_stitch.odb
-vector_engine-place:        $(VE_BUILD)/6_place.odb
-vector_engine-reports:      $(foreach mode,$(MODES),$(VE_BUILD)/reports/timing_$(mode).rpt)
-vector_engine-picture:      $(VE_BUILD)/vector_engine.png
-vector_engine-clock-tree:   $(VE_BUILD)/7_clock_tree.odb
-vector_engine-tree-repair:  $(VE_BUILD)/8_tree_repair.odb
-vector_engine-global-route: $(VE_BUILD)/9_global_route.odb
-vector_engine-route:        $(VE_BUILD)/10_detailed_route.odb
-vector_engine-fill:         $(VE_BUILD)/11_fill.odb
-vector_engine-final:        $(VE_BUILD)/reports/final.rpt $(VE_BUILD)/final/vector_engine.gds \
-                            $(VE_BUILD)/final/vector_engine_top.gds
-vector_engine-ir-drop:      $(VE_BUILD)/reports/ir_drop.rpt
+vector_engine-views:         $(foreach mode,$(MODES),$(VE_VIEWS)/lane_pair_$(mode).lib)
+vector_engine-floorplan:     $(VE_BUILD)/1_floorplan.odb
+vector_engine-power-grid:    $(VE_BUILD)/2_power_grid.odb
+vector_engine-scan-swap:     $(VE_BUILD)/3_scan_swap.odb
+vector_engine-global-place:  $(VE_BUILD)/4_global_place.odb
+vector_engine-scan-stitch:   $(VE_BUILD)/5_scan_stitch.odb
+vector_engine-place:         $(VE_BUILD)/6_place.odb
+vector_engine-reports:       $(foreach mode,$(MODES),$(VE_BUILD)/reports/timing_$(mode).rpt)
+vector_engine-picture:       $(VE_BUILD)/vector_engine.png
+vector_engine-clock-tree:    $(VE_BUILD)/7_clock_tree.odb
+vector_engine-tree-repair:   $(VE_BUILD)/8_tree_repair.odb
+vector_engine-global-route:  $(VE_BUILD)/9_global_route.odb
+vector_engine-route:         $(VE_BUILD)/10_detailed_route.odb
+vector_engine-fill:          $(VE_BUILD)/11_fill.odb
+vector_engine-final:         $(VE_BUILD)/reports/final.rpt $(VE_BUILD)/final/vector_engine.gds \
+                             $(VE_BUILD)/final/vector_engine_top.gds
+vector_engine-ir-drop:       $(VE_BUILD)/reports/ir_drop.rpt
+vector_engine-handoff-views: $(VE_HANDOFF)/vector_engine.lef $(foreach corner,SS TT FF,$(VE_HANDOFF)/vector_engine_$(corner).lib)

@@ -75,3 +75,12 @@ named in the first column.
      - 0
      - 0
      - 4,176 cells
+   * - r07_flat_targets.rst
+     - 44a35f9
+     - flat timing, both levels routed
+     - +23.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - -

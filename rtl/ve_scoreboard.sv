@@ -38,8 +38,9 @@ module ve_scoreboard
   // A write enters one below its edge, so the latest edge never needs an entry.
   localparam int TOP = EDGES - 1;
 
-  logic [TOP:1] valid_q [2];
-  logic [5:0]   addr_q  [2][TOP:1];
+  // Packed, so that synthesis and the RTL name each register bit alike
+  logic [1:0][TOP:1]      valid_q;
+  logic [1:0][TOP:1][5:0] addr_q;
 
   // Lookups
   always_comb begin

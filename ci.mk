@@ -38,9 +38,9 @@ ci:
 # Sign-off of the sources
 # ----------------------------------------------------------------------------
 
-# Mutants draw over every module of the design, the partition's included
+# Mutants draw over every module of the design, the partition's included; coverage holds from the RTL freeze on
 ci-design-vector_engine:
-	signoff run -j 8 signoff/vector_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_vector_engine
+	signoff run -j 8 signoff/vector_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_vector_engine
 
 ci-design-lane_pair:
 	$(SIGNOFF) signoff/lane_pair.toml --only lock,design,bench --out $(CI_OUT)/ci_lane_pair

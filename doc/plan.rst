@@ -762,6 +762,34 @@ moved between placement settings (run R04), so N stays at 9.
 9 Status
 ========
 
-No synthesis, layout, timing or power run has been made yet. Every figure in
-this document is planned or estimated, and the figures that depend on the
-macros' typical-only models are estimates.
+9.1 RTL freeze
+--------------
+
+The RTL is frozen at commit a42dbe4, whose last change packed the
+scoreboard's register arrays so that the sign-off rtl check pairs every
+register. Later changes to the RTL need the review and an ECO of their own.
+The frozen outlines are given below.
+
+=================  =================  ==============  ======================
+Level              Die (um)           Die area (um2)  Core (um)
+=================  =================  ==============  ======================
+``lane_pair``      110.862 x 91.260   10,117          108.702 x 89.100
+``vector_engine``  473.904 x 258.930  122,708         spine 473.904 x 63.450
+=================  =================  ==============  ======================
+
+The partition's core follows from its synthesized cells, with every flop
+counted at the area of its scan twin, and its four macros at 54%
+utilization: (4,060 + 1,170) / 0.54 = 9,685 um\ :sup:`2`, at the plan's
+aspect of 110 to 90, with a 1.08 um margin to the die edge. The top's width
+is four partitions and three channels of 10.15 um; its height is two
+partitions and the 76.4 um between them, which holds the 72.1 um spine,
+whose cell rows take 63.45 um, and a 2.15 um band beside each row of
+partitions.
+
+9.2 Runs
+--------
+
+The runs that set or checked the figures of this document are recorded in
+the repository's runs/ folder, with their commits. Figures that time paths
+through the SRAM macros rest on the macros' typical-only views and are
+estimates.

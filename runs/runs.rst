@@ -84,3 +84,12 @@ named in the first column.
      - 0
      - 0
      - -
+   * - r08_top_signoff_frozen.rst
+     - a42dbe4
+     - top whole sign-off: levels failed, mutants open
+     - +166.2 (flat +23.9)
+     - 0
+     - +8.8 (flat +0.9)
+     - 0
+     - 0
+     - 6,585 cells

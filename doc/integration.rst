@@ -52,8 +52,8 @@ Flat timing reads ``vector_engine.spef`` for the top and ``lane_pair.spef``
 once for each of the eight instances. The partition's port budgets are
 derived in the Specification, section 6, and stand in ``lane_pair.sdc``. Both
 constraint files place their port delays at the mean register clock arrival
-through the port budget helper of the sign-off command, which must be
-installed where they are read.
+through the port budget procedure that the sign-off command installs
+(/opt/signoff/sdc.tcl), which must be present where they are read.
 
 Each Liberty view holds the timing of one corner only, written in a session
 of its own. The views are written from the functional constraints without

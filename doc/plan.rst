@@ -635,9 +635,9 @@ south row on M7 and runs as a balanced tree along the spine.
 The macros need 50 ps of hold on all inputs at all corners, 58 ps with the
 uncertainty. A flop and a BIST mux close by arrive at about 42 ps at FF. The
 macro clock pins are therefore fed about 40 ps ahead of the flops, which
-gives about 82 ps. The lead costs 40 ps on the short paths into the macro
-pins and gives 40 ps to the register read. Hold buffers remain where the
-routed clock falls short of the lead, and 1,000 cells per partition are
+gives about 82 ps. This early clock costs 40 ps on the short paths into the
+macro pins and gives 40 ps to the register read. Hold buffers remain where
+the routed clock arrives less early, and 1,000 cells per partition are
 budgeted for them.
 
 6.5 Power, IR drop and threshold

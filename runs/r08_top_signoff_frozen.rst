@@ -46,3 +46,9 @@ cells; idle standard-cell power 12.96% of full load. The hold margin at FF
 is thin. The IR drop now includes the partitions' own power and lies 0.09
 points under the top's share. Figures on paths through the macros rest on
 their typical-only views and are estimates.
+
+The partition's whole run on the frozen RTL then ended ``SIGNOFF PASS
+lane_pair: 27 passed`` (lane_pair_signoff.txt), and
+``signoff run signoff/vector_engine.toml --only levels`` passed on it. The
+top's whole run was not repeated, so its last whole verdict remains the FAIL
+above, with levels now passing on its own and mutants open.

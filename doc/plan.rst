@@ -737,8 +737,8 @@ hold buffers.
 Level                  Synthesized   Placed      Routed
 =====================  ============  ==========  ==========
 ``lane_pair``          23,643        25,413      27,108
-``vector_engine``      35,542        39,813      41,367
-Engine (8 x + top)     224,686       243,117     258,231
+``vector_engine``      35,566        39,657      43,306
+Engine (8 x + top)     224,710       242,961     260,170
 =====================  ============  ==========  ==========
 
 A trial synthesis of the partition with its hierarchy kept, at N = 8 and one
@@ -750,13 +750,13 @@ The correlator bank is twice its plan, because every correlator carries
 Viterbi control came to about 13,900 cells in its own trial synthesis,
 against 3,000 planned for the code generators, branch metrics and traceback,
 mostly in the 1,024-bit decoded-bit buffer (5,400) and the best-state search
-(4,000). The top's 35,542 cells therefore exceed its planned 16,000, while
+(4,000). The top's 35,566 cells therefore exceed its planned 16,000, while
 the partition stays under its planned 29,000.
 
 N was set to 9 from the first placed partition and the first placed top
 (run R01), which then held 45,690 cells. After the top's placement settings
-were corrected it holds 39,813, and N = 10 would place about 252,300 against
-243,117 at N = 9. The two lie within the 6,000 cells by which the top's count
+were corrected it holds 39,657 on the frozen RTL, and N = 10 would place
+about 252,100 against 242,961 at N = 9. The two lie within the 6,000 cells by which the top's count
 moved between placement settings (run R04), so N stays at 9.
 
 9 Status

@@ -35,7 +35,7 @@ stays open (R05).
    Clock latency / skew (top registers)   356 ps / 25.4 ps
    Static IR drop, top's share            2.41% (limit 2.5%)
    Power on the workload window           125.2 mW
-   Cells synthesized / placed and routed  35,566 / 43,306
+   Cells synthesized / placed / routed    35,566 / 39,657 / 43,306
    Router violations / DRC                0 / 0
    =====================================  ======================
 

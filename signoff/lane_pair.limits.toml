@@ -29,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the RTL freeze: cells and macros at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10118                        # 110.862 x 91.260 um

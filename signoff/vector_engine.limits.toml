@@ -101,3 +101,8 @@ min = 0.25
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4000
+
+# Outline at the RTL freeze: two rows of four partitions, 10.15 um channels, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 122710                       # 473.904 x 258.930 um

@@ -8,9 +8,10 @@ Complex Vector Engine Integration Notes
 ``vector_engine`` is a hard macro for the modem baseband, which places two of
 them side by side. It holds eight hardened ``lane_pair`` partitions and 32
 SRAM macros of the ASAP7 kit, routes signals on M1 to M7 and carries its
-supply on M8 and M9. The east edge abuts the second engine and has no pins.
-Ports, links and registers are given in the Interface Specification, and the
-test ports in the BIST and Scan Port Description.
+supply on M8 and M9. The die is 473.904 um wide and 258.930 um tall. The
+east edge abuts the second engine and has no pins. Ports, links and
+registers are given in the Interface Specification, and the test ports in
+the BIST and Scan Port Description.
 
 2 Hand-off views
 ================
@@ -67,30 +68,184 @@ the crossings between ``clk`` and ``ring_clk`` inside the engine.
 The kit has no layout for the SRAM macros, so their cells are empty in every
 stream.
 
-3 Clocks
+3 Outline and abutment
+======================
+
+3.1 Pins
+--------
+
+The partitions stand in two rows of four, with the spine of top cells
+between them (Specification, section 5). Every signal pin lies on the west,
+north or south edge. The pins of the layout of run R08 are listed below by
+edge.
+
+=====  ====================================================  ====  ======  ======================================
+Edge   Ports                                                 Pins  Layers  Stretch
+=====  ====================================================  ====  ======  ======================================
+West   ``op_*``, ``ring_clk``, ``ring_rst_n``, ``ring_in``   116   M4, M6  y = 97.8 to 161.2 um, beside the spine
+       and ``ring_out``
+North  ``smp_*`` and ``res_*``                               260   M7      x = 222.5 to 278.9 um
+South  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,       236   M7      x = 3.5 to 471.8 um
+       ``scan_in`` and ``scan_out``
+East   none                                                  0
+=====  ====================================================  ====  ======  ======================================
+
+3.2 East edge
+-------------
+
+The east edge abuts the second engine. The floorplan stage places no pin on
+it and stops with an error if one lands there. What reaches this edge is
+listed below, from the floorplan and the abstract.
+
+=====================================  ================================================================
+Item                                   At the east edge (x = 473.904 um)
+=====================================  ================================================================
+Signal pins                            none
+``u_lane_pair_3``, ``u_lane_pair_7``   end at x = 473.742 um, 0.162 um inside the edge
+Spine cell rows, y = 97.74 to          run to the edge, where their M1 and M2 rails are VDD and VSS pin
+161.19 um                              shapes, 118 of each net on each layer
+M8 straps                              run to the edge, where they are pin shapes, 12 of each net
+M7 and M9 straps                       end inside, the last at x = 467.47 um (M7) and 472.40 um (M9)
+Routing obstruction                    M1 to M9 over the whole die
+=====================================  ================================================================
+
+The second engine must meet this edge with a side that has no signal pin and
+no shape of the other net where a rail or an M8 strap ends. A second copy of
+this macro does both when it is placed MY with its east edge against
+this one, because a mirror about the y axis keeps each rail and M8 strap at
+its height, so VDD meets VDD and VSS meets VSS. The chip reaches the engine
+from the west, north and south edges only, and routes nothing over it.
+
+4 Clocks
 ========
 
-``clk`` enters at the middle of the south edge and ``ring_clk`` on the west
-edge. The two clocks are asynchronous. Port delays count from the mean clock
-arrival at the engine's port registers, which the clock tree puts about
-450 ps after the ``clk`` pin. The chip's clock distribution must deliver the
-port clocks of the control DSP and the sample memory at that same arrival.
-Measured from the ``clk`` pin instead, the budgets would leave too little for
-``op_ready`` and would need hold delay on every input.
+4.1 Clock pins
+--------------
+
+The engine has two clocks, which are asynchronous to each other. They are
+listed below.
+
+============  ===================================  ======================================
+Clock         Pin                                  Period
+============  ===================================  ======================================
+``clk``       south edge, M7, x = 236.944 um       1.176 ns (850 MHz) in func and bist,
+                                                   10 ns in shift
+``ring_clk``  west edge, M4                        10 ns (100 MHz) in all modes
+============  ===================================  ======================================
+
+``clk`` enters at the middle of the south edge and is carried on M7 over the
+south row to the spine centre. Both clocks are timed with 35 ps of setup and
+8 ps of hold uncertainty. The constraints drive each input, the clocks and
+resets included, from a ``BUFx4_ASAP7_75t_R``, and load each output with
+10 fF.
 
 In scan shift both clocks run at 100 MHz. ``scan_en`` opens every clock gate
 and ``test_mode`` routes the macros' read data from their bypass registers.
 
-4 Resets
+4.2 Clock arrival at the port registers
+---------------------------------------
+
+The port budgets of the Interface Specification, section 1, count from the
+mean clock arrival at the engine's port registers, not from the clock pins.
+This holds for the links, the ring and the scan ports. The sign-off clocks
+check also holds each port register within 5% of the period of that mean,
+which is 58.8 ps at 1.176 ns. The arrivals measured on the routed top in the
+sign-off run of run R08 are listed below.
+
+============  ==============  ======  ======  ======  ===============================
+Clock         Port registers  SS      TT      FF      Largest distance from the mean
+============  ==============  ======  ======  ======  ===============================
+``clk``       1,259           356 ps  272 ps  227 ps  11.5 ps at SS
+``ring_clk``  55              117 ps  87 ps   72 ps   1.0 ps at SS
+============  ==============  ======  ======  ======  ===============================
+
+The plan put the ``clk`` arrival at about 450 ps (Specification, section 6.3),
+and the tree as built arrives earlier. Across both levels the tree has 269 to
+385 ps of insertion and 78.8 ps of skew at SS (flat timing of run R08).
+
+The chip's clock distribution must clock the registers of the control DSP
+and the sample memory that face these links at the same time as the
+engine's port registers. The engine's ``clk`` pin is therefore balanced as a
+sink with the insertion of the table at each corner, and ``ring_clk`` in the
+same way for the neighbours on the ring. Any difference between the two
+arrivals comes out of the 590 ps or 470 ps that the outside has. Measured
+from the ``clk`` pin instead, the budgets would leave too little for
+``op_ready`` and would need hold delay on every input (Design Review,
+finding S4).
+
+The Liberty views give the setup, hold and output arcs of each port against
+the ``clk`` or ``ring_clk`` pin, with the engine's tree inside them, so
+chip-level timing with these views sees the arrival as built.
+
+5 Resets
 ========
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and pass two-flop
-synchronizers inside. Each must stay low for at least four cycles of its
-running clock. Either may be applied alone: the links close while the logic
-behind them is in reset, and ``op_ready`` rises only when the configuration
-shadows hold the ring registers again.
+5.1 Reset pins
+--------------
 
-5 Configuration ring
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low and asynchronous at the pins, and each passes a
+two-flop synchronizer in its own domain. The flip-flops behind them have a
+synchronous reset or none, so a reset takes effect only on clock edges. The
+pins are listed below.
+
+================  ============  ==============  =====================  ================================
+Pin               Domain        Pin place       Synchronizer           Held low for at least
+================  ============  ==============  =====================  ================================
+``rst_n``         ``clk``       south edge, M7  ``u_core_reset_sync``  4 ``clk`` cycles, clock running
+``ring_rst_n``    ``ring_clk``  west edge, M4   ``u_ring_reset_sync``  4 ``ring_clk`` cycles, clock
+                                                                       running
+================  ============  ==============  =====================  ================================
+
+Inside the engine each pin is timed only to its synchronizer, within one
+``clk`` period of the pin and with no hold check. The chip therefore needs no
+timed relation between a reset edge and either clock.
+
+5.2 Power-on
+------------
+
+At power-on both clocks must run while both resets are low. The resets may
+be released in either order, and the testbench releases ``ring_rst_n``
+first. ``op_ready`` rises once both domains are out of reset and the
+configuration shadows hold the reset values of the ring registers, and the
+first operation can be accepted in that cycle. A STATUS read that shows
+``core_ready`` and ``cfg_synced`` confirms this state over the ring
+(Interface Specification, section 4.2).
+
+The ring domain leaves reset two ``ring_clk`` edges after ``ring_rst_n``
+rises, and the bytes on ``ring_in`` before then are ignored. The ring master
+must start its first frame after that. In run R08 the testbench started a
+STATUS read in the first cycle after the release, and the engine dropped it.
+
+5.3 One reset alone
+-------------------
+
+A core reset alone may be applied at any time, in mid-traffic too. While it
+lasts ``op_ready``, ``smp_ready`` and ``res_valid`` are low. Operations
+already accepted are lost with their remaining sample and result beats, so
+the control DSP and the sample memory must start their streams afresh
+(Interface Specification, section 2.4). A running memory test is aborted.
+The ring registers keep their values and are copied again into the core
+shadows before ``op_ready`` rises. The ring domain launches that copy, so
+``ring_clk`` must run and ``ring_rst_n`` must be high for ``op_ready`` to rise
+again. In run R08 the testbench, with its operations waiting, saw the first
+one accepted 3 ``clk`` cycles after ``rst_n`` rose.
+
+A ring reset alone returns the ring registers to their reset values, so all
+configuration written over the ring must be written again. The defaults
+reach the core shadows with the next transfer, in the same order as a ring
+write. The links keep running and a memory test continues. While the ring
+domain is in reset, ``ring_out`` sends idle bytes (0x00) and ``ring_in`` is
+ignored, so a frame that passes through the engine then is lost and must be
+sent again. STATUS, ``BIST_FAILMAP`` and ``BIST_CYCLES`` read 0 until the
+next status transfer.
+
+Both cases passed in the testbench run ``test=resets`` of run R08, which
+applies each reset alone in mid-traffic and makes an access in the first
+cycle after each. The four-state reset simulation ``make reset-xcheck``
+passed as well (Design Review, finding R2).
+
+6 Configuration ring
 ====================
 
 The engine is one node of the 8-bit register ring. A frame reaches it with a
@@ -98,19 +253,92 @@ hop count of 0, and it forwards every other frame with the hop count lowered
 by one, so its position in the chain sets its address. Every byte passes
 through one ``ring_clk`` register.
 
-6 Power
+7 Power
 =======
 
-Supply enters from bumps on M9. The static drop is shared as 0.5% inside a
-partition and 2.5% at the top, against 3% per rail. The drop analysis feeds
-each rail at points spread over the pads of a 50 um bump grid, each supply
-on its own grid offset by half a pitch, and takes 2.0 mW for each 256x32
-macro and 2.5 mW for each 64x64 macro. The chip's bump map must give each
-rail at least that density over the engine.
+7.1 Straps
+----------
 
-7 Test
+Supply enters from bumps on M9. The top grid runs M8 and M9 over the whole
+die and drops through M7 straps onto the partitions' M6 supply pins and the
+spine's rails. Each layer carries its VDD and VSS straps in pairs. The straps
+of the layout of run R08 are listed below, with positions measured from the
+lower left corner of the die to the centre of each strap, in um.
+
+=====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
+Layer  Direction   Width  Gap in pair  Pair pitch  First VSS  First VDD  Straps per net  Extent
+=====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
+M7     vertical    0.544  0.256        10.8        x = 2.0    x = 2.8    44              full height
+M8     horizontal  1.6    1.6          21.6        y = 4.0    y = 7.2    12              full width
+M9     vertical    1.6    1.6          10.8        x = 4.0    x = 7.2    44              full height
+=====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
+
+The last M8 pair lies at y = 241.6 and 244.8 um, and the last M9 pair at
+x = 468.4 and 471.6 um. The abstract carries each M9 strap over its whole
+length as a supply pin, for the bumps. It shows M8 and the spine's rails only
+where they meet the west and east edges, and M7 only where it meets the
+north and south edges.
+
+7.2 Bump model
+--------------
+
+The static drop is analysed from bumps modelled as listed below. Each supply
+has a separate square grid, with VSS offset from VDD by half a pitch in x and
+y. A pad feeds each M9 strap of its net that passes under it, at points
+2 um apart along the strap, instead of at one point in its middle.
+
+=====================================  ================  ================
+Item                                   VDD               VSS
+=====================================  ================  ================
+Bump pitch                             50 um             50 um
+Centre of the first bump (x, y)        12.5, 12.5 um     37.5, 37.5 um
+Pad                                    16 x 16 um        16 x 16 um
+Pads over the die                      50 (10 x 5)       45 (9 x 5)
+Feed points on M9                      600               520
+Supply                                 0.63 V            0 V
+=====================================  ================  ================
+
+A 16 um pad covers at least one M9 strap of its net wherever it lies,
+because the straps of a net repeat every 10.8 um, and the power grid stage
+stops with an error for a pad that covers none. One feed point at the middle
+of each bump would drop 2.7% at the plan's 1.6 W/mm\ :sup:`2`, above the
+top's share (Design Review, finding R11). The spread points are therefore
+part of the figure below.
+
+7.3 Static drop
+---------------
+
+The limit of 3% per rail is shared as 0.5% inside a partition and 2.5% at the
+top, because the drops of the two levels add. The drop is analysed at SS
+from ideal sources, at the feed points for the top and at the 17 M6 supply
+pin shapes of each net for the partition. The top takes each partition at
+the 14.49 mW of the partition's sign-off run and the top's cells on the
+workload window, 125.2 mW in all. The macros have no power model, so the
+partition takes 2.0 mW for each 256x32 macro and 2.5 mW for each 64x64
+macro, and the figures are estimates. The results of the sign-off runs of
+run R08 are listed below.
+
+=====  =====================================  =====================  =============
+Rail   Top, share 2.5%                        Partition, share 0.5%  Sum, limit 3%
+=====  =====================================  =====================  =============
+VDD    2.30% (14.5 mV, in ``u_lane_pair_2``)  0.449% (2.83 mV)       2.75%
+VSS    2.41% (15.2 mV, in ``u_lane_pair_7``)  0.443% (2.79 mV)       2.86%
+=====  =====================================  =====================  =============
+
+The figures start at ideal sources on M9, so the bumps, the package and the
+chip's supply network are not in them. The chip's bump map must give each
+rail at least the density of this model over the engine. A map with a
+wider pitch, smaller pads or other positions must be analysed again, and
+this applies to a mirrored second copy, whose straps meet the chip's bump
+grid at other positions. The bump pitch, pad and offset are settings of the
+top's power grid stage, and ``make power-sources`` writes the feed points
+that sign-off reads.
+
+8 Test
 ======
 
 The engine's 116 scan chains, their lengths and the memory test are given in
-the BIST and Scan Port Description. The memory test is started and read over the
-ring and needs no other port.
+the BIST and Scan Port Description. The memory test is started and read over
+the ring and needs no other port. In functional use ``scan_en`` and
+``test_mode`` must be held at 0, which is how the constraints time the func
+and bist modes.

@@ -42,9 +42,9 @@ Chain 115 of ``scan_in`` and ``scan_out`` runs on ``ring_clk`` and the others on
 ``clk``. The east edge abuts the second engine and has no pins.
 
 Port delays count from the mean clock arrival at the engine's port registers,
-not from the ``clk`` pin. The clock tree puts that arrival about 450 ps after
-the pin, and the chip's clock distribution must deliver the port clocks of the
-neighbouring blocks at that same arrival. The engine's side of a path thus
+not from the ``clk`` pin. The arrival as built is given in the Integration
+Notes, section 4.2, and the chip's clock distribution must deliver the port
+clocks of the neighbouring blocks at that same arrival. The engine's side of a path thus
 has 551 ps on the operation link and 671 ps on the sample and result links,
 less OCV. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output sees
 10 fF.

@@ -218,7 +218,9 @@ $(XCHECK_FAULT)/check/passed:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_FULL := signoff run -j 8
+# A release run is whole and takes the release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+SIGNOFF_FULL  := signoff run -j 8 $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-lane_pair signoff-vector_engine
 

@@ -112,11 +112,15 @@ endef
 
 SCAN_SIM_FLAGS := -nospecify --threads 4
 
-# Level, netlist, chain list, scan ports; for the top also the partition's netlist and chain list
+# Level, netlist, chain list, scan ports; for the top also the partition's netlist and chain
+# list. A level with captures runs them on the RTL first, which gives the expected values.
 define scan_simulation
 	@rm -f $@ && mkdir -p $(dir $@)
-	python3 tests/scan/scan_sequence.py --level $(1) --netlist $(2) --chains $(3) \
-	  $(if $(5),--partition-netlist $(5) --partition-chains $(6)) --out $(dir $@) > $(dir $@)sequence.log
+	python3 tests/scan/scan_sequence.py plan --level $(1) --netlist $(2) --chains $(3) \
+	  $(if $(5),--partition-netlist $(5)) $(if $(6),--partition-chains $(6)) --out $(dir $@) > $(dir $@)plan.log
+	cd $(dir $@) && if [ -f reference.f ]; then $(SIM) sim -f reference.f --top capture_reference $(SCAN_SIM_FLAGS) \
+	  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }; fi
+	python3 tests/scan/scan_sequence.py sequence --out $(dir $@) > $(dir $@)sequence.log
 	cd $(dir $@) && $(SIM) sim -f scan.f --top scan_tb $(SCAN_SIM_FLAGS) -G PORTS=$(4) +sequence=scan \
 	  > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
 	@grep -E '^scan: [0-9]+ cycles' $(dir $@)simulation.log

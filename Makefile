@@ -162,18 +162,28 @@ ci-flow: lane_pair-scan-stitch lane_pair-equivalence
 # Test structures
 # ----------------------------------------------------------------------------
 
-SCAN_BENCH := tests/scan/scan_sequence.py tests/scan/scan_tb.sv rtl/ve_pkg.sv
-VE_BUILD   ?= $(BUILD)/vector_engine
+SCAN_BUILD ?= $(BUILD)/dft
+SCAN_BENCH := tests/scan/scan_sequence.py tests/scan/scan_tb.sv design.json $(RTL) \
+              tb/models/fakeregfile_64x64.sv tb/models/fakeram7_256x32.sv
+LP_ROUTED  := $(LP_BUILD)/final/lane_pair.v
+LP_CHAINS  := $(LP_BUILD)/5_scan_stitch.chains
+VE_ROUTED  := $(VE_BUILD)/final/vector_engine.v
+VE_CHAINS  := $(VE_BUILD)/5_scan_stitch.chains
 
-$(BUILD)/dft/lane_pair/passed: $(SCAN_BENCH) tests/scan/lane_pair/scan_dut.sv $(LP_BUILD)/6_place.v $(LP_BUILD)/5_scan_stitch.chains
-	$(call scan_simulation,lane_pair,$(LP_BUILD)/6_place.v,$(LP_BUILD)/5_scan_stitch.chains,12)
+# Routed netlists against the chain lists of the stitch stage. The top runs alone with
+# empty partitions, and flat with the partition netlist in all eight places.
+$(SCAN_BUILD)/lane_pair/passed: $(SCAN_BENCH) tests/scan/lane_pair/scan_dut.sv $(LP_ROUTED) $(LP_CHAINS)
+	$(call scan_simulation,lane_pair,$(LP_ROUTED),$(LP_CHAINS),12)
 
-$(BUILD)/dft/vector_engine/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_BUILD)/5_scan_stitch.v \
-                                   $(VE_BUILD)/5_scan_stitch.chains $(LP_BUILD)/6_place.v $(LP_BUILD)/5_scan_stitch.chains
-	$(call scan_simulation,vector_engine,$(VE_BUILD)/5_scan_stitch.v,$(VE_BUILD)/5_scan_stitch.chains,116,$(LP_BUILD)/6_place.v,$(LP_BUILD)/5_scan_stitch.chains)
+$(SCAN_BUILD)/vector_engine/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_ROUTED) $(VE_CHAINS) $(LP_ROUTED)
+	$(call scan_simulation,vector_engine,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED))
+
+$(SCAN_BUILD)/flat/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_ROUTED) $(VE_CHAINS) \
+                           $(LP_ROUTED) $(LP_CHAINS)
+	$(call scan_simulation,flat,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED),$(LP_CHAINS))
 
 .PHONY: scan-simulation
-scan-simulation: $(BUILD)/dft/lane_pair/passed $(BUILD)/dft/vector_engine/passed
+scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/passed $(SCAN_BUILD)/flat/passed
 
 # ----------------------------------------------------------------------------
 # Own target checks

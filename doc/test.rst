@@ -8,7 +8,7 @@ Complex Vector Engine BIST and Scan Port Description
 The engine carries two test structures. A memory test controller ``u_bist``
 at the top runs March C- on all 32 macros at once and is started and read out
 through the configuration ring. Scan covers every flip-flop of both levels:
-each partition has 12 chains of its own, and the top has 16, all on the
+each partition has 12 chains of its own, and the top has 20, all on the
 south-edge ports ``scan_in`` and ``scan_out``. Each macro sits in a wrapper
 whose test bypass keeps the logic before and after the macro on scan.
 
@@ -138,13 +138,6 @@ of ``L`` flops is applied ``k`` clocks before the end of the load, inverted
 when ``k`` is even. After a capture, flop ``k`` shows on ``scan_out`` after
 ``L - k`` further shift clocks, inverted when ``L - k`` is even.
 
-In capture, a clock gate passes the clock only when its enable is 1, so the
-enable registers of the gates in front of the flops under test must be
-loaded with 1. The partition's root gate is enabled by the ``ctl_clk_en``
-port. ``reset`` must be 0, and the two flops ``u_clocking.reset_delay1`` and
-``reset_delay2`` of a partition must be loaded with 0, or every unit gate is
-forced open.
-
 3.3 Macro bypass
 ----------------
 
@@ -177,67 +170,215 @@ broadcast BIST bus.
 
 Chains hold at most 500 flops on one clock. No chain ends on the first stage
 (``meta_q``) of a two-flop synchronizer, and no chain's last flop drives a
-port. Chain lists are written by the stitch stage as
-``5_scan_stitch.chains`` in the level's build folder: a line
-``chain INDEX CLOCK LENGTH`` per chain and then its flops from ``scan_in`` to
-``scan_out``. The chains of each level are listed below.
+port. The partition has 12 chains with 4,546 flops, and the top has 20 chains
+with 8,421 flops of its own, so the flat design has 116 chains and 44,789
+flops.
 
-==============  ======  =================  ============  ==============================
-Level           Chains  Flops              Clock         Length
-==============  ======  =================  ============  ==============================
-``lane_pair``   12      4,374              ``clk``       364 (6 chains), 365 (6 chains)
-top, core       15      shared equally     ``clk``       at most 500
-top, ring       1       ``ring_clk`` only  ``ring_clk``  at most 500
-==============  ======  =================  ============  ==============================
+The partition's chains are listed below. Chain ``c`` of partition ``p`` is
+reached at the top through ``scan_in[12p+c]`` and ``scan_out[12p+c]``.
 
-The partition's chains were traced through its stitched and placed
-databases, which give the same chains. The top's chains are set by its
-netlist at stitching and are listed in section 4.
+=================  ==================================  ===========  ======
+Chains ``c``       Ports of the partition              Clock        Length
+=================  ==================================  ===========  ======
+0 to 8, 11         ``scan_in[c]``, ``scan_out[c]``     ``clk``      379
+9, 10              ``scan_in[c]``, ``scan_out[c]``     ``clk``      378
+=================  ==================================  ===========  ======
+
+The top's chains are listed below. Each is numbered by its ports.
+
+==============================================  ==================================  ============  ======
+Chains ``n``                                    Ports of the top                    Clock         Length
+==============================================  ==================================  ============  ======
+96, 97, 99, 101, 102, 104 to 112, 114           ``scan_in[n]``, ``scan_out[n]``     ``clk``       422
+98, 100, 103, 113                               ``scan_in[n]``, ``scan_out[n]``     ``clk``       421
+115                                             ``scan_in[n]``, ``scan_out[n]``     ``ring_clk``  407
+==============================================  ==================================  ============  ======
+
+The order of the flops is given by the chain lists, which the stitch stage
+writes as ``5_scan_stitch.chains`` in the build folder of each level.
+``make handoff`` ships them as ``lane_pair.chains`` and
+``vector_engine.chains``. Each chain starts with a line
+``chain INDEX CLOCK LENGTH``, where the index is the chain's port bit,
+followed by its flops from ``scan_in`` to ``scan_out``, one instance a line.
+A flop whose scan input sees an odd number of inverters after the previous
+flop is marked ``inverted``. The built chains have no such flop. An instance
+name is its register bit with escaped brackets and a suffix after ``$``, so
+``u_register_bank.operand_a\[5\]$_DFF_P_`` holds bit 5 of
+``u_register_bank.operand_a``. At the top, the flops of partition ``p`` take
+the prefix ``u_lane_pair_p.``. The routed netlists hold the same flops in
+the same order as the lists (section 4).
+
+3.5 Capture
+-----------
+
+A capture tests the logic before and after each macro through the wrapper's
+bypass registers. All eight partitions share the clock enable
+(``ctl_clk_en``) and ``bist_en`` of the top, so one capture tests the wrappers
+of every partition at once. It is run as follows:
+
+1. Hold ``test_mode``, ``rst_n`` and ``ring_rst_n`` at 1 and the other
+   functional inputs at 0.
+2. With ``scan_en`` at 1, shift the load for 422 clocks, the length of the
+   longest chain, with each bit placed as section 3.2 gives. Every flop of the
+   preload tables below must get its value.
+3. Set ``scan_en`` to 0 and apply one clock to ``clk`` and ``ring_clk``.
+4. With ``scan_en`` at 1, shift for 422 clocks and compare the captured flops
+   as they reach ``scan_out``. The next load is shifted in at the same time.
+
+The top flops that a capture must preload are listed below.
+
+=================================  ===========  ===============================================
+Flop                               Value        Purpose
+=================================  ===========  ===============================================
+``u_sequencer.clk_hold_q[3:0]``    not 0        opens the root gate of every partition
+``part_reset_q[7:0]``              0            partition resets low
+``u_bist.bist_en_q``               0 or 1       0 captures the functional macro inputs,
+                                                1 the BIST bus
+=================================  ===========  ===============================================
+
+The partition flops that a capture must preload are listed below, without the
+prefix ``u_lane_pair_p.``. A field marked "pattern" carries the test's data.
+A partition tested alone takes ``ctl_clk_en`` at 1, ``bist_en`` at 0 and
+``reset`` at 0 on its ports in place of the top flops, and shifts for 379
+clocks.
+
+=============================================================  ===========  ====================================
+Flop                                                           Value        Purpose
+=============================================================  ===========  ====================================
+``u_clocking.reset_delay1``, ``u_clocking.reset_delay2``       0            otherwise every unit gate is forced
+                                                                            open
+``u_register_bank.opa_en_s2``, ``u_register_bank.opb_en_s2``   1            opens the operand gates
+``u_register_bank.opa_bank_s2``                                0            operand A takes bank 0
+``u_register_bank.opb_bank_s2``                                1            operand B takes bank 1
+``u_survivor_store.read_en_s2``                                1            opens the traceback register's gate
+``u_survivor_store.read_macro_s2``                             0            traceback register takes store A
+``wr_en_s1[1:0]``                                              3            a write to each bank
+``wr_src0_s1[1:0]``, ``wr_src1_s1[1:0]``                       0            writes take the external data
+``u_survivor_store.write_en_s2``                               1            a write to store A
+``u_survivor_store.write_addr_s2[8:0]``                        bit 8 at 0   store A write address
+``sv_rd_en_s1``                                                1            a read from store B
+``sv_addr_s1[8:0]``                                            bit 8 at 1   store B read address
+``rd_en_s1``, ``rd_addr0_s1``, ``rd_addr1_s1``                 pattern      bank reads
+``wr_addr0_s1``, ``wr_addr1_s1``, ``wb_data_s1``               pattern      bank writes
+``u_acs_array.packed_decisions[31:0]``                         pattern      store A write data
+``bist_rf_en_s1``, ``bist_rf_we_s1``, ``bist_rf_addr_s1``      pattern      BIST bus of the banks
+``bist_ram_en_s1``, ``bist_ram_we_s1``, ``bist_ram_addr_s1``   pattern      BIST bus of the stores
+``bist_data_s1``                                               pattern      BIST write data
+bypass registers of the four wrappers                          pattern      read data of the capture
+=============================================================  ===========  ====================================
+
+With these loads, the macro inputs that the bypass registers capture are
+those listed below. Bank ``b`` is ``u_register_bank.g_bank[b].u_bank``, and
+stores A and B are ``u_survivor_store.g_macro[0].u_store`` and
+``g_macro[1].u_store``.
+
+=========================  ======================================  ============================================
+Macro input                ``bist_en_q`` at 0                      ``bist_en_q`` at 1
+=========================  ======================================  ============================================
+bank ``b`` read            ``rd_en_s1[b]``, ``rd_addr0_s1`` or     ``bist_rf_en_s1 & ~bist_rf_we_s1``,
+                           ``rd_addr1_s1``                         ``bist_rf_addr_s1``
+bank ``b`` write           1, ``wr_addr0_s1`` or ``wr_addr1_s1``   ``bist_rf_en_s1 & bist_rf_we_s1``,
+                                                                   ``bist_rf_addr_s1``
+bank ``b`` write data      ``wb_data_s1``                          64 copies of ``bist_data_s1``
+store A control            1, 1, ``write_addr_s2[7:0]``            ``bist_ram_en_s1``, ``bist_ram_we_s1``,
+                                                                   ``bist_ram_addr_s1``
+store B control            1, 0, ``sv_addr_s1[7:0]``               as store A
+store write data           ``u_acs_array.packed_decisions``        32 copies of ``bist_data_s1``
+=========================  ======================================  ============================================
+
+The bypass registers take these values as section 3.3 gives. The flops
+behind the wrappers take the read data of the bypass contents from before
+the clock: ``u_register_bank.operand_a`` from bank 0,
+``u_register_bank.operand_b`` from bank 1 and ``u_survivor_store.read_data``
+from store A. Captured values do not depend on the unloaded flops.
+
+A capture with the root gates closed shows that the partitions' clock
+follows the top. ``ctl_clk_en`` is also raised by the clock requests of the
+Viterbi unit and the memory test, so ``u_sequencer.clk_hold_q`` is loaded
+with 0 together with the request registers below, all at 0. The partition
+flops behind the root gate then hold their loaded values.
+
+=========================  ================================================================================
+Unit                       Registers loaded with 0
+=========================  ================================================================================
+``u_bist``                 ``state_q[2:0]``
+``u_vit.u_trellis_ctrl``   ``block_active``, ``stage_valid``, ``acs_en``
+``u_vit.u_best_state``     ``last_delay``, ``capture``, ``first_valid``, ``second_valid``,
+                           ``third_valid``, ``found_valid``
+``u_vit.u_traceback``      ``entry_valid[1:0]``, ``job_state[1:0]``, ``landed_write``
+=========================  ================================================================================
 
 4 Verification
 ==============
 
-The scan simulation runs a level's netlist with the kit's cell models and no
-timing, in four states. From a netlist and its chain lists it builds one
-sequence with test_mode at 1:
+The scan simulation (``make scan-simulation``) runs the routed netlists with
+the kit's cell models and no timing, in four states. It runs three levels: the partition, the top alone
+with port-only partitions (its 20 chains), and the flat design with the
+partition netlist in all eight places (116 chains). Each run has four steps:
 
-1. A flush. Every chain shifts a random stream for twice the length of the
-   longest chain plus 16 clocks. From the clock that equals its own length
-   on, ``scan_out`` is compared with the stream delayed by exactly that
-   length, with the inversion of section 3.2.
-2. At the partition level, eight captures through the bypassed macros. Each
-   load sets bank ``b`` of the register file to an external write and a read,
-   survivor store A to a write and B to a read. After one capture clock, the
-   bypass registers of all four wrappers must hold their macro inputs, and
-   ``operand_a``, ``operand_b`` and the traceback register ``read_data`` must
-   hold the read data of section 3.3 from the bypass contents before the
-   capture. Six captures set bit ``i`` of every data and address field to bit
-   ``r`` of ``i``, so that two swapped or bridged bits of a field are seen.
-   Two captures are random.
+1. The chain lists are traced through the routed netlist from each
+   ``scan_in`` bit, across buffers and inverters, to the ``scan_out`` bit.
+   Flops, order and inversions must match the list, every scan flop must be
+   on a chain, and no chain may exceed 500 flops.
+2. The planned captures run on a copy of the RTL each. Every clock gate in
+   front of a checked flop must see a known enable, because an edge from an
+   unknown enable still clocks the RTL's registers. Every checked register
+   must come out known and equal to the bypass equations of section 3.3. The
+   RTL's values are the expected values of the netlist.
+3. A flush. Every chain shifts a random stream for the length of the longest
+   chain plus 16 clocks, followed by the first load. From the clock that
+   equals its own length on, ``scan_out`` is compared with the stream delayed
+   by exactly that length, with the inversion of section 3.2.
+4. The captures of section 3.5. Each applies one clock with ``scan_en`` at 0,
+   and its unload checks every planned flop while it shifts in the next load.
 
-The results are listed below.
+The partition run makes eight captures with ``ctl_clk_en`` held at 1 and
+``bist_en`` at 0. The flat run makes eight captures through all eight
+partitions, with the gate enables, resets and ``bist_en`` loaded in the top's
+registers. Captures 0, 2, 4 and 6 take the functional macro inputs and
+captures 1, 3 and 5 the BIST bus. Capture 7 closes the root gates and checks
+that the checked flops hold. In captures 0 to 5, bit ``i`` of every data and
+address field is set to bit ``r`` of ``i``, where ``r`` is the capture's
+number, so that two swapped or bridged bits of a field are seen. The others
+are random.
 
-========================================  ======  ===========  ==========  ========
-Netlist                                   Cycles  Bits         Mismatch    Result
-========================================  ======  ===========  ==========  ========
-``lane_pair``, stitched                   3,674   7,778        0           pass
-``lane_pair``, placed                     3,674   7,778        0           pass
-Top trial with 530-flop chains, flat      1,076   77,185       0           pass
-``lane_pair``, chain 3 listed one short   3,674   7,779        239         fail
-``lane_pair``, one scan input rewired     3,674   7,778        320         fail
-``lane_pair``, two bypass data bits       3,674   7,778        4 to 6      fail
-swapped (three seeds)
-========================================  ======  ===========  ==========  ========
+The results are listed below. Bits counts the compared ``scan_out`` bits and
+Captured the part of them that shows captured flops. Time is the wall time
+of the level's make target with four simulator threads, chain trace and RTL
+run included.
 
-The last three rows are deliberately broken copies and show that the checks
-fail. The top trial used a netlist synthesized before the top RTL was
-complete, with 16 top chains. It holds 7,950 ``clk`` flops and 385
-``ring_clk`` flops, and 7,950 flops do not fit 15 chains of 500. The stitch
-stage stopped with an error, and the trial was stitched with a limit of 540
-only to exercise the simulation. The top now has 20 chains, 19 of them on
-``clk`` (room for 9,500 flops).
+=============================  ======  ======  ======  ======  ========  ========  ======  ======
+Routed netlist                 Chains  Flops   Cycles  Bits    Captured  Mismatch  Time    Result
+=============================  ======  ======  ======  ======  ========  ========  ======  ======
+``lane_pair``                  12      4,546   3,814   7,942   3,200     0         2.2 s   pass
+``vector_engine``, alone       20      8,421   860     8,779   0         0         3.3 s   pass
+``vector_engine``, flat        116     44,789  4,244   80,571  25,600    0         6.0 s   pass
+=============================  ======  ======  ======  ======  ========  ========  ======  ======
 
-Not run: a capture through the macros at the top level, where the
-partitions' gate enables come from top registers, the capture case of the
-timing analysis (Specification, section 4.1), and a memory test simulation
+Broken copies, run by hand on the flat level, show that each step fails. They
+are listed below.
+
+================  ================================  ================================================
+Failing step      Result                            Copy
+================  ================================  ================================================
+chain trace       stops at flop 11 of chain 100     scan inputs of two flops of chain 100 swapped in
+                                                    the top netlist
+flush             217 mismatches on port 100        chain 100 listed one flop short
+captures          36 mismatches                     data inputs of ``bypass_data_q[3]`` and ``[4]``
+                                                    of bank 0 swapped in the partition netlist
+captures          1 mismatch                        one expected captured bit inverted
+captures          6,847 mismatches                  ``u_bist.bist_en_q`` loaded inverted in the
+                                                    netlist
+captures          1,629 mismatches                  ``u_sequencer.clk_hold_q`` loaded with 1 in the
+                                                    netlist for the closed-gate capture
+RTL reference     root gate enable unknown          ``u_sequencer.clk_hold_q`` left out of the RTL
+                                                    load of capture 0
+RTL reference     1 register against the            one bit of the RTL's result inverted
+                  equations
+================  ================================  ================================================
+
+Not run: timing in the scan simulation (hold on the shift paths rests on the
+timing analysis), the capture case of the timing analysis (Specification,
+section 4.1), an ATPG pattern set and its fault coverage, a capture of the
+top's own logic and of the ``ring_clk`` chain, and a memory test simulation
 from this description.

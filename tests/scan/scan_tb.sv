@@ -5,7 +5,7 @@
 
 module scan_tb #(
   parameter int PORTS = 12,
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 );
 
   localparam time HALF_PERIOD = 5ns;

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // scan_dut.sv
-// Partition netlist with its functional inputs held
+// Partition with its functional inputs held
 // ----------------------------------------------------------------------------
 
 // The root clock gate is held open and bist_en low, so that a capture goes

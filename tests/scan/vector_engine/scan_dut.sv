@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // scan_dut.sv
-// Top netlist with its functional inputs held
+// Top with its functional inputs held
 // ----------------------------------------------------------------------------
 
 module scan_dut

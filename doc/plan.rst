@@ -379,8 +379,8 @@ BIST paths at speed.
 Scan capture through the macro bypass (``test_mode`` 1, ``scan_en`` 0) falls in
 none of the three modes, and its bypass registers sit on macro clocks that
 lead the flops (section 6.4). It is therefore analysed as a fourth case, with
-a 10 ns clock, by the project's partition and flat timing scripts, for setup
-at SS and for hold at SS and FF. This analysis is planned and has not run.
+a 10 ns clock, by the project's flat timing script, for setup at SS and for
+hold at SS and FF, on both levels routed with extracted parasitics.
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps in all modes. Setup is
 timed at SS (0.63 V, 100 C), hold at SS and FF, both with 5% OCV.
@@ -577,35 +577,31 @@ access rests on a typical-only macro model and is an estimate.
 --------------------------
 
 The partition constraints take the port budgets below, counted from the mean
-clock arrival at the partition's registers. The partition is held to the
-planned source and destination times of the ACS recursion, and the whole
-margin of 196 ps is left to the top wire, the least certain leg. Registered
-ports get the same times as the exchange.
+clock arrival at the partition's registers. An input delay is the time that
+the top takes ahead of the pin, and an output delay the time that the top
+keeps after it. The partition's share is what the 1,176 ps period leaves of
+either after the 35 ps of setup uncertainty. The partition is held to the
+planned source and destination times of the ACS recursion, and the rest of
+the loop's margin is left to the top wire, the least certain leg. Registered
+ports get the times of the exchange, and the scan ports are budgeted as at
+speed, also in shift. The delays are the same in every mode, and the table
+is written from the partition's resolved constraints, against which
+``make handoff`` checks it.
 
-+--------------------------------+-----+--------------------+------------------------------+
-| Ports                          | Dir | Time at the pin    | Use                          |
-+================================+=====+====================+==============================+
-| ``pm_out``                     | out | valid 150 ps after | source of the ACS recursion  |
-|                                |     | the clock          |                              |
-+--------------------------------+-----+--------------------+------------------------------+
-| ``pm_in_a``, ``pm_in_b``       | in  | 450 ps before the  | add, compare, select and     |
-|                                |     | next edge          | setup                        |
-+--------------------------------+-----+--------------------+------------------------------+
-| ``ctl_*``, ``wb_data``,        | in  | 450 ps after the   | pin to input flop            |
-| ``chip_*``, ``bm_data``,       |     | clock              |                              |
-| ``sv_rd_en``, ``sv_addr``,     |     |                    |                              |
-| ``reset`` and the ``bist_*``   |     |                    |                              |
-| inputs                         |     |                    |                              |
-+--------------------------------+-----+--------------------+------------------------------+
-| ``opr_data``, ``sv_data``,     | out | valid 150 ps after | register to pin              |
-| ``bist_fail``                  |     | the clock          |                              |
-+--------------------------------+-----+--------------------+------------------------------+
-| ``scan_in``, ``scan_en``,      | in  | 450 ps after the   | as at speed, also in shift   |
-| ``test_mode``                  |     | clock              |                              |
-+--------------------------------+-----+--------------------+------------------------------+
-| ``scan_out``                   | out | valid 150 ps after | as at speed, also in shift   |
-|                                |     | the clock          |                              |
-+--------------------------------+-----+--------------------+------------------------------+
+.. Port budget table: written by scripts/partition_budgets.py
+
+==========================================  =========  ===============  ===============  ======================
+Ports                                       Direction  Delay, max (ps)  Delay, min (ps)  Partition's share (ps)
+==========================================  =========  ===============  ===============  ======================
+``pm_in_a``, ``pm_in_b``                    in         681              0                460
+``bist_*``, ``bm_data``, ``chip_ovsf``,     in         450              0                691
+``chip_scr``, ``ctl_*``, ``reset``,
+``scan_en``, ``scan_in``, ``sv_addr``,
+``sv_rd_en``, ``test_mode``, ``wb_data``
+``bist_fail``, ``opr_data``, ``scan_out``,  out        991              0                150
+``sv_data``
+``pm_out``                                  out        981              0                160
+==========================================  =========  ===============  ===============  ======================
 
 The exchange wires are buffered at the top with no register. Between
 ``pm_out`` and ``pm_in`` they have 576 ps less uncertainty and OCV, against the

@@ -261,19 +261,156 @@ signoff:
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Views of both levels, the constraints by mode and the partition's port budgets, collected
-# with the checksum of each file
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_FILES := $(LP_VIEWS)/lane_pair.lef $(foreach corner,SS TT FF,$(LP_VIEWS)/lane_pair_$(corner).lib) \
-                 $(LP_BUILD)/stream/lane_pair.gds $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef \
-                 $(VE_HANDOFF)/vector_engine.lef $(foreach corner,SS TT FF,$(VE_HANDOFF)/vector_engine_$(corner).lib) \
-                 $(VE_BUILD)/final/vector_engine_top.gds $(VE_BUILD)/final/vector_engine.gds \
-                 $(VE_BUILD)/final/vector_engine.v $(VE_BUILD)/final/vector_engine.spef \
-                 $(wildcard constraints/*.sdc)
+# Every view is made here from the routed databases, one mode and corner a session, apart
+# from the views that the layout itself used. The folder is then collected with a manifest.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_VIEWS   := $(BUILD)/handoff_views
+LP_HANDOFF      := $(HANDOFF_VIEWS)/lane_pair
+VE_HANDOFF_VIEW := $(HANDOFF_VIEWS)/vector_engine
+HANDOFF_MODES   := func bist shift capture
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PAIRS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
-.PHONY: handoff
-handoff: lane_pair-final lane_pair-views vector_engine-final vector_engine-handoff-views
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+# Partition: the abstract with the functional view at SS, and the constraints of each mode
+# with its view at SS
+$(LP_HANDOFF)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) \
+                               $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
+	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_HANDOFF) LP_VIEW_MODE=$(call view_mode,$*) \
+	  LP_CORNER=$(call view_corner,$*))
+
+$(LP_HANDOFF)/lane_pair.lef: $(LP_HANDOFF)/lane_pair_func_SS.lib ;
+
+$(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc): $(LP_HANDOFF)/lane_pair_%.sdc: \
+    $(LP_HANDOFF)/lane_pair_%_SS.lib ;
+
+# Top: timed with the partition's hand-off view of the same mode and corner
+$(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/view_port_arcs.tcl $(VE_FLOW)/corners.tcl \
+                                        $(VE_FLOW)/settings.tcl \
+                                        $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_HANDOFF)/lane_pair.lef \
+                                        $(LP_HANDOFF)/lane_pair_%.lib $(VE_BUILD)/final/vector_engine.odb \
+                                        $(VE_BUILD)/final/vector_engine.spef
+	$(call layout_stage,$<,$(VE_BACK_ENV) LP_VIEWS=$(LP_HANDOFF) VE_HANDOFF=$(VE_HANDOFF_VIEW) \
+	  VE_VIEW_MODE=$(call view_mode,$*) VE_CORNER=$(call view_corner,$*) VE_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib)
+
+$(VE_HANDOFF_VIEW)/vector_engine.lef: $(VE_HANDOFF_VIEW)/vector_engine_func_SS.lib ;
+
+$(foreach mode,$(HANDOFF_MODES),$(VE_HANDOFF_VIEW)/vector_engine_$(mode).sdc): $(VE_HANDOFF_VIEW)/vector_engine_%.sdc: \
+    $(VE_HANDOFF_VIEW)/vector_engine_%_SS.lib ;
+
+# Pin edges, closed layers and supply straps of both abstracts
+$(HANDOFF_VIEWS)/abstract_checks.txt: scripts/check_abstract.py $(LP_HANDOFF)/lane_pair.lef $(VE_HANDOFF_VIEW)/vector_engine.lef
+	$(PYTHON) $< --lef $(LP_HANDOFF)/lane_pair.lef --pin-edges south --closed M1-M6 --supply-layer M6 > $@.partial
+	$(PYTHON) $< --lef $(VE_HANDOFF_VIEW)/vector_engine.lef --pin-edges west north south --closed M1-M9 \
+	  --supply-layer M9 >> $@.partial
+	mv $@.partial $@
+
+# The budget table of the plan must match the partition's resolved constraints
+$(HANDOFF_VIEWS)/budget_table.txt: scripts/partition_budgets.py doc/plan.rst \
+                                   $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
+	$(PYTHON) $< --check doc/plan.rst $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc) > $@.partial
+	mv $@.partial $@
+
+.PHONY: handoff-budget-table
+handoff-budget-table: $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
+	$(PYTHON) scripts/partition_budgets.py --write doc/plan.rst $^
+
+# The routed partition's netlist is written with its database
+$(LP_BUILD)/final/lane_pair.v: $(LP_BUILD)/final/lane_pair.odb ;
+
+# Source and name in the folder of every file that is copied as it is
+HANDOFF_COPIES := $(LP_HANDOFF)/lane_pair.lef:lane_pair.lef \
+                  $(foreach pair,$(HANDOFF_PAIRS),$(LP_HANDOFF)/lane_pair_$(pair).lib:lane_pair_$(pair).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc:lane_pair_$(mode).sdc) \
+                  $(LP_BUILD)/stream/lane_pair.gds:lane_pair.gds \
+                  $(LP_BUILD)/final/lane_pair.v:lane_pair.v \
+                  $(LP_BUILD)/final/lane_pair.spef:lane_pair.spef \
+                  $(LP_BUILD)/5_scan_stitch.chains:lane_pair.chains \
+                  $(VE_HANDOFF_VIEW)/vector_engine.lef:vector_engine.lef \
+                  $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).lib:vector_engine_$(pair).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(VE_HANDOFF_VIEW)/vector_engine_$(mode).sdc:vector_engine_$(mode).sdc) \
+                  $(VE_BUILD)/final/vector_engine_top.gds:vector_engine_top.gds \
+                  $(VE_BUILD)/final/vector_engine.gds:vector_engine.gds \
+                  $(VE_BUILD)/final/vector_engine.v:vector_engine.v \
+                  $(VE_BUILD)/final/vector_engine.spef:vector_engine.spef \
+                  $(VE_BUILD)/5_scan_stitch.chains:vector_engine.chains \
+                  doc/test.rst:test.rst
+HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair))))
+
+# The flat netlist is the partition's module ahead of the top's, which instantiates it
+$(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(HANDOFF_SOURCES) \
+                     $(HANDOFF_VIEWS)/abstract_checks.txt $(HANDOFF_VIEWS)/budget_table.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST
+	@for pair in $(HANDOFF_COPIES); do cp $${pair%%:*} $(HANDOFF)/$${pair##*:}; done
+	cat $(LP_BUILD)/final/lane_pair.v $(VE_BUILD)/final/vector_engine.v > $(HANDOFF)/vector_engine_flat.v
+	$(PYTHON) $< --folder $(HANDOFF) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF_VIEWS)/abstract_checks.txt $(HANDOFF_VIEWS)/budget_table.txt
+
+# ----------------------------------------------------------------------------
+# Accuracy of the hand-off views
+# ----------------------------------------------------------------------------
+
+# The top timed with the partition's views, and the top's own view in a shell, each against
+# the flat design of the same layouts, in every mode at SS and FF
+COMPARE         := $(BUILD)/handoff_compare
+COMPARE_CORNERS := SS FF
+COMPARE_PAIRS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode)_$(corner)))
+COMPARE_FLAT    := $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef \
+                   $(VE_BUILD)/final/vector_engine.v $(VE_BUILD)/final/vector_engine.spef
+COMPARE_ENV      = ABSTRACT_MODE=$(call view_mode,$*) ABSTRACT_CORNER=$(call view_corner,$*) ABSTRACT_SDC=$(VE_SDC) \
+                   ABSTRACT_TOP_NETLIST=$(VE_BUILD)/final/vector_engine.v \
+                   ABSTRACT_TOP_SPEF=$(VE_BUILD)/final/vector_engine.spef ABSTRACT_FIGURES=$@
+
+$(COMPARE)/flat_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE_FLAT)
+	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=flat \
+	  ABSTRACT_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v ABSTRACT_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef)
+
+$(COMPARE)/abstract_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
+                               $(LP_HANDOFF)/lane_pair_%.lib
+	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=abstract \
+	  ABSTRACT_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)
+
+$(COMPARE)/top_view_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
+                               $(VE_HANDOFF_VIEW)/vector_engine_%.lib
+	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=top_view \
+	  ABSTRACT_TOP_LIB=$(VE_HANDOFF_VIEW)/vector_engine_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)
+
+COMPARE_FIGURES := $(foreach kind,flat abstract top_view,$(foreach pair,$(COMPARE_PAIRS),$(COMPARE)/$(kind)_$(pair).figures))
+
+# The flat sessions must repeat the flat timing of the targets, and the table is written
+# before the verdict, so that it stands where a view is optimistic
+COMPARE_STATUS := $(foreach pair,$(COMPARE_PAIRS),$(TARGETS_BUILD)/flat/$(pair).status)
+
+$(COMPARE)/comparison.rst: scripts/abstract_compare.py $(COMPARE_FIGURES) $(COMPARE_STATUS)
+	$(PYTHON) $< --figures $(COMPARE) --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) \
+	  --flat-summaries $(TARGETS_BUILD)/flat --out $@
+
+.PHONY: handoff-compare
+handoff-compare: $(COMPARE)/comparison.rst
+
+# Each check fails on a bad input
+.PHONY: handoff-fail-tests
+handoff-fail-tests: FAIL_BUILD := $(COMPARE)/fail_tests
+handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
+	$(call expect_failure,abstract_pin_edge,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
+	  --pin-edges north --closed M1-M6 --supply-layer M6,FAIL)
+	$(call expect_failure,abstract_open_layer,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
+	  --pin-edges south --closed M1-M7 --supply-layer M6,FAIL)
+	@sed 's/^\(``pm_out`` *out *\)[0-9]*/\1 1/' doc/plan.rst > $(FAIL_BUILD)/plan.rst
+	$(call expect_failure,budget_table_drift,$(PYTHON) scripts/partition_budgets.py --check $(FAIL_BUILD)/plan.rst \
+	  $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc),differs)
+	@rm -rf $(FAIL_BUILD)/compare && mkdir -p $(FAIL_BUILD)/compare && cp $(COMPARE_FIGURES) $(FAIL_BUILD)/compare/
+	@sed -i '/^exchange setup/d' $(FAIL_BUILD)/compare/abstract_func_SS.figures
+	$(call expect_failure,compare_missing_section,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,missing)
+	@cp $(COMPARE)/abstract_func_SS.figures $(FAIL_BUILD)/compare/
+	@sed -i 's/^\(into setup\) .*/\1 12.x/' $(FAIL_BUILD)/compare/abstract_func_SS.figures
+	$(call expect_failure,compare_unreadable,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,cannot be read)
+	@echo "handoff fail tests: every check failed on its bad input"

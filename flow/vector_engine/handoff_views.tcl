@@ -10,6 +10,24 @@ set handoff $::env(VE_HANDOFF)
 set final   $build/final
 file mkdir $handoff
 
+# A view of one mode is named with it, and its session at the setup corner also writes
+# the mode's constraints as resolved. Capture is shift with scan_en low. Without a mode
+# the view is the functional one under the corner's name alone.
+set view_mode [expr {[info exists ::env(VE_VIEW_MODE)] ? $::env(VE_VIEW_MODE) : ""}]
+if {$view_mode ne ""} {
+  if {$view_mode ni {func bist shift capture}} {
+    error "handoff views: unknown mode $view_mode"
+  }
+  set ::SIGNOFF_MODE [expr {$view_mode eq "capture" ? "shift" : $view_mode}]
+  set view_name ${design}_${view_mode}_$corner
+} else {
+  set view_name ${design}_$corner
+}
+
+# The partition's view of the same corner, by default the one that the layout used
+set partition_library [expr {[info exists ::env(VE_PARTITION_LIB)] ? $::env(VE_PARTITION_LIB) \
+                                                                   : "$partition_views/${partition}_$corner.lib"}]
+
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
 # ----------------------------------------------------------------------------
@@ -18,13 +36,16 @@ file mkdir $handoff
 # driver will be counted again, so the view's constraints leave set_driving_cell out
 set source [open $sdc]
 set lines {}
+set drivers {}
 foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+  if {[string match "set_driving_cell *" [string trimleft $line]]} {
+    lappend drivers [string trimleft $line]
+  } else {
     lappend lines $line
   }
 }
 close $source
-set view_sdc $handoff/${design}_$corner.sdc
+set view_sdc $handoff/$view_name.sdc
 set copy [open $view_sdc w]
 puts $copy [join $lines \n]
 close $copy
@@ -51,7 +72,7 @@ foreach file [corner_libraries $corner] {
 foreach macro $kit_macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty $partition_views/${partition}_$corner.lib
+read_liberty $partition_library
 
 read_db $final/$design.odb
 read_spef $final/$design.spef
@@ -59,6 +80,9 @@ read_spef $final/$design.spef
 # Port budgets count from the mean register arrival of the built tree, found with the wires known
 set ::clock_tree_built 1
 read_checked_sdc $view_sdc
+if {$view_mode eq "capture"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 source_layout_hooks
 
@@ -66,15 +90,34 @@ source_layout_hooks
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+write_timing_model -library_name $view_name $handoff/$view_name.lib
 
-if {$corner eq $setup_corner} {
+# The mode's constraints as the timer resolved them, with the port drivers put back
+if {$view_mode ne "" && $corner eq $setup_corner} {
+  set resolved $handoff/${design}_$view_mode.sdc
+  write_sdc -digits 3 $resolved
+  set handle [open $resolved a]
+  puts $handle "\n# Port drivers, left out of the timing views"
+  puts $handle [join $drivers \n]
+  close $handle
+}
+
+if {$corner eq $setup_corner && $view_mode in {"" func}} {
   # The chip's bumps land on the M9 straps anywhere over the die, but the grid marks only
   # their ends on the die edge as pins. Every M9 strap is added to its supply pin in this
-  # session alone, so that the abstract shows the full straps.
+  # session alone, so that the abstract shows the full straps. The grid's rail and strap
+  # ends on M1 to M8 are taken off the pins, since the supply enters on M9 alone and the
+  # east edge, which abuts the second engine, must carry no pin.
   set block [ord::get_db_block]
   foreach net_name {VDD VSS} {
-    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    set term [$block findBTerm $net_name]
+    foreach old_pin [$term getBPins] {
+      set layers [lsort -unique [lmap box [$old_pin getBoxes] {[$box getTechLayer] getName}]]
+      if {$layers ne "M9"} {
+        odb::dbBPin_destroy $old_pin
+      }
+    }
+    set pin [odb::dbBPin_create $term]
     set straps 0
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach shape [$swire getWires] {
@@ -91,4 +134,17 @@ if {$corner eq $setup_corner} {
   }
 
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+}
+
+# ----------------------------------------------------------------------------
+# Port arcs of a view of one mode
+# ----------------------------------------------------------------------------
+
+# The reset pins are bounded by a path delay that ignores clock latency, which no arc of
+# a view can carry, so they keep the model's clocked checks. The clock-to-output delays
+# are kept as written, because timed in this session they came out up to 36 ps above
+# the model, while the view in a shell reads them within 3 ps of the flat design.
+if {$view_mode ne ""} {
+  source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
+  hold_view_to_timer $handoff/$view_name.lib {rst_n ring_rst_n} 0
 }

@@ -1,0 +1,235 @@
+# ----------------------------------------------------------------------------
+# view_port_arcs.tcl
+# Timing view port arcs held to the timer's own
+# ----------------------------------------------------------------------------
+
+# Sourced by a view script once the view is written, with the design, its parasitics and
+# the view's constraints still loaded. It changes the session's constraints.
+
+# The timing model's setup checks came out up to 19 ps below the timer's own checks of the
+# same session on the partition's exchange inputs, which made the top's exchange timing
+# optimistic against the flat design. Each port's worst check is timed here from an ideal
+# clock edge at three data slews, and each output's longest and shortest clock-to-output
+# delay at the constraints' load. A late table or check that lies below the timer at any
+# of them is raised by the largest difference, and an early table that lies above it is
+# lowered, so the view never gains slack.
+
+set view_measure_slews {20 80 160}
+set view_measure_load  10.0
+
+# Related clock of each pin's arcs in a Liberty text
+proc view_related_clocks {text} {
+  set related {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\) \{} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {related_pin : "(\w+)";} $line -> clock] && $pin ne ""} {
+      dict set related $pin $clock
+    }
+  }
+  return $related
+}
+
+# Worst check of one port and data edge against its clock, in the model's sense: setup as
+# data delay plus setup less capture latency, hold as capture latency plus hold less data delay
+proc view_timer_check {port edge type clock} {
+  set side [expr {$type eq "setup" ? "max" : "min"}]
+  set period [get_property [get_clocks $clock] period]
+  set worst ""
+  foreach path [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} continue
+    set check [expr {$type eq "setup" ? $period - $slack : -$slack}]
+    if {$worst eq "" || $check > $worst} { set worst $check }
+  }
+  return $worst
+}
+
+# Longest or shortest arrival of one output edge from its clock's ideal edge
+proc view_timer_delay {port edge side clock} {
+  set found ""
+  foreach path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port \
+                  -path_delay [expr {$side eq "late" ? "max" : "min"}] \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set arrival [get_property $path arrival]
+    if {![string is double -strict $arrival]} continue
+    if {$found eq "" || ($side eq "late" ? $arrival > $found : $arrival < $found)} { set found $arrival }
+  }
+  return $found
+}
+
+# Rewrites the view in place. Ports named in skip keep the model's arcs, and the outputs'
+# delays are held only where outputs_held is 1.
+proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
+  global view_measure_slews view_measure_load
+
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  set related [view_related_clocks $text]
+
+  # Port delays from an ideal clock edge, no uncertainty, one slew and one load
+  foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $related $name] && $name ni $skip && [get_clocks -quiet $name] eq ""} {
+      lappend inputs $port
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {$outputs_held && [dict exists $related $name] && $name ni $skip} {
+      lappend outputs $port
+    }
+  }
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  foreach port $inputs {
+    set_input_delay 0 -clock [dict get $related [get_full_name $port]] $port
+  }
+  foreach port $outputs {
+    set_output_delay 0 -clock [dict get $related [get_full_name $port]] $port
+  }
+  if {[llength $outputs] > 0} {
+    set_load $view_measure_load $outputs
+  }
+
+  set timer {}
+  foreach slew $view_measure_slews {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach type {setup hold} {
+          set value [view_timer_check $port $edge $type [dict get $related $name]]
+          if {$value ne ""} { dict set timer "$name $type $edge" $slew $value }
+        }
+      }
+    }
+  }
+
+  # Clock-to-output delays start at registers alone, so the inputs lose their delays, and
+  # the model's delays carry no derate, because the top derates them as the delays of a
+  # cell. The macros keep what their 10% adds to the constraints' 5%.
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock $inputs
+  }
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set macros [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_256x32}]
+  if {[llength $macros] > 0} {
+    set_timing_derate -early -cell_delay [expr {0.90 / 0.95}] $macros
+    set_timing_derate -late -cell_delay [expr {1.10 / 1.05}] $macros
+  }
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {late early} {
+        set value [view_timer_delay $port $edge $side [dict get $related $name]]
+        if {$value ne ""} { dict set timer "$name $side $edge" $view_measure_load $value }
+      }
+    }
+  }
+  if {[dict size $timer] == 0} {
+    error "view arcs: no port of $library could be timed"
+  }
+
+  # Position of each measuring slew or load on the second index of each template, as a
+  # column and the share of the next one, where the first row is the ideal clock
+  set columns {}
+  set pattern {lu_table_template\((\w+)\) \{\s*variable_1 : \w+;\s*variable_2 : (\w+);[^\}]*?index_1\("([^"]*)"\);\s*index_2\("([^"]*)"\);}
+  foreach {-> template variable index_1 index_2} [regexp -all -inline $pattern $text] {
+    if {[lindex [split $index_1 ,] 0] != 0} continue
+    set points [split $index_2 ,]
+    set measures [expr {$variable eq "total_output_net_capacitance" ? $view_measure_load : $view_measure_slews}]
+    foreach measure $measures {
+      for {set column 0} {$column < [llength $points] - 1} {incr column} {
+        set low [lindex $points $column]
+        set high [lindex $points $column+1]
+        if {$measure >= $low && $measure <= $high} {
+          dict set columns $template $measure [list $column [expr {($measure - $low) / double($high - $low)}]]
+          break
+        }
+      }
+    }
+  }
+
+  # Every check table and clock-to-output table of a timed port, rewritten where needed
+  set raised  0
+  set lowered 0
+  set largest {}
+  set untimed 0
+  set output  {}
+  set pin     ""
+  set kind    ""
+  set table   ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\) \{} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+      set kind ""
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+      set kind $check
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set kind late
+    } elseif {$kind eq "late" && [regexp {sdf_cond :} $line]} {
+      set kind early
+    } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\) \{} $line -> edge template] ||
+              $kind in {late early} && [regexp {^\s*cell_(rise|fall)\((\w+)\) \{} $line -> edge template]} {
+      set table [list $edge $template]
+      set rows {}
+      lappend output $line
+      continue
+    }
+    if {$table eq ""} {
+      lappend output $line
+      continue
+    }
+    if {![regexp {^\s*\}} $line]} {
+      lappend rows $line
+      continue
+    }
+
+    lassign $table edge template
+    set values [lmap row [regexp -all -inline {"[^"]*"} [join $rows]] {split [string trim $row \"] ,}]
+    set key "$pin $kind $edge"
+    set offset 0.0
+    if {![dict exists $timer $key] || ![dict exists $columns $template]} {
+      incr untimed
+    } else {
+      dict for {measure position} [dict get $columns $template] {
+        if {![dict exists $timer $key $measure]} continue
+        lassign $position column share
+        set modelled [expr {(1 - $share) * [lindex $values 0 $column] + $share * [lindex $values 0 $column+1]}]
+        set difference [expr {[dict get $timer $key $measure] - $modelled}]
+        set offset [expr {$kind eq "early" ? min($offset, $difference) : max($offset, $difference)}]
+      }
+    }
+    if {abs($offset) > 0.05} {
+      set values [lmap row $values {lmap value $row {format %.2f [expr {$value + $offset}]}}]
+      if {$offset > 0} { incr raised } else { incr lowered }
+      dict set largest $kind [expr {max([expr {[dict exists $largest $kind] ? [dict get $largest $kind] : 0.0}], abs($offset))}]
+    }
+    set quoted [lmap row $values {format {"%s"} [join $row ,]}]
+    lappend output " values([join $quoted ",\\\n "]);"
+    lappend output $line
+    set table ""
+  }
+
+  set handle [open $library w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts [format "view arcs: %d port figures timed, %d tables raised and %d lowered, %d tables without a timed figure or column" \
+    [dict size $timer] $raised $lowered $untimed]
+  dict for {kind amount} $largest {
+    puts [format "view arcs: %s tables moved by at most %.1f ps" $kind $amount]
+  }
+}

@@ -38,24 +38,43 @@ Address    Name              Access  Fields used by the test
 2.2 Procedure
 -------------
 
-A test is run as follows:
+A test is started and read out with ring frames alone. Each frame is sent to
+the engine with hop ``h``, which is 0 when the engine is the first node on the
+ring, and its data bytes go least significant first. A read comes back with
+hop 63 (B0 = 0xBF) and the register value in B2 to B5. The frames are listed
+below in hexadecimal, with ``--`` for a byte whose value is ignored.
 
-1. Write 1 to ``CONTROL.bist_start``. The engine drops ``op_ready`` and lets
-   every accepted operation finish and its result beats be taken.
-2. Poll ``STATUS`` until ``bist_done`` reads 1. ``bist_busy`` is 1 meanwhile.
-3. Read ``BIST_FAILMAP``. A macro passes when its bit is 0, and ``bist_fail``
-   is the OR of all bits.
-4. Read ``BIST_CYCLES`` if the run time is wanted.
+====  =========================  ===============================================
+Step  Frame B0 to B5             Action and result
+====  =========================  ===============================================
+1     ``C0+h 01 01 00 00 00``    Write 1 to ``CONTROL.bist_start``.
+2     ``80+h 02 -- -- -- --``    Read ``STATUS``, repeated until ``bist_busy``
+                                 has read 1 and then ``bist_done`` reads 1.
+3     ``80+h 03 -- -- -- --``    Read ``BIST_FAILMAP``. A macro passes when its
+                                 bit is 0.
+4     ``80+h 04 -- -- -- --``    Read ``BIST_CYCLES`` if the run time is wanted.
+====  =========================  ===============================================
+
+After the write the engine drops ``op_ready``, lets every accepted operation
+finish and its result beats be taken, and then tests all 32 macros at once.
+``STATUS`` reads can follow each other back to back. A ``bist_done`` left
+from an earlier test can still be read for a few ring periods after the
+write, so the poll must see ``bist_busy`` first. At the end ``bist_busy``
+reads 0, ``bist_done`` 1, and ``bist_fail`` is the OR of all bits of
+``BIST_FAILMAP``. With ``core_ready`` and ``cfg_synced`` set, ``STATUS``
+reads 0x32 after a test that passed and 0x36 after one that failed.
 
 The contents of every macro are undefined after a test, and the operation
-link opens again by itself. A core reset aborts a running test. A ring reset
-does not.
+link opens again by itself. A core reset aborts a running test and clears
+``bist_done``, ``BIST_FAILMAP`` and ``BIST_CYCLES``. A ring reset does not
+abort the test.
 
 2.3 Fail map
 ------------
 
 Bit ``4p + m`` of ``BIST_FAILMAP`` belongs to macro ``m`` of partition ``p``
-(instance ``u_lane_pair_p``). The macros of a partition are listed below.
+(instance ``u_lane_pair_p``). Partitions 0 to 3 form the north row and 4 to 7
+the south row. The macros of a partition are listed below.
 
 ===  ======================  ===================  =============================================
 m    Macro                   Use                  Wrapper instance in ``lane_pair``
@@ -66,29 +85,137 @@ m    Macro                   Use                  Wrapper instance in ``lane_pai
 3    ``fakeram7_256x32``     survivor store B     ``u_survivor_store.g_macro[1].u_store``
 ===  ======================  ===================  =============================================
 
+Each wrapper compares every March C- read with the expected word and sets its
+bit when any bit of the word differs. The bit stays set to the end of the
+test, so the map names the failing macros but not the word or bit. Every
+word is written with one value in all bits, so stuck-at, transition and
+address decoder faults and coupling between cells of different words are
+found, while coupling between bits of one word is not targeted. The sticky
+bits are cleared when the test finds the engine idle, and ``BIST_FAILMAP`` is
+loaded from them when the test ends. Until then it holds the previous map.
+
 2.4 Run time
 ------------
 
 March C- makes ten operations per word. The 256-word survivor stores set the
 length, and the register banks run the same elements on their first 64
-words. ``BIST_CYCLES`` counts from the start pulse in the core domain to the
-end of the test. On an idle engine its parts follow from the controller's
-sequence as below. They are derived from the RTL, not measured.
+words. ``BIST_CYCLES`` counts from the cycle after the start pulse in the core
+domain to the last cycle of the flush, and ``bist_done`` rises one cycle
+later. On an idle engine its parts follow from the controller's sequence as
+below. The testbench reads exactly this total.
 
 =====================================  ==============
 Part                                   Core cycles
 =====================================  ==============
-Start seen, engine found idle          2
+Engine found idle                      1
 Gates opened and ``bist_en`` settled   4
 March C- (10 x 256)                    2,560
 Flush to the sticky fail bits          8
-**Total**                              **2,574**
+**Total**                              **2,573**
 =====================================  ==============
 
-A start during traffic adds the drain of the accepted work, at most one
-64-step operation and its pipeline. The ring write, the two handshakes and
-the polling add a few ring periods of 8.5 core cycles each, which the
-``bist_cycles`` figure of the Specification, section 3, includes.
+A start during traffic stretches the first part to the drain of the accepted
+work, Viterbi blocks included, so ``BIST_CYCLES`` is then 2,572 plus the
+drain. The drain lasts at least until the last result beat of that work has
+been taken.
+
+The ``bist_cycles`` figure of the Specification, section 3, is measured at the
+ring and adds the crossings and the polling to ``BIST_CYCLES + 1``. Their
+bounds follow from the handshakes of the Interface Specification, section
+4.3, in which a two-flop synchronizer takes at most two periods of its
+clock. They are listed below, with ``R`` the ring period (8.5 core cycles)
+and ``C`` the core cycle.
+
+=========================================================  ==============
+Part                                                       At most
+=========================================================  ==============
+Last byte of the ``CONTROL`` write to the start pulse      R + 3C
+``bist_done`` to the next status snapshot                  6R + 6C
+Snapshot to the ring side                                  3R
+Ring side to B2 of a ``STATUS`` read, polled back to back  7R
+**Total**                                                  **17R + 9C**
+=========================================================  ==============
+
+At the nominal clocks the total is 153.5 core cycles, and the testbench
+allows one more cycle at each end for rounding.
+
+2.5 Verification
+----------------
+
+The top-level testbench runs the procedure of section 2.2 through the ring
+ports alone. Its macro models take faults from the plusarg ``+macro_fault``,
+a comma-separated list of entries ``PARTITION:MACRO:KIND:ADDRESS:BIT``. Each
+model finds its own partition and macro from its instance path and keeps the
+entries that name it. Without the plusarg the models are plain memories. The
+fault kinds are listed below.
+
+=========  ==================================================================
+Kind       Fault
+=========  ==================================================================
+``sa0``    bit ``BIT`` of word ``ADDRESS`` reads 0
+``sa1``    bit ``BIT`` of word ``ADDRESS`` reads 1
+``af``     an access to word ``ADDRESS`` reaches the word whose address
+           differs in bit ``BIT``, on both ports of a register bank
+=========  ==================================================================
+
+Three runs cover the memory test, as listed below. The first two check that
+``bist_busy`` was seen and that the time from the start write to the first
+``STATUS`` read showing ``bist_done`` exceeds ``BIST_CYCLES`` by no more than
+the bounds of section 2.4.
+
+=================  ==============================  =========================================
+Run                Start                           Faults and further checks
+=================  ==============================  =========================================
+``bist``           during a K=7 block, with the    none. No operation is accepted during the
+                   result link held for 400        test, every earlier result beat is taken
+                   cycles                          before it, and ``BIST_CYCLES`` is at least
+                                                   2,572 plus the drain. The engine then
+                                                   runs the basic case.
+``bistfault``      idle                            ``0:0:sa1:0:0``, ``1:1:af:63:5``,
+                                                   ``2:2:sa0:255:31``, ``3:3:af:128:7``,
+                                                   ``4:3:sa1:129:17``, ``5:2:af:200:0``,
+                                                   ``6:1:sa0:37:63`` and ``7:0:af:12:2``,
+                                                   one in each partition and each macro
+                                                   once in each row. ``BIST_FAILMAP`` must
+                                                   read exactly 0x1248_8421 and
+                                                   ``BIST_CYCLES`` 2,573.
+``workload``       idle                            none. Gives the ``bist_cycles`` figure.
+=================  ==============================  =========================================
+
+The results in Verilator, as the sign-off bench runs them, are listed below.
+Start to done is the time from the start write to the first ``STATUS`` read
+showing ``bist_done``, in core cycles. The ``bist`` and ``bistfault`` runs
+gave the same figures in the four-state simulator.
+
+=============  ==========  ================  ===============  =============  ======
+Run            ``STATUS``  ``BIST_FAILMAP``  ``BIST_CYCLES``  Start to done  Result
+=============  ==========  ================  ===============  =============  ======
+``bist``       0x32        0                 4,138            4,277          pass
+``bistfault``  0x36        0x1248_8421       2,573            2,628          pass
+``workload``   0x32        0                 not read         2,679          pass
+=============  ==========  ================  ===============  =============  ======
+
+In the ``bist`` run the last result beat before the test was taken 1,577
+cycles after the start write. Each check was also run once on a deliberately
+broken copy of the testbench or models, built outside the repository, and
+failed as listed below.
+
+==================================================  ========================================
+Broken input                                        Failure
+==================================================  ========================================
+Expected map one bit too high                       map reads 0x1248_8421, 0x2491_0842
+                                                    expected
+Faults read but not placed                          ``STATUS`` 0x32 and map 0 in
+                                                    ``bistfault``
+Idle ``BIST_CYCLES`` expected as 2,574              ``bistfault``
+No allowance for the crossings                      ``bistfault`` and ``bist``
+Drain bound without the start crossing              ``bist``, 4,138 against at least 4,149
+``6:1:sa0:37:63`` in the fault-free runs            ``STATUS`` 0x36 and map 0x0200_0000 in
+                                                    ``bist`` and ``workload``
+==================================================  ========================================
+
+Not run: faults in the gate-level simulation, and a fault in more than one
+word of a macro.
 
 3 Scan
 ======
@@ -377,8 +504,8 @@ RTL reference     1 register against the            one bit of the RTL's result 
                   equations
 ================  ================================  ================================================
 
-Not run: timing in the scan simulation (hold on the shift paths rests on the
-timing analysis), the capture case of the timing analysis (Specification,
-section 4.1), an ATPG pattern set and its fault coverage, a capture of the
-top's own logic and of the ``ring_clk`` chain, and a memory test simulation
-from this description.
+Not run: timing in the scan simulation (hold on the shift paths and the
+capture case rest on the flat timing analysis of Specification, section 4.1),
+an ATPG pattern set and its fault coverage, and a capture of the top's own
+logic and of the ``ring_clk`` chain. The memory test is simulated as section
+2.5 describes.

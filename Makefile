@@ -12,7 +12,7 @@ MODES := func bist shift
 .PHONY: all synth ci-flow lane_pair-floorplan lane_pair-power-grid lane_pair-scan-swap \
         lane_pair-global-place lane_pair-scan-stitch lane_pair-place lane_pair-reports \
         lane_pair-picture lane_pair-equivalence lane_pair-clock-tree lane_pair-tree-repair \
-        lane_pair-global-route lane_pair-route lane_pair-fill lane_pair-final lane_pair-views \
+        lane_pair-global-route lane_pair-route lane_pair-eco lane_pair-fill lane_pair-final lane_pair-views \
         lane_pair-ir-drop clean
 
 all: lane_pair-reports
@@ -80,11 +80,15 @@ $(LP_BUILD)/9_global_route.odb: $(LP_FLOW)/global_route.tcl $(LP_CORNERS) $(LP_B
 $(LP_BUILD)/10_detailed_route.odb: $(LP_FLOW)/detailed_route.tcl $(LP_CORNERS) $(LP_BUILD)/9_global_route.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
-$(LP_BUILD)/11_fill.odb: $(LP_FLOW)/fill.tcl $(LP_COMMON) $(LP_BUILD)/10_detailed_route.odb
+# Timing repair on the extracted wires, then routing of what it changed
+$(LP_BUILD)/11_eco.odb: $(LP_FLOW)/eco.tcl $(LP_CORNERS) $(LP_BUILD)/10_detailed_route.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/12_fill.odb: $(LP_FLOW)/fill.tcl $(LP_COMMON) $(LP_BUILD)/11_eco.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
 # Database, DEF, netlist and SPEF for sign-off and the views
-$(LP_BUILD)/final/lane_pair.odb: $(LP_FLOW)/final.tcl $(LP_CORNERS) $(LP_BUILD)/11_fill.odb
+$(LP_BUILD)/final/lane_pair.odb: $(LP_FLOW)/final.tcl $(LP_CORNERS) $(LP_BUILD)/12_fill.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
 $(LP_BUILD)/final/lane_pair.def $(LP_BUILD)/final/lane_pair.spef: $(LP_BUILD)/final/lane_pair.odb ;
@@ -132,7 +136,8 @@ lane_pair-clock-tree:   $(LP_BUILD)/7_clock_tree.odb
 lane_pair-tree-repair:  $(LP_BUILD)/8_tree_repair.odb
 lane_pair-global-route: $(LP_BUILD)/9_global_route.odb
 lane_pair-route:        $(LP_BUILD)/10_detailed_route.odb
-lane_pair-fill:         $(LP_BUILD)/11_fill.odb
+lane_pair-eco:          $(LP_BUILD)/11_eco.odb
+lane_pair-fill:         $(LP_BUILD)/12_fill.odb
 lane_pair-final:        $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/stream/lane_pair.gds
 lane_pair-views:        $(LP_VIEWS)/lane_pair.lef $(foreach corner,SS TT FF,$(LP_VIEWS)/lane_pair_$(corner).lib)
 lane_pair-ir-drop:      $(LP_BUILD)/reports/ir_drop.rpt

@@ -83,20 +83,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Exchange loop budget in ps, out of the 1176 ps cycle. The loop's margin holds the clock
-# uncertainty, so each partition's share is given net of it.
+# uncertainty, so each partition's share is given net of it. A top register launching a
+# broadcast keeps the plan's 150 ps.
 set cycle              1176
 set source_budget      150
 set top_wire_budget    300
-set destination_budget 450
 set output_delay       [expr {$cycle - $setup_uncertainty - $source_budget}]
 
-# Trellis state exchange: the receiving partition keeps 450 ps for add, compare, select and setup
+# Each end of the exchange gets 10 ps more than the plan's 150 and 450 ps, taken from the
+# loop's margin, which falls from 196 to 175 ps after OCV. The slice select and the ACS
+# came within 7 ps of the plan's shares after routing, while the top's exchange wires
+# kept over 200 ps of slack. No budget of the top changes.
+set exchange_source_budget      160
+set exchange_destination_budget 460
+
+# Trellis state exchange: the receiving partition keeps 460 ps for add, compare, select and setup
 set exchange_inputs [get_ports {pm_in_a[*] pm_in_b[*]}]
-set_input_delay {*}$outside -max [expr {$cycle - $setup_uncertainty - $destination_budget}] $exchange_inputs
+set_input_delay {*}$outside -max [expr {$cycle - $setup_uncertainty - $exchange_destination_budget}] $exchange_inputs
 set_input_delay {*}$outside -min 0 $exchange_inputs
 
-# Trellis state exchange: the sending partition keeps 150 ps for clock to output and slice select
-set_output_delay {*}$outside -max $output_delay [get_ports {pm_out[*]}]
+# Trellis state exchange: the sending partition keeps 160 ps for clock to output and slice select
+set_output_delay {*}$outside -max [expr {$cycle - $setup_uncertainty - $exchange_source_budget}] [get_ports {pm_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pm_out[*]}]
 
 # Issue bundle and broadcasts: a top register and the widest spine crossing, flopped on arrival

@@ -560,7 +560,7 @@ from the macro into the operand flops. Their plan at SS is given below for the
 +------------------+--------------------+----------------+----------------------------+----------+
 | Path             | Source partition   | Top wire       | Destination partition      | Margin   |
 +==================+====================+================+============================+==========+
-| ACS recursion,   | 150 ps, clock to   | 300 ps, two    | 450 ps, add, modulo        | 196 ps   |
+| ACS recursion,   | 160 ps, clock to   | 300 ps, two    | 460 ps, add, modulo        | 175 ps   |
 | worst crossing   | output and slice   | columns and    | compare, select and setup  |          |
 |                  | select             | the spine      |                            |          |
 +------------------+--------------------+----------------+----------------------------+----------+
@@ -570,7 +570,11 @@ from the macro into the operand flops. Their plan at SS is given below for the
 +------------------+--------------------+----------------+----------------------------+----------+
 
 For the ACS, 1,176 ps less 35 ps of uncertainty leaves 1,141 ps. An OCV of
-5% on the 900 ps of path takes 45 ps, which leaves a margin of 196 ps. The macro
+5% on the 920 ps of path takes 46 ps, which leaves a margin of 175 ps. The
+first plan gave the partition 150 and 450 ps and kept 196 ps of margin. The
+routed partition came within 7 ps of those shares while the top's exchange
+wires kept over 200 ps of slack, so 10 ps of the margin went to each end.
+The macro
 access rests on a typical-only macro model and is an estimate.
 
 6.2 Partition port budgets
@@ -581,7 +585,7 @@ clock arrival at the partition's registers. An input delay is the time that
 the top takes ahead of the pin, and an output delay the time that the top
 keeps after it. The partition's share is what the 1,176 ps period leaves of
 either after the 35 ps of setup uncertainty. The partition is held to the
-planned source and destination times of the ACS recursion, and the rest of
+source and destination times of the ACS recursion in section 6.1, and the rest of
 the loop's margin is left to the top wire, the least certain leg. Registered
 ports get the times of the exchange, and the scan ports are budgeted as at
 speed, also in shift. The delays are the same in every mode, and the table
@@ -604,7 +608,7 @@ Ports                                       Direction  Delay, max (ps)  Delay, m
 ==========================================  =========  ===============  ===============  ======================
 
 The exchange wires are buffered at the top with no register. Between
-``pm_out`` and ``pm_in`` they have 576 ps less uncertainty and OCV, against the
+``pm_out`` and ``pm_in`` they have 556 ps less uncertainty and OCV, against the
 300 ps planned. The budgets of the top ports are given in the Interface
 Specification, section 1.
 

@@ -55,18 +55,19 @@ workload = "test=basic"
 name      = "clk"
 driver    = "BUFx4_ASAP7_75t_R"
 
-# State exchange in: 450 ps kept for add, compare, select and setup
+# State exchange in: 460 ps kept for add, compare, select and setup
 [[timing.port]]
 name      = "pm_in_*"
-input_ns  = [0.0, 0.691]
+input_ns  = [0.0, 0.681]
 driver    = "BUFx4_ASAP7_75t_R"
 
-# Registered outputs: 150 ps kept for clock to output and slice select
+# State exchange out: 160 ps kept for clock to output and slice select
 [[timing.port]]
 name      = "pm_out*"
-output_ns = [0.0, 0.991]
+output_ns = [0.0, 0.981]
 load_ff   = 10
 
+# Registered outputs: 150 ps kept for clock to output
 [[timing.port]]
 name      = "opr_data*"
 output_ns = [0.0, 0.991]

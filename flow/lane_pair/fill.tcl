@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build/10_detailed_route.odb
+open_stage $build/11_eco.odb
 
 # Fillers carry only the rails, so they are safe beside routed wires.
 # Each threshold voltage has fillers of its own, and every flavor is offered.
@@ -14,4 +14,4 @@ global_connect
 check_supplies
 check_placement -verbose
 
-save_stage 11_fill
+save_stage 12_fill

@@ -155,6 +155,17 @@ set route_top_layer     M6
 set route_seed          1
 
 # ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+# The router's timer reads the exchange ports a few ps below sign-off (pm_out about
+# 20 ps), and hold on the global-route estimate about 3 ps above the extracted wires, so
+# both margins aim past the 10 ps kept at sign-off
+set eco_setup_margin    15
+set eco_hold_margin     15
+set eco_scan_delay_cell BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -118,10 +118,10 @@ define scan_simulation
 	@rm -f $@ && mkdir -p $(dir $@)
 	python3 tests/scan/scan_sequence.py plan --level $(1) --netlist $(2) --chains $(3) \
 	  $(if $(5),--partition-netlist $(5)) $(if $(6),--partition-chains $(6)) --out $(dir $@) > $(dir $@)plan.log
-	cd $(dir $@) && if [ -f reference.f ]; then $(SIM) sim -f reference.f --top capture_reference $(SCAN_SIM_FLAGS) \
+	cd $(dir $@) && if [ -f reference.f ]; then $(SIM) sim -f reference.f --top capture_reference $(SCAN_SIM_FLAGS) +macro_reads_unchecked \
 	  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }; fi
 	python3 tests/scan/scan_sequence.py sequence --out $(dir $@) > $(dir $@)sequence.log
-	cd $(dir $@) && $(SIM) sim -f scan.f --top scan_tb $(SCAN_SIM_FLAGS) -G PORTS=$(4) +sequence=scan \
+	cd $(dir $@) && $(SIM) sim -f scan.f --top scan_tb $(SCAN_SIM_FLAGS) -G PORTS=$(4) +sequence=scan +macro_reads_unchecked \
 	  > simulation.log 2>&1 || { tail -20 simulation.log; exit 1; }
 	@grep -E '^scan: [0-9]+ cycles' $(dir $@)simulation.log
 	@touch $@

@@ -67,16 +67,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
+      "+test=basic,despread",
       "+test=basic +seed=2 +stall=70",
       "+test=basic +seed=6 +stall=0",
-      "+test=despread",
       "+test=despread +seed=3 +stall=60",
       "+test=k7",
       "+test=k9",
       "+test=cfgswitch",
       "+test=resets",
       "+test=bist",
+      "+test=bistfault +macro_fault=0:0:sa1:0:0,1:1:af:63:5,2:2:sa0:255:31,3:3:af:128:7,4:3:sa1:129:17,5:2:af:200:0,6:1:sa0:37:63,7:0:af:12:2",
       "+test=mixed +seed=5 +stall=30",
       "+test=workload"
     ]

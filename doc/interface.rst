@@ -401,6 +401,11 @@ Constant        Value  Meaning
 
 These rules complete the timing:
 
+* A survivor macro is enabled only in a cycle in which the trellis writes a
+  word to it, traceback reads a word from it, or BIST makes an operation on
+  it, and its enable is low in every other cycle. Traceback reads only words
+  that the trellis has written, and March C- writes every word before it
+  reads it.
 * The macro read edge of a read command is at the end of C+1. A read command
   at C' sees the write of a command at C when ``C' >= C + W``. Operands hold
   until they are loaded again.

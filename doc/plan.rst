@@ -393,7 +393,9 @@ have no asynchronous reset. ``rst_n`` passes a two-flop synchronizer in the
 ``clk`` domain and becomes ``core_reset``, which reaches each partition through
 one top flip-flop as ``reset``. ``ring_rst_n`` passes a two-flop synchronizer in
 the ``ring_clk`` domain and becomes ``ring_reset``. Each reset pin must stay low
-for at least four cycles of its clock, with the clock running.
+for at least four cycles of its clock, with the clock running. A shorter pulse
+of ``rst_n`` that still reaches ``core_reset`` resets the core completely as
+well, because the gates are held open while ``reset`` itself is asserted.
 
 The partition's root clock gate and the unit gates are forced open while
 ``reset`` is asserted and for two cycles after, and their enable registers

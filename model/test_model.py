@@ -441,9 +441,27 @@ class GeneratorTest(unittest.TestCase):
             self.assertEqual(first, second)
             widths = {"ops": 24, "smp": 32, "res": 32, "cfg": 10, "cfg2": 10, "mark": 8}
             for kind, text in first.items():
-                lines = text.splitlines()
+                header, *lines = text.splitlines()
+                self.assertEqual(header + "\n", gen_cases.HEADER, kind)
                 self.assertEqual(int(lines[0], 16), len(lines) - 1, kind)
                 self.assertEqual({len(line) for line in lines}, {widths[kind]}, kind)
+
+    def test_pair_compare_blocks(self):
+        covered = set()
+        for length, soft in gen_cases.pair_compare_blocks(random.Random(4)):
+            steps = vm.trellis_steps(False, length)
+            decisions, metrics = vm.trellis(soft, False, False, steps)
+            best = vm.best_state(metrics)
+            self.assertIn(best, (16, 17))
+            self.assertIn((metrics[best ^ 1] - metrics[best]) % vm.PM_MODULO, (1, 2, 3))
+            larger = list(metrics)
+            larger[best] = metrics[best ^ 1]
+            third = vm.best_state(larger)
+            self.assertNotIn(third, (16, 17))
+            self.assertNotEqual(gen_cases.decoded_from(decisions, steps, length, third),
+                                vm.viterbi_decode(soft, False, False, length))
+            covered.add((best, (metrics[16] >> 2) & 1, (metrics[17] >> 2) & 1))
+        self.assertEqual(len(covered), 8)
 
     def test_cases_follow_correlator_count(self):
         for correlators in (4, 10):

@@ -243,7 +243,7 @@ def tail_biting_state(bits):
     return state
 
 
-def _transition_outputs(k9, rate13):
+def transition_outputs(k9, rate13):
     constraint = constraint_length(k9)
     states = 1 << (constraint - 1)
     outputs = np.zeros((2, states, 3 if rate13 else 2), dtype=np.int64)
@@ -263,7 +263,7 @@ def trellis(soft, k9, rate13, steps):
     constraint = constraint_length(k9)
     states = 1 << (constraint - 1)
     rate = 3 if rate13 else 2
-    outputs = _transition_outputs(k9, rate13)
+    outputs = transition_outputs(k9, rate13)
 
     # branch metrics for every step at once
     clipped = np.clip(np.array(soft[:steps * rate], dtype=np.int64), -32, 31).reshape(steps, rate)

@@ -33,11 +33,11 @@ module vector_engine_tb;
   localparam logic [31:0] ST_CFG_SYNCED = 32'h20;
 
   string  test_name      = "basic";
-  int     seed           = 1;
-  int     op_gap         = 20;
-  int     smp_gap        = 20;
-  int     res_stall      = 20;
-  int     hold_cycles    = 0;
+  int     seed;
+  int     op_gap;
+  int     smp_gap;
+  int     res_stall;
+  int     hold_cycles;
   real    period_ns      = 1.176;
   real    ring_period_ns = 10.0;
   real    timeout_us     = 400.0;
@@ -1050,15 +1050,23 @@ module vector_engine_tb;
     end_case();
   endtask
 
+  // Case run after a core reset: the zero case, or a case file
+  task automatic load_reset_case(input string name);
+    if (name == "")
+      make_zero_case();
+    else
+      load_case(name, 1'b0);
+  endtask
+
   // The first op is presented through the reset and in the first cycle after it
-  task automatic core_reset_zero_check();
+  task automatic core_reset_check(input string name);
     int saved_op_gap;
     $display("core reset at cycle %0d in case %s: %s", cycle, case_name, link_state());
     saved_op_gap = op_gap;
     op_gap = 0;
     core_reset_assert(1'b0);
     @(negedge clk);
-    make_zero_case();
+    load_reset_case(name);
     set_limit(op_count);
     set_holds(op_count);
     links_on = 1'b1;
@@ -1073,7 +1081,7 @@ module vector_engine_tb;
   endtask
 
   // One cycle of rst_n, which the gates must still let through to every unit
-  task automatic short_reset_zero_check();
+  task automatic short_reset_check(input string name);
     $display("one-cycle core reset at cycle %0d in case %s: %s", cycle, case_name, link_state());
     @(negedge clk);
     rst_n = 1'b0;
@@ -1083,7 +1091,7 @@ module vector_engine_tb;
     repeat (RESET_SETTLE + 4) @(posedge clk);
     @(negedge clk);
     clear_counters();
-    make_zero_case();
+    load_reset_case(name);
     set_limit(op_count);
     set_holds(op_count);
     links_on = 1'b1;
@@ -1103,7 +1111,7 @@ module vector_engine_tb;
     start_case(op_count);
     wait_accepted(int'(mark_mem[1]) + 4);
     repeat (20) @(posedge clk);
-    core_reset_zero_check();
+    core_reset_check("");
     // Short core reset on an idle engine whose unit gates have closed over
     // full accumulators
     load_case("work_cmac_a", 1'b1);
@@ -1112,7 +1120,36 @@ module vector_engine_tb;
     wait_case();
     end_case();
     repeat (100) @(posedge clk);
-    short_reset_zero_check();
+    short_reset_check("");
+
+    // Short core reset while the multiply-accumulates run, after the loads.
+    // The top's reset drops the partition clock enable a cycle before the
+    // partitions see theirs, so only the hold-open of the gates lets it in.
+    load_case("work_cmac_a", 1'b1);
+    wait_synced();
+    start_case(op_count);
+    while (smp_taken < smp_limit)
+      wait_progress("the loads");
+    repeat (200) @(posedge clk);
+    short_reset_check("");
+
+    // K=9 blocks cut by a core reset, long and short, and K=9 blocks right
+    // after a reset of an idle engine whose metric groups hold the last
+    // block's values. The first block after a reset uses the start metrics.
+    load_case("k9reset", 1'b0);
+    wait_synced();
+    start_case(op_count);
+    wait_accepted(1);
+    repeat (400) @(posedge clk);
+    core_reset_check("k9reset");
+    start_case(op_count);
+    wait_accepted(1);
+    repeat (400) @(posedge clk);
+    short_reset_check("k9reset");
+    repeat (100) @(posedge clk);
+    core_reset_check("k9reset");
+    repeat (100) @(posedge clk);
+    short_reset_check("k9reset");
 
     // Core reset alone, in the middle of a despread case
     load_case("despread", 1'b0);
@@ -1121,7 +1158,7 @@ module vector_engine_tb;
     start_case(op_count);
     wait_accepted((op_count + 1) / 2);
     repeat (20) @(posedge clk);
-    core_reset_zero_check();
+    core_reset_check("");
     load_case("despread", 1'b0);
     wait_synced();
     start_case(op_count);
@@ -1169,6 +1206,56 @@ module vector_engine_tb;
     ring_expect(RR_BIST_CYCLES, 32'h0);
   endtask
 
+  // BIST_CYCLES on an idle engine: found idle, gates open, March C-, flush
+  localparam int BIST_IDLE_FOUND  = 1;
+  localparam int BIST_IDLE_CYCLES = BIST_IDLE_FOUND + 4 + MARCH_CYCLES + 8;
+
+  // Core cycles from the edge that takes the start write's last byte to the
+  // start pulse, and from the end of the test to byte B2 of the first STATUS
+  // read that shows it, each with one cycle for rounding
+  function automatic int start_latency_max();
+    return $rtoi($ceil(ring_period_ns / period_ns)) + 4;
+  endfunction
+
+  function automatic int done_latency_max();
+    return $rtoi($ceil(16.0 * ring_period_ns / period_ns)) + 8;
+  endfunction
+
+  function automatic int core_cycles(input real from_ns, input real to_ns);
+    return $rtoi((to_ns - from_ns) / period_ns + 0.5);
+  endfunction
+
+  // BIST_CYCLES against the span from the start write to done seen
+  function automatic void check_bist_span(input logic [31:0] bist_cycles, input int span);
+    if (int'(bist_cycles) >= span || int'(bist_cycles) < span - start_latency_max() - done_latency_max())
+      fail($sformatf("BIST_CYCLES reads %0d, but %0d cycles passed from the start write to done seen",
+                     bist_cycles, span));
+  endfunction
+
+  // Bit 4p + m for every PARTITION:MACRO:KIND:ADDRESS:BIT entry of +macro_fault
+  function automatic logic [31:0] fault_map();
+    string       list;
+    logic [31:0] map;
+    int          start;
+    int          partition;
+    int          macro;
+    map = '0;
+    if (!$value$plusargs("macro_fault=%s", list))
+      return map;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",")
+        continue;
+      if ($sscanf(list.substr(start, i - 1), "%d:%d:", partition, macro) != 2 ||
+          partition < 0 || partition > 7 || macro < 0 || macro > 3)
+        fail($sformatf("macro_fault entry '%s' names no macro", list.substr(start, i - 1)));
+      else
+        map[4 * partition + macro] = 1'b1;
+      start = i + 1;
+    end
+    return map;
+  endfunction
+
   // The op that starts the longest Viterbi block, else the last store
   function automatic int bist_point();
     int best;
@@ -1191,9 +1278,13 @@ module vector_engine_tb;
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] data;
-    real         unused_time;
+    real         start_time;
+    real         done_time;
+    real         drained_time;
     bit          busy_seen;
     int          point;
+    int          span;
+    int          drain;
     longint      done_cycle;
     power_on();
     load_case("k7", 1'b0);
@@ -1211,13 +1302,15 @@ module vector_engine_tb;
     repeat (16) @(posedge clk);
     @(negedge clk);
     hold_left = 400;
-    ring_write(RR_CONTROL, 32'h1);
+    ring_transfer(1'b1, 6'd0, RR_CONTROL, 32'h1, 1'b1, data);
+    start_time = tx_mark_time;
     repeat (200) @(posedge clk);
     @(negedge clk);
     op_limit = point + 2;
 
-    ring_poll(ST_BIST_DONE, ST_BIST_DONE, 700, 1'b0, status, unused_time, busy_seen);
+    ring_poll(ST_BIST_DONE, ST_BIST_DONE, 700, 1'b0, status, done_time, busy_seen);
     done_cycle = cycle;
+    drained_time = res_last_time;
     if (!busy_seen)
       fail("STATUS never showed bist_busy during the run");
     if ((status & (ST_BIST_BUSY | ST_BIST_FAIL | ST_CORE_READY)) !== ST_CORE_READY)
@@ -1231,13 +1324,60 @@ module vector_engine_tb;
     end_case();
     ring_expect(RR_BIST_FAILMAP, 32'h0);
     ring_read(RR_BIST_CYCLES, data);
-    $display("BIST_CYCLES reads %0d", data);
-    if (data < MARCH_CYCLES || data > 20000)
-      fail($sformatf("BIST_CYCLES reads %0d, under a March C- run or far over it", data));
+
+    // The drain lasts at least until the last result beat is taken, and the
+    // whole test fits between the start write and the STATUS read of done
+    span = core_cycles(start_time, done_time);
+    drain = core_cycles(start_time, drained_time) - start_latency_max();
+    if (drain < BIST_IDLE_FOUND)
+      drain = BIST_IDLE_FOUND;
+    $display("FIGURE bist_traffic_cycles %0d", data);
+    $display("BIST start to done seen %0d cycles, last result beat %0d cycles after the start",
+             span, core_cycles(start_time, drained_time));
+    if (int'(data) < BIST_IDLE_CYCLES - BIST_IDLE_FOUND + drain)
+      fail($sformatf("BIST_CYCLES reads %0d, less than a test after a drain of %0d cycles",
+                     data, drain));
+    check_bist_span(data, span);
 
     // The engine works again, from undefined registers
     run_case("basic");
     check_illegal_status();
+  endtask
+
+  // Faults placed by +macro_fault must show in the fail map, and in no other bit
+  task automatic test_bist_fault();
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] data;
+    real         done_time;
+    bit          busy_seen;
+    int          span;
+    expected = fault_map();
+    if (expected == 32'h0)
+      abort("test bistfault needs a +macro_fault list");
+    $display("BIST with faults, fail map %h expected", expected);
+    power_on();
+    wait_synced();
+
+    // Start on an idle engine, polled right behind the start
+    drop_stray_frames("the BIST start");
+    ring_send({2'b11, 6'd0}, RR_CONTROL, 32'h1, 1'b1);
+    ring_poll(ST_BIST_DONE, ST_BIST_DONE, 700, 1'b1, status, done_time, busy_seen);
+    span = core_cycles(tx_mark_time, done_time);
+    if (!busy_seen)
+      fail("STATUS never showed bist_busy during the run");
+    if ((status & (ST_BIST_BUSY | ST_BIST_DONE | ST_BIST_FAIL | ST_CORE_READY)) !==
+        (ST_BIST_DONE | ST_BIST_FAIL | ST_CORE_READY))
+      fail($sformatf("STATUS after BIST with faults is %h", status));
+    ring_expect(RR_BIST_FAILMAP, expected);
+
+    ring_read(RR_BIST_CYCLES, data);
+    $display("FIGURE bist_cycles %0d", span);
+    $display("FIGURE bist_idle_cycles %0d", data);
+    if (data !== 32'(BIST_IDLE_CYCLES))
+      fail($sformatf("BIST_CYCLES reads %0d after a start on an idle engine, expected %0d",
+                     data, BIST_IDLE_CYCLES));
+    check_bist_span(data, span);
   endtask
 
   task automatic test_workload();
@@ -1313,9 +1453,14 @@ module vector_engine_tb;
   // Main
   // ==========================================================================
 
-  initial begin
+  // Settings and generator seeds, defaults first
+  task automatic apply_settings();
     int stall;
-    void'($value$plusargs("test=%s", test_name));
+    seed        = 1;
+    op_gap      = 20;
+    smp_gap     = 20;
+    res_stall   = 20;
+    hold_cycles = 0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("op_gap=%d", op_gap));
     void'($value$plusargs("smp_gap=%d", smp_gap));
@@ -1333,7 +1478,9 @@ module vector_engine_tb;
     alu_random  = next_random(32'h1656_67B1 ^ 32'(seed));
     $display("test %s, seed %0d, clk %0.3f ns, gaps op %0d%% smp %0d%%, res stall %0d%%",
              test_name, seed, period_ns, op_gap, smp_gap, res_stall);
+  endtask
 
+  task automatic run_test();
     case (test_name)
       "basic":     test_basic();
       "despread":  begin power_on(); run_case("despread"); end
@@ -1342,6 +1489,7 @@ module vector_engine_tb;
       "cfgswitch": test_cfgswitch();
       "resets":    test_resets();
       "bist":      test_bist();
+      "bistfault": test_bist_fault();
       "workload":  test_workload();
       "mixed":     begin
                      power_on();
@@ -1353,6 +1501,24 @@ module vector_engine_tb;
                    end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // A run may list several tests, separated by commas. Each starts from its
+  // own power-on with the settings and seeds of a run of its own.
+  initial begin
+    string tests;
+    int    start;
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i < tests.len() && tests.getc(i) != ",")
+        continue;
+      test_name = tests.substr(start, i - 1);
+      start = i + 1;
+      apply_settings();
+      run_test();
+    end
     finish_run();
   end
 

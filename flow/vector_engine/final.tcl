@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]
-open_corners $build/11_fill.odb 1
+open_corners $build/12_fill.odb 1
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

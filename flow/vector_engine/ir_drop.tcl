@@ -25,8 +25,8 @@ file mkdir [file dirname $report]
 utl::redirectFileBegin $report
 puts [format "Static IR drop at SS, partitions at %.2f W/mm2, bumps %.0f um apart with %.0f um pads" \
   $partition_power_density $bump_pitch $bump_pad]
-report_power
+report_power -scene $setup_corner
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -vsrc $build/power_sources_$net_name.csv
+  analyze_power_grid -net $net_name -corner $setup_corner -vsrc $build/power_sources_$net_name.csv
 }
 utl::redirectFileEnd

@@ -27,8 +27,8 @@ VE_ENV    := VE_BUILD=$(VE_BUILD) VE_SDC=$(VE_SDC) VE_NETLIST=$(VE_NETLIST) SIGN
         vector_engine-scan-swap vector_engine-global-place vector_engine-scan-stitch \
         vector_engine-place vector_engine-reports vector_engine-picture \
         vector_engine-clock-tree vector_engine-tree-repair vector_engine-global-route \
-        vector_engine-route vector_engine-fill vector_engine-final vector_engine-ir-drop \
-        vector_engine-handoff-views
+        vector_engine-route vector_engine-eco vector_engine-fill vector_engine-final \
+        vector_engine-ir-drop vector_engine-handoff-views
 
 # ----------------------------------------------------------------------------
 # Placed partition views
@@ -97,12 +97,27 @@ $(VE_BUILD)/9_global_route.odb: $(VE_FLOW)/global_route.tcl $(VE_CORNERS) $(VE_B
 $(VE_BUILD)/10_detailed_route.odb: $(VE_FLOW)/detailed_route.tcl $(VE_CORNERS) $(VE_BUILD)/9_global_route.odb
 	$(call layout_stage,$<,$(VE_BACK_ENV))
 
-$(VE_BUILD)/11_fill.odb: $(VE_FLOW)/fill.tcl $(VE_CORNERS) $(VE_BUILD)/10_detailed_route.odb
+# ----------------------------------------------------------------------------
+# Post-route repair to final
+# ----------------------------------------------------------------------------
+
+# Parasitics of the route, extracted in a session of their own for the repair
+$(VE_BUILD)/10_route_parasitics.spef: $(VE_FLOW)/extract.tcl $(VE_CORNERS) $(VE_BUILD)/10_detailed_route.odb
+	$(call layout_stage,$<,$(VE_BACK_ENV))
+
+# Setup and hold repair on the extracted route, then incremental routing of the nets it touched
+$(VE_BUILD)/11_eco.odb: $(VE_FLOW)/eco.tcl $(VE_CORNERS) $(VE_BUILD)/10_detailed_route.odb \
+                        $(VE_BUILD)/10_route_parasitics.spef
+	$(call layout_stage,$<,$(VE_BACK_ENV))
+
+$(VE_BUILD)/reports/eco.rpt: $(VE_BUILD)/11_eco.odb ;
+
+$(VE_BUILD)/12_fill.odb: $(VE_FLOW)/fill.tcl $(VE_CORNERS) $(VE_BUILD)/11_eco.odb
 	$(call layout_stage,$<,$(VE_BACK_ENV))
 
 # Database, DEF, netlist and SPEF for sign-off and flat timing, with the figures of the
 # routed top as the step's own output, so that its log is not the stream's
-$(VE_BUILD)/reports/final.rpt: $(VE_FLOW)/final.tcl $(VE_CORNERS) $(VE_BUILD)/11_fill.odb
+$(VE_BUILD)/reports/final.rpt: $(VE_FLOW)/final.tcl $(VE_CORNERS) $(VE_BUILD)/12_fill.odb
 	$(call layout_stage,$<,$(VE_BACK_ENV))
 
 $(VE_BUILD)/final/vector_engine.odb $(VE_BUILD)/final/vector_engine.def $(VE_BUILD)/final/vector_engine.v \
@@ -160,7 +175,8 @@ vector_engine-clock-tree:    $(VE_BUILD)/7_clock_tree.odb
 vector_engine-tree-repair:   $(VE_BUILD)/8_tree_repair.odb
 vector_engine-global-route:  $(VE_BUILD)/9_global_route.odb
 vector_engine-route:         $(VE_BUILD)/10_detailed_route.odb
-vector_engine-fill:          $(VE_BUILD)/11_fill.odb
+vector_engine-eco:           $(VE_BUILD)/11_eco.odb
+vector_engine-fill:          $(VE_BUILD)/12_fill.odb
 vector_engine-final:         $(VE_BUILD)/reports/final.rpt $(VE_BUILD)/final/vector_engine.gds \
                              $(VE_BUILD)/final/vector_engine_top.gds
 vector_engine-ir-drop:       $(VE_BUILD)/reports/ir_drop.rpt

@@ -162,6 +162,17 @@ set route_top_layer    M7
 set route_seed         1
 
 # ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin   5
+set eco_hold_margin    10
+
+# Flat timing counts the link budgets from the mean clock arrival over both levels, which at
+# FF lies 7 ps before the mean of the top's own registers
+set eco_link_hold_lead 7
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

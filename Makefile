@@ -302,8 +302,7 @@ $(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/vie
 
 $(VE_HANDOFF_VIEW)/vector_engine.lef: $(VE_HANDOFF_VIEW)/vector_engine_func_SS.lib ;
 
-$(foreach mode,$(HANDOFF_MODES),$(VE_HANDOFF_VIEW)/vector_engine_$(mode).sdc): $(VE_HANDOFF_VIEW)/vector_engine_%.sdc: \
-    $(VE_HANDOFF_VIEW)/vector_engine_%_SS.lib ;
+# The top's resolved constraints come from the flat sessions of the next section
 
 # Pin edges, closed layers and supply straps of both abstracts
 $(HANDOFF_VIEWS)/abstract_checks.txt: scripts/check_abstract.py $(LP_HANDOFF)/lane_pair.lef $(VE_HANDOFF_VIEW)/vector_engine.lef
@@ -335,7 +334,7 @@ HANDOFF_COPIES := $(LP_HANDOFF)/lane_pair.lef:lane_pair.lef \
                   $(LP_BUILD)/5_scan_stitch.chains:lane_pair.chains \
                   $(VE_HANDOFF_VIEW)/vector_engine.lef:vector_engine.lef \
                   $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).lib:vector_engine_$(pair).lib) \
-                  $(foreach mode,$(HANDOFF_MODES),$(VE_HANDOFF_VIEW)/vector_engine_$(mode).sdc:vector_engine_$(mode).sdc) \
+                  $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).sdc:vector_engine_$(pair).sdc) \
                   $(VE_BUILD)/final/vector_engine_top.gds:vector_engine_top.gds \
                   $(VE_BUILD)/final/vector_engine.gds:vector_engine.gds \
                   $(VE_BUILD)/final/vector_engine.v:vector_engine.v \
@@ -368,22 +367,29 @@ COMPARE_CORNERS := SS FF
 COMPARE_PAIRS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode)_$(corner)))
 COMPARE_FLAT    := $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef \
                    $(VE_BUILD)/final/vector_engine.v $(VE_BUILD)/final/vector_engine.spef
-COMPARE_ENV      = ABSTRACT_MODE=$(call view_mode,$*) ABSTRACT_CORNER=$(call view_corner,$*) ABSTRACT_SDC=$(VE_SDC) \
+compare_env      = ABSTRACT_MODE=$(call view_mode,$(1)) ABSTRACT_CORNER=$(call view_corner,$(1)) ABSTRACT_SDC=$(VE_SDC) \
                    ABSTRACT_TOP_NETLIST=$(VE_BUILD)/final/vector_engine.v \
                    ABSTRACT_TOP_SPEF=$(VE_BUILD)/final/vector_engine.spef ABSTRACT_FIGURES=$@
 
+# The top's resolved constraints of each mode and corner are written by its flat session,
+# so that port delays count from the register that flat sign-off takes at that corner.
+# The session then times the design again with the file as written.
 $(COMPARE)/flat_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE_FLAT)
-	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=flat \
-	  ABSTRACT_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v ABSTRACT_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef)
+	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=flat \
+	  ABSTRACT_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v ABSTRACT_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef \
+	  ABSTRACT_RESOLVED_SDC=$(VE_HANDOFF_VIEW)/vector_engine_$*.sdc)
+
+$(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).sdc): $(VE_HANDOFF_VIEW)/vector_engine_%.sdc: \
+    $(COMPARE)/flat_%.figures ;
 
 $(COMPARE)/abstract_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
                                $(LP_HANDOFF)/lane_pair_%.lib
-	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=abstract \
+	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=abstract \
 	  ABSTRACT_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)
 
 $(COMPARE)/top_view_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
                                $(VE_HANDOFF_VIEW)/vector_engine_%.lib
-	$(call layout_stage,$<,$(COMPARE_ENV) ABSTRACT_KIND=top_view \
+	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=top_view \
 	  ABSTRACT_TOP_LIB=$(VE_HANDOFF_VIEW)/vector_engine_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)
 
 COMPARE_FIGURES := $(foreach kind,flat abstract top_view,$(foreach pair,$(COMPARE_PAIRS),$(COMPARE)/$(kind)_$(pair).figures))
@@ -418,4 +424,16 @@ handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(foreach mod
 	@sed -i 's/^\(into setup\) .*/\1 12.x/' $(FAIL_BUILD)/compare/abstract_func_SS.figures
 	$(call expect_failure,compare_unreadable,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
 	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,cannot be read)
+	@cp $(COMPARE)/abstract_func_SS.figures $(FAIL_BUILD)/compare/
+	@sed -i 's/^\(port:rst_n setup\) .*/\1 99999.0/' $(FAIL_BUILD)/compare/top_view_func_SS.figures
+	$(call expect_failure,compare_optimistic_view,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,OPTIMISTIC  top_view func SS port:rst_n)
+	@cp $(COMPARE)/top_view_func_SS.figures $(FAIL_BUILD)/compare/
+	@sed -i 's/^\(handoff_port:op_ready setup\) .*/\1 99999.0/' $(FAIL_BUILD)/compare/flat_bist_FF.figures
+	$(call expect_failure,compare_handoff_sdc,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,OPTIMISTIC  hand-off constraints bist FF port op_ready)
+	@cp $(COMPARE)/flat_bist_FF.figures $(FAIL_BUILD)/compare/
+	@sed -i '/^handoff_reference ring_clk/d' $(FAIL_BUILD)/compare/flat_shift_SS.figures
+	$(call expect_failure,compare_handoff_reference,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,handoff_reference ring_clk' is missing)
 	@echo "handoff fail tests: every check failed on its bad input"

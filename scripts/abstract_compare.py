@@ -11,7 +11,7 @@ import sys
 
 # Figures that each kind of session must give, each with a setup and a hold value
 SECTIONS = {
-    "flat":     ["as_read", "worst", "top_registers", "into", "out_of", "exchange"],
+    "flat":     ["as_read", "worst", "top_registers", "into", "out_of", "exchange", "handoff_sdc"],
     "abstract": ["as_read", "worst", "top_registers", "into", "out_of", "exchange"],
     "top_view": ["worst"],
 }
@@ -48,8 +48,8 @@ def read_figures(path, kind, mode, corner):
             continue
         if fields[0] in ("kind", "mode", "corner") and len(fields) == 2:
             header[fields[0]] = fields[1]
-        elif fields[0] == "reference" and len(fields) == 5:
-            references[fields[1]] = (number(fields[2], where), number(fields[3], where), fields[4])
+        elif fields[0] in ("reference", "handoff_reference") and len(fields) == 5:
+            references[(fields[0], fields[1])] = (number(fields[2], where), number(fields[3], where), fields[4])
         elif len(fields) == 3 and fields[1] in CHECKS:
             figures[(fields[0], fields[1])] = number(fields[2], where)
         else:
@@ -61,10 +61,11 @@ def read_figures(path, kind, mode, corner):
         for check in CHECKS:
             if (section, check) not in figures:
                 raise FigureError(f"{path}: section '{section} {check}' is missing")
-    if kind != "top_view":
+    kinds = {"flat": ("reference", "handoff_reference"), "abstract": ("reference",), "top_view": ()}[kind]
+    for section in kinds:
         for clock in ("clk", "ring_clk"):
-            if clock not in references:
-                raise FigureError(f"{path}: section 'reference {clock}' is missing")
+            if (section, clock) not in references:
+                raise FigureError(f"{path}: section '{section} {clock}' is missing")
     if not any(name.startswith("port:") for name, _ in figures):
         raise FigureError(f"{path}: no port section")
     return figures, references
@@ -117,6 +118,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=3.0, help="ps of optimism taken as agreement")
+    parser.add_argument("--sdc-tolerance", type=float, default=1.0,
+                        help="ps of optimism of the hand-off constraints taken as agreement")
     parser.add_argument("--flat-summaries", help="folder of the flat timing summaries, which must agree")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -124,6 +127,7 @@ def main():
     summary_rows = []
     detail_rows = []
     reference_rows = []
+    constraint_rows = []
     misses = []
     try:
         for mode in args.modes:
@@ -144,12 +148,42 @@ def main():
 
                 abstract_references = data["abstract"][1]
                 for clock in ("clk", "ring_clk"):
-                    early, late, pin = flat_references[clock]
-                    own_early, own_late, own_pin = abstract_references[clock]
+                    early, late, pin = flat_references[("reference", clock)]
+                    own_early, own_late, own_pin = abstract_references[("reference", clock)]
+                    handoff_early, handoff_late, handoff_pin = flat_references[("handoff_reference", clock)]
                     reference_rows.append((mode, corner, clock, f"{late:.1f}", f"{own_late:.1f}",
-                                           f"{own_late - late:+.1f}"))
+                                           f"{own_late - late:+.1f}", f"{handoff_late:.1f}",
+                                           f"{handoff_late - late:+.1f}"))
 
                 ports = sorted({name for name, _ in flat if name.startswith("port:")})
+
+                # The hand-off constraints against the constraints as sign-off reads them, both
+                # on the flat design
+                missing = [prefix + name for name in ports for prefix in ("as_read_", "handoff_")
+                           if (prefix + name, "setup") not in flat]
+                if missing:
+                    raise FigureError(f"flat_{mode}_{corner}: port sections missing: {', '.join(missing[:5])}")
+                largest = {check: 0.0 for check in CHECKS}
+                beyond = {check: 0 for check in CHECKS}
+                for name in ["as_read"] + ports:
+                    read = "as_read" if name == "as_read" else "as_read_" + name
+                    own = "handoff_sdc" if name == "as_read" else "handoff_" + name
+                    for check in CHECKS:
+                        signed, handed = flat[(read, check)], flat[(own, check)]
+                        difference, judgement, miss = verdict(handed, signed, args.sdc_tolerance)
+                        label = "worst" if name == "as_read" else name.replace("port:", "port ")
+                        detail_rows.append((mode, corner, "handoff_sdc", label, check, show(signed), show(handed),
+                                            difference, judgement))
+                        if miss:
+                            beyond[check] += 1
+                            misses.append(f"hand-off constraints {mode} {corner} {label} {check}: {judgement} "
+                                          f"({show(handed)} against {show(signed)} ps)")
+                        if difference:
+                            largest[check] = max(largest[check], abs(float(difference)))
+                for check in CHECKS:
+                    constraint_rows.append((mode, corner, check, show(flat[("as_read", check)]),
+                                            show(flat[("handoff_sdc", check)]), f"{largest[check]:.1f}",
+                                            beyond[check]))
                 for kind in ("abstract", "top_view"):
                     figures = data[kind][0]
                     missing = [name for name in ports if (name, "setup") not in figures]
@@ -185,8 +219,13 @@ def main():
     lines += rst_table(("Mode", "Corner", "View", "Check", "Flat worst", "View worst", "Largest difference",
                         "Optimistic"), summary_rows)
     lines += ["", "Late arrival at the register that the port delays count from, as each session reads the",
-              "constraints:", ""]
-    lines += rst_table(("Mode", "Corner", "Clock", "Flat", "Abstract", "Difference"), reference_rows)
+              "constraints, and at the register that the hand-off constraints name, in the flat design:", ""]
+    lines += rst_table(("Mode", "Corner", "Clock", "Flat", "Abstract", "Difference", "Hand-off SDC",
+                        "Difference"), reference_rows)
+    lines += ["", "The flat design timed with the hand-off constraints against the constraints as sign-off",
+              f"reads them. More than {args.sdc_tolerance:.1f} ps of optimism at any port fails:", ""]
+    lines += rst_table(("Mode", "Corner", "Check", "Sign-off worst", "Hand-off worst", "Largest port difference",
+                        "Optimistic"), constraint_rows)
     lines += ["", "Every compared figure:", ""]
     lines += rst_table(("Mode", "Corner", "View", "Figure", "Check", "Flat", "View", "Difference", "Verdict"),
                        detail_rows)
@@ -197,9 +236,9 @@ def main():
     if misses:
         for miss in misses:
             print(f"OPTIMISTIC  {miss}")
-        print(f"abstract compare: {len(misses)} figures are optimistic beyond {args.tolerance:.1f} ps")
+        print(f"abstract compare: {len(misses)} figures are optimistic beyond their tolerance")
         sys.exit(1)
-    print("abstract compare: no view is optimistic against the flat design")
+    print("abstract compare: no view and no hand-off constraint is optimistic against the flat design")
 
 
 if __name__ == "__main__":

@@ -34,6 +34,12 @@ foreach name $needed {
     error "abstract timing: $name [expr {[info exists ::env($name)] ? $::env($name) : {}}] cannot be read"
   }
 }
+if {$kind eq "flat"} {
+  if {![info exists ::env(ABSTRACT_RESOLVED_SDC)] || $::env(ABSTRACT_RESOLVED_SDC) eq ""} {
+    error "abstract timing: ABSTRACT_RESOLVED_SDC names no file"
+  }
+  set resolved_sdc $::env(ABSTRACT_RESOLVED_SDC)
+}
 
 # ----------------------------------------------------------------------------
 # Libraries of the corner
@@ -129,6 +135,30 @@ proc worst_slack {side args} {
   return [format %.1f $worst]
 }
 
+# Worst slack of every top port, grouped by its bus or name
+proc port_figures {prefix} {
+  global lines
+  set groups {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_clocks -quiet $name] ne ""} continue
+    regsub {\[\d+\]$} $name {} base
+    dict lappend groups $base $port
+  }
+  foreach base [lsort [dict keys $groups]] {
+    set members [dict get $groups $base]
+    set direction [get_property [lindex $members 0] direction]
+    foreach side {max min} check {setup hold} {
+      if {$direction eq "input"} {
+        set slack [worst_slack $side -from $members]
+      } else {
+        set slack [worst_slack $side -to $members]
+      }
+      lappend lines [format "%s:%s %s %s" $prefix $base $check $slack]
+    }
+  }
+}
+
 proc apply_mode {} {
   global timing_mode
   if {$timing_mode eq "capture"} {
@@ -160,6 +190,17 @@ if {$kind ne "top_view"} {
   foreach side {max min} check {setup hold} {
     lappend lines [format "as_read %s %s" $check [worst_slack $side]]
   }
+  if {$kind eq "flat"} {
+    port_figures as_read_port
+  }
+}
+
+# The hand-off constraints of the mode and corner are written here, where the reference
+# register is the one that flat sign-off takes
+if {$kind eq "flat"} {
+  file delete $resolved_sdc
+  file mkdir [file dirname $resolved_sdc]
+  write_sdc -digits 3 $resolved_sdc
 }
 
 # ----------------------------------------------------------------------------
@@ -238,25 +279,47 @@ if {$kind ne "top_view"} {
   }
 }
 
-# Every top port, grouped by its bus or name
-set groups {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[get_clocks -quiet $name] ne ""} continue
-  regsub {\[\d+\]$} $name {} base
-  dict lappend groups $base $port
-}
-foreach base [lsort [dict keys $groups]] {
-  set members [dict get $groups $base]
-  set direction [get_property [lindex $members 0] direction]
-  foreach side {max min} check {setup hold} {
-    if {$direction eq "input"} {
-      set slack [worst_slack $side -from $members]
-    } else {
-      set slack [worst_slack $side -to $members]
-    }
-    lappend lines [format "port:%s %s %s" $base $check $slack]
+# Every top port
+port_figures port
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------------
+
+# The flat design is timed again with the hand-off constraints as written, which must give
+# every port the slack of the constraints as sign-off reads them. The timer's own delay
+# commands are put back, and the port delays are taken off first, since the file adds its own.
+if {$kind eq "flat"} {
+  if {![file readable $resolved_sdc]} {
+    error "abstract timing: ABSTRACT_RESOLVED_SDC $resolved_sdc cannot be read"
   }
+  set handle [open $resolved_sdc]
+  set text [read $handle]
+  close $handle
+  foreach clock_name {clk ring_clk} {
+    set pattern [string map [list CLOCK $clock_name] {-clock \[get_clocks \{CLOCK\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+    if {![regexp -- $pattern $text -> pin_name]} {
+      error "abstract timing: $resolved_sdc gives no reference register of $clock_name"
+    }
+    set reference [get_pins $pin_name]
+    lappend lines [format "handoff_reference %s %.1f %.1f %s" $clock_name [get_property $reference arrival_min_rise] \
+      [get_property $reference arrival_max_rise] $pin_name]
+  }
+
+  rename ::set_input_delay ""
+  rename ::set_output_delay ""
+  rename ::measured_set_input_delay ::set_input_delay
+  rename ::measured_set_output_delay ::set_output_delay
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc $resolved_sdc
+
+  foreach side {max min} check {setup hold} {
+    lappend lines [format "handoff_sdc %s %s" $check [worst_slack $side]]
+  }
+  port_figures handoff_port
 }
 
 file mkdir [file dirname $figure_file]

@@ -36,11 +36,15 @@ def expected_files(modes, corners):
     }
     for mode in modes:
         files[f"lane_pair_{mode}.sdc"] = f"partition constraints and port budgets of the {MODE_NAMES[mode]}, resolved"
-        files[f"vector_engine_{mode}.sdc"] = f"top constraints of the {MODE_NAMES[mode]}, resolved"
         for corner in corners:
             files[f"lane_pair_{mode}_{corner}.lib"] = \
                 f"partition timing view, {MODE_NAMES[mode]}, {corner}, port checks raised to the timer's"
-            files[f"vector_engine_{mode}_{corner}.lib"] = f"top timing view, {MODE_NAMES[mode]}, {corner}"
+            files[f"vector_engine_{mode}_{corner}.sdc"] = \
+                f"top constraints of the {MODE_NAMES[mode]}, resolved on the flat design at {corner}; " \
+                "read with the flat netlist"
+            files[f"vector_engine_{mode}_{corner}.lib"] = \
+                f"top timing view, {MODE_NAMES[mode]}, {corner}, port checks raised to the timer's, " \
+                "resets to their delay bound"
     return files
 
 

@@ -32,17 +32,24 @@ proc view_related_clocks {text} {
 }
 
 # Worst check of one port and data edge against its clock, in the model's sense: setup as
-# data delay plus setup less capture latency, hold as capture latency plus hold less data delay
+# data delay plus setup less capture latency, hold as capture latency plus hold less data delay.
+# The check counts from the path's own capture time, which is the bound itself where a path
+# delay ignores clock latency. Such a check keeps none of the latency that the bound denies,
+# and its port is noted in view_unclocked.
 proc view_timer_check {port edge type clock} {
+  global view_unclocked
   set side [expr {$type eq "setup" ? "max" : "min"}]
-  set period [get_property [get_clocks $clock] period]
   set worst ""
   foreach path [find_timing_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $side \
                   -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {![string is double -strict $slack]} continue
-    set check [expr {$type eq "setup" ? $period - $slack : -$slack}]
+    set capture [sta::time_sta_ui [$path target_clk_time]]
+    set check [expr {$type eq "setup" ? $capture - $slack : -$slack - $capture}]
     if {$worst eq "" || $check > $worst} { set worst $check }
+    if {[$path is_path_delay] && [$path target_clk_delay] == 0} {
+      dict set view_unclocked "[get_full_name $port] $type $edge" 1
+    }
   }
   return $worst
 }
@@ -60,10 +67,10 @@ proc view_timer_delay {port edge side clock} {
   return $found
 }
 
-# Rewrites the view in place. Ports named in skip keep the model's arcs, and the outputs'
-# delays are held only where outputs_held is 1.
-proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
-  global view_measure_slews view_measure_load
+# Rewrites the view in place. The outputs' delays are held only where outputs_held is 1.
+proc hold_view_to_timer {library {outputs_held 1}} {
+  global view_measure_slews view_measure_load view_unclocked
+  set view_unclocked {}
 
   set handle [open $library]
   set text [read $handle]
@@ -78,13 +85,13 @@ proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
   set outputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {[dict exists $related $name] && $name ni $skip && [get_clocks -quiet $name] eq ""} {
+    if {[dict exists $related $name] && [get_clocks -quiet $name] eq ""} {
       lappend inputs $port
     }
   }
   foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {$outputs_held && [dict exists $related $name] && $name ni $skip} {
+    if {$outputs_held && [dict exists $related $name]} {
       lappend outputs $port
     }
   }
@@ -163,8 +170,9 @@ proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
   }
 
   # Every check table and clock-to-output table of a timed port, rewritten where needed
-  set raised  0
-  set lowered 0
+  set raised    0
+  set lowered   0
+  set flattened 0
   set largest {}
   set untimed 0
   set output  {}
@@ -213,6 +221,12 @@ proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
         set offset [expr {$kind eq "early" ? min($offset, $difference) : max($offset, $difference)}]
       }
     }
+    # The model lowers a check as the clock pin's slew grows, because the tree inside then
+    # arrives later. A check bounded without clock latency takes the ideal clock's row in every row.
+    if {[dict exists $view_unclocked $key]} {
+      set values [lrepeat [llength $values] [lindex $values 0]]
+      incr flattened
+    }
     if {abs($offset) > 0.05} {
       set values [lmap row $values {lmap value $row {format %.2f [expr {$value + $offset}]}}]
       if {$offset > 0} { incr raised } else { incr lowered }
@@ -229,6 +243,7 @@ proc hold_view_to_timer {library {skip {}} {outputs_held 1}} {
   close $handle
   puts [format "view arcs: %d port figures timed, %d tables raised and %d lowered, %d tables without a timed figure or column" \
     [dict size $timer] $raised $lowered $untimed]
+  puts [format "view arcs: %d tables of checks bounded without clock latency take the ideal clock's row" $flattened]
   dict for {kind amount} $largest {
     puts [format "view arcs: %s tables moved by at most %.1f ps" $kind $amount]
   }

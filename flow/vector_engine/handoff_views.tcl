@@ -10,9 +10,11 @@ set handoff $::env(VE_HANDOFF)
 set final   $build/final
 file mkdir $handoff
 
-# A view of one mode is named with it, and its session at the setup corner also writes
-# the mode's constraints as resolved. Capture is shift with scan_en low. Without a mode
-# the view is the functional one under the corner's name alone.
+# A view of one mode is named with it, and capture is shift with scan_en low. Without a
+# mode the view is the functional one under the corner's name alone. The resolved
+# constraints are written by the flat timing session instead, because port delays count
+# from the register that the flat design takes as reference, and with the partitions as
+# views that register cannot be found here.
 set view_mode [expr {[info exists ::env(VE_VIEW_MODE)] ? $::env(VE_VIEW_MODE) : ""}]
 if {$view_mode ne ""} {
   if {$view_mode ni {func bist shift capture}} {
@@ -36,16 +38,13 @@ set partition_library [expr {[info exists ::env(VE_PARTITION_LIB)] ? $::env(VE_P
 # driver will be counted again, so the view's constraints leave set_driving_cell out
 set source [open $sdc]
 set lines {}
-set drivers {}
 foreach line [split [read $source] \n] {
-  if {[string match "set_driving_cell *" [string trimleft $line]]} {
-    lappend drivers [string trimleft $line]
-  } else {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
     lappend lines $line
   }
 }
 close $source
-set view_sdc $handoff/$view_name.sdc
+set view_sdc $handoff/${view_name}_view.sdc
 set copy [open $view_sdc w]
 puts $copy [join $lines \n]
 close $copy
@@ -92,16 +91,6 @@ source_layout_hooks
 
 write_timing_model -library_name $view_name $handoff/$view_name.lib
 
-# The mode's constraints as the timer resolved them, with the port drivers put back
-if {$view_mode ne "" && $corner eq $setup_corner} {
-  set resolved $handoff/${design}_$view_mode.sdc
-  write_sdc -digits 3 $resolved
-  set handle [open $resolved a]
-  puts $handle "\n# Port drivers, left out of the timing views"
-  puts $handle [join $drivers \n]
-  close $handle
-}
-
 if {$corner eq $setup_corner && $view_mode in {"" func}} {
   # The chip's bumps land on the M9 straps anywhere over the die, but the grid marks only
   # their ends on the die edge as pins. Every M9 strap is added to its supply pin in this
@@ -140,11 +129,12 @@ if {$corner eq $setup_corner && $view_mode in {"" func}} {
 # Port arcs of a view of one mode
 # ----------------------------------------------------------------------------
 
-# The reset pins are bounded by a path delay that ignores clock latency, which no arc of
-# a view can carry, so they keep the model's clocked checks. The clock-to-output delays
-# are kept as written, because timed in this session they came out up to 36 ps above
-# the model, while the view in a shell reads them within 3 ps of the flat design.
+# The model checks the reset pins against the clock with the engine's tree inside, and so
+# credits them with the tree's latency, which their path delay bound ignores. Held to the
+# timer, each reset check becomes what the bound demands. The clock-to-output delays are
+# kept as written, because timed in this session they came out up to 36 ps above the
+# model, while the view in a shell reads them within 3 ps of the flat design.
 if {$view_mode ne ""} {
   source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
-  hold_view_to_timer $handoff/$view_name.lib {rst_n ring_rst_n} 0
+  hold_view_to_timer $handoff/$view_name.lib 0
 }

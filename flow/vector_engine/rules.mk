@@ -28,7 +28,7 @@ VE_ENV    := VE_BUILD=$(VE_BUILD) VE_SDC=$(VE_SDC) VE_NETLIST=$(VE_NETLIST) SIGN
         vector_engine-place vector_engine-reports vector_engine-picture \
         vector_engine-clock-tree vector_engine-tree-repair vector_engine-global-route \
         vector_engine-route vector_engine-eco vector_engine-fill vector_engine-final \
-        vector_engine-ir-drop vector_engine-handoff-views
+        vector_engine-ir-drop
 
 # ----------------------------------------------------------------------------
 # Placed partition views
@@ -143,22 +143,6 @@ $(VE_BUILD)/reports/ir_drop.rpt: $(VE_FLOW)/ir_drop.tcl $(VE_CORNERS) $(VE_BUILD
 	$(call layout_stage,$<,$(VE_BACK_ENV) VE_REPORT=$@)
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# Abstract, then one Liberty per corner, each in a session of its own with the partition's
-# view of the same corner
-VE_HANDOFF := $(VE_BUILD)/handoff
-
-$(VE_HANDOFF)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl $(VE_FLOW)/corners.tcl $(VE_FLOW)/settings.tcl \
-                                   $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_VIEWS)/lane_pair.lef \
-                                   $(LP_VIEWS)/lane_pair_%.lib $(VE_BUILD)/final/vector_engine.odb \
-                                   $(VE_BUILD)/final/vector_engine.spef
-	$(call layout_stage,$<,$(VE_BACK_ENV) VE_CORNER=$* VE_HANDOFF=$(VE_HANDOFF))
-
-$(VE_HANDOFF)/vector_engine.lef: $(VE_HANDOFF)/vector_engine_SS.lib ;
-
-# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -180,4 +164,3 @@ vector_engine-fill:          $(VE_BUILD)/12_fill.odb
 vector_engine-final:         $(VE_BUILD)/reports/final.rpt $(VE_BUILD)/final/vector_engine.gds \
                              $(VE_BUILD)/final/vector_engine_top.gds
 vector_engine-ir-drop:       $(VE_BUILD)/reports/ir_drop.rpt
-vector_engine-handoff-views: $(VE_HANDOFF)/vector_engine.lef $(foreach corner,SS TT FF,$(VE_HANDOFF)/vector_engine_$(corner).lib)

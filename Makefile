@@ -107,7 +107,7 @@ $(LP_BUILD)/stream/lane_pair.gds: $(LP_FLOW)/gds_merge.py $(LP_BUILD)/final/lane
 # Views for the top: abstract, then one Liberty per corner, each in a session of its own
 LP_VIEWS := $(LP_BUILD)/views
 
-$(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb
+$(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb
 	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$* LP_VIEWS=$(LP_VIEWS))
 
 $(LP_VIEWS)/lane_pair.lef: $(LP_VIEWS)/lane_pair_SS.lib ;

@@ -10,8 +10,7 @@ set final $build/final
 file mkdir $views
 
 # A hand-off view is written for one mode, and capture is shift with scan_en low. The
-# layout's own views, without a mode, keep the functional constraints and the model as
-# written, so that the routed top that was timed with them stays as built.
+# layout's own views, without a mode, take the functional constraints.
 set view_mode [expr {[info exists ::env(LP_VIEW_MODE)] ? $::env(LP_VIEW_MODE) : ""}]
 if {$view_mode ne ""} {
   if {$view_mode ni {func bist shift capture}} {
@@ -72,10 +71,10 @@ if {$corner eq $setup_corner && $view_mode ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Port arcs of the hand-off view
+# Port arcs
 # ----------------------------------------------------------------------------
 
-if {$view_mode ne ""} {
-  source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
-  hold_view_to_timer $views/$view_name.lib
-}
+# The timing model writes some port checks below the timer's own, which made the top
+# read the exchange up to 19 ps better than flat timing, so every view is raised to it
+source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
+hold_view_to_timer $views/$view_name.lib

@@ -16,57 +16,121 @@ the BIST and Scan Port Description.
 2 Hand-off views
 ================
 
-``make handoff`` builds both levels from the repository and collects their
-views in ``build/handoff/``. None of them is kept in the repository. The
-folder also holds ``MANIFEST``, which gives the SHA-256 sum of every file in
-the form that ``sha256sum -c`` reads.
+``make handoff`` writes every view from the routed databases of both levels
+and collects them in ``build/handoff/``. None of them is kept in the
+repository. ``MANIFEST`` gives the SHA-256 sum and contents of every file,
+and ``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c``
+reads. The modes are ``func``, ``bist``, ``shift`` and ``capture``, where
+capture runs on the shift clocks with ``scan_en`` held at 0, and the
+corners are SS, TT and FF.
 
-The files of the folder and the make target that writes each are listed
-below.
+2.1 Files
+---------
 
-=========================  =============================================  ===============================
-File                       Contents                                       Make target
-=========================  =============================================  ===============================
-``lane_pair.lef``          partition abstract, M1 to M6 closed, supply    ``lane_pair-views``
-                           pins on the M6 straps
-``lane_pair_SS.lib``,      partition timing view of each corner           ``lane_pair-views``
-``lane_pair_TT.lib``,
-``lane_pair_FF.lib``
-``lane_pair.gds``          routed partition with the kit's cells          ``lane_pair-final``
-``lane_pair.v``            routed partition netlist with scan             ``lane_pair-final``
-``lane_pair.spef``         partition parasitics                           ``lane_pair-final``
-``lane_pair.sdc``          partition constraints and port budgets         committed
-``vector_engine.lef``      top abstract, M1 to M9 closed, supply pins     ``vector_engine-handoff-views``
-                           on the full M9 straps
-``vector_engine_SS.lib``,  top timing view of each corner                 ``vector_engine-handoff-views``
-``vector_engine_TT.lib``,
-``vector_engine_FF.lib``
-``vector_engine_top.gds``  routed top with ``lane_pair`` left empty       ``vector_engine-final``
-``vector_engine.gds``      flat stream, ``lane_pair`` drawn in its cell   ``vector_engine-final``
-``vector_engine.v``        routed top netlist with scan, partitions as    ``vector_engine-final``
-                           cells
-``vector_engine.spef``     parasitics of the top's own nets               ``vector_engine-final``
-``vector_engine.sdc``      top constraints of the three modes             committed
-=========================  =============================================  ===============================
+The files of the folder are listed below.
 
-Flat timing reads ``vector_engine.spef`` for the top and ``lane_pair.spef``
-once for each of the eight instances. The partition's port budgets are
-derived in the Specification, section 6, and stand in ``lane_pair.sdc``. Both
-constraint files place their port delays at the mean register clock arrival
-through the port budget procedure that the sign-off command installs
-(/opt/signoff/sdc.tcl), which must be present where they are read.
+=====================================  ==============================================  ===========
+File                                   Contents                                        Make target
+=====================================  ==============================================  ===========
+``lane_pair.lef``                      partition abstract, pins on the south edge,     ``handoff``
+                                       M1 to M6 closed, supply pins on the M6 straps
+``lane_pair_<mode>_<corner>.lib``      partition timing view of one mode and corner    ``handoff``
+``lane_pair_<mode>.sdc``               partition constraints and port budgets of one   ``handoff``
+                                       mode, resolved
+``lane_pair.gds``                      routed partition with the kit's cells           ``handoff``
+``lane_pair.v``                        routed partition netlist with scan              ``handoff``
+``lane_pair.spef``                     partition parasitics for SS, TT and FF          ``handoff``
+``lane_pair.chains``                   partition scan chains in shift order            ``handoff``
+``vector_engine.lef``                  top abstract, no pin on the east edge, M1 to    ``handoff``
+                                       M9 closed, supply pins on the full M9 straps
+``vector_engine_<mode>_<corner>.lib``  top timing view of one mode and corner          ``handoff``
+``vector_engine_<mode>_<corner>.sdc``  top constraints of one mode and corner,         ``handoff``
+                                       resolved on the flat design
+``vector_engine_top.gds``              routed top with ``lane_pair`` left empty        ``handoff``
+``vector_engine.gds``                  flat stream, ``lane_pair`` drawn in its cell    ``handoff``
+``vector_engine.v``                    routed top netlist with scan, partitions as     ``handoff``
+                                       cells
+``vector_engine_flat.v``               ``lane_pair.v`` followed by                     ``handoff``
+                                       ``vector_engine.v``
+``vector_engine.spef``                 parasitics of the top's own nets for SS, TT     ``handoff``
+                                       and FF
+``vector_engine.chains``               top scan chains in shift order                  ``handoff``
+``test.rst``                           BIST and Scan Port Description                  ``handoff``
+=====================================  ==============================================  ===========
 
-Each Liberty view holds the timing of one corner only, written in a session
-of its own. The views are written from the functional constraints without
-their driving cells, because the timer counts a port driver into every arc.
-The top's views time the partitions by their views of the same corner. The
-SRAM macros have a typical view only, which stands in at every corner, so
-SS and FF arcs through a macro are estimates. The top's timing model leaves
-out path exceptions given with ``-to``, which the constraints use only for
-the crossings between ``clk`` and ``ring_clk`` inside the engine.
+Each level has one SPEF for all three corners, because the ASAP7 kit has one
+RC rule set. Flat timing reads ``vector_engine.spef`` for the top and
+``lane_pair.spef`` once for each of the eight instances. The kit has no
+layout for the SRAM macros, so their cells are empty in every stream.
+``make handoff`` also checks both abstracts for their pin edges, closed
+layers and supply straps, and stops where one fails.
 
-The kit has no layout for the SRAM macros, so their cells are empty in every
-stream.
+2.2 Timing views
+----------------
+
+Each Liberty view holds one mode and one corner, written in a session of its
+own from the routed database and its parasitics. The session reads the
+mode's constraints without their driving cells, because the timer counts a
+port's driver into every arc. The top's views time the partitions by the
+partition's views of the same mode and corner.
+
+The timing model gave port checks below the timer's own checks in the same
+session, by up to 19 ps at the partition's exchange inputs. Every port check
+of both levels is therefore timed again in the view's session at data slews
+of 20, 80 and 160 ps, and a table that lies below the timer is raised to it.
+The partition's clock-to-output tables are held to the timer in the same way
+at 10 fF. The top's are kept as the model wrote them, because in a shell
+they read within 3 ps of the flat design.
+
+``rst_n`` and ``ring_rst_n`` enter two-flop synchronizers and are bounded by
+a path delay of one core period that ignores clock latency. The model checks
+them against the clock with the engine's tree inside, which would credit
+them with the tree's latency (302 ps at SS). Their setup checks in the top's
+views are raised to the bound's own demand, the path to the synchronizer and
+its setup time, and take the same value at every clock slew. A chip that
+bounds the two pins by a path delay, as the engine's constraints do, reads
+the flat slack from the view. A chip that times them against the clock loses
+the latency as margin.
+
+The SRAM macros have a typical view only, which stands in at every corner,
+so SS and FF arcs through a macro are estimates. The top's timing model
+leaves out path exceptions given with ``-to``, which the constraints use only
+for the crossings between ``clk`` and ``ring_clk`` inside the engine.
+
+2.3 Constraints
+---------------
+
+The source constraints place their port delays at the register nearest the
+mean clock arrival, through the port budget procedure that the sign-off
+command installs. The hand-off constraints are the files as the timer
+resolved them, so they name the reference register and need no procedure.
+
+``lane_pair_<mode>.sdc`` is resolved in the partition's own session at SS,
+as the partition is signed off. The partition's port budgets are derived in
+the Specification, section 6, and ``make handoff`` checks the budget table
+there against these four files.
+
+``vector_engine_<mode>_<corner>.sdc`` is resolved in a flat session of its
+corner, because sign-off times the top flat, one corner at a time, and finds
+its reference register inside a partition. With the partitions as views, the
+reference would move to a top register 13.7 ps later at SS, and every port
+budget with it. Sign-off also takes another register at FF than at SS, so
+each corner has its own file. The files must be read with
+``vector_engine_flat.v``, or with both netlists, and both SPEFs.
+
+2.4 Accuracy
+------------
+
+``make handoff-compare`` times the top in every mode at SS and FF in three
+ways and compares the results. The top is timed flat as sign-off does, with
+the partition's views in place of its netlist, and as the top's own view in
+a shell of one instance. A view may read at most 3 ps more slack than the
+flat design on any port or partition path, because a view drives the top's
+net as a lumped load where the flat design drives its resistance. The flat
+design is also timed with the top's hand-off constraints, which may read at
+most 1 ps more slack at any port than the source constraints. The figures of
+the last comparison are recorded in the run record Accuracy of the Hand-off
+Views.
 
 3 Outline and abutment
 ======================
@@ -269,11 +333,11 @@ lower left corner of the die to the centre of each strap, in um.
 Layer  Direction   Width  Gap in pair  Pair pitch  First VSS  First VDD  Straps per net  Extent
 =====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
 M7     vertical    0.544  0.256        10.8        x = 2.0    x = 2.8    44              full height
-M8     horizontal  1.6    1.6          21.6        y = 4.0    y = 7.2    12              full width
+M8     horizontal  1.6    1.6          10.8        y = 4.0    y = 7.2    24              full width
 M9     vertical    1.6    1.6          10.8        x = 4.0    x = 7.2    44              full height
 =====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
 
-The last M8 pair lies at y = 241.6 and 244.8 um, and the last M9 pair at
+The last M8 pair lies at y = 252.4 and 255.6 um, and the last M9 pair at
 x = 468.4 and 471.6 um. The abstract carries each M9 strap over its whole
 length as a supply pin, for the bumps. It shows M8 and the spine's rails only
 where they meet the west and east edges, and M7 only where it meets the

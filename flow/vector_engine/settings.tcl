@@ -55,13 +55,15 @@ set rail_width        0.018
 
 # Die-wide mesh: M7 drops onto the partitions' M6 pins and onto the spine's rails,
 # M8 and M9 carry the supply. M9 repeats within a pad, so every pad covers a strap of its net.
+# The drop peaked at the partitions' centres, where current spreads sideways along M8, so M8
+# repeats at the M9 pitch.
 set m7_width          0.544
 set m7_spacing        0.256
 set m7_pitch          10.8
 set m7_offset         2.0
 set m8_width          1.6
 set m8_spacing        1.6
-set m8_pitch          21.6
+set m8_pitch          10.8
 set m8_offset         4.0
 set m9_width          1.6
 set m9_spacing        1.6

@@ -150,7 +150,9 @@ set hold_margin         4
 
 set route_adjustment    0.25
 set route_setup_margin  15
-set route_bottom_layer  M1
+# The router keeps off M1, which holds the cells' pins and the rails. An M1 jog across a
+# pin's short arm widens the metal around the cell's V0, which rule V0.M1.AUX.3 forbids.
+set route_bottom_layer  M2
 set route_top_layer     M6
 set route_seed          1
 

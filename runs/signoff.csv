@@ -45,7 +45,7 @@ vector_engine,exceptions,12
 vector_engine,hold_slack_ns,0.009961
 vector_engine,max_delays_ns,11.176
 vector_engine,period_ns,1.176
-vector_engine,power_mw,9.01851
+vector_engine,power_mw,124.68
 vector_engine,setup_slack_ns,0.09675
 vector_engine,synth_cells,35566
 vector_engine,timed_endpoints,62787

@@ -12,8 +12,8 @@ the design's hazards. Only faults shown by a failing case are recorded.
 Rows R1 to R11 come from that review, and rows S1 to S4 are cases raised
 against the plan afterwards. Every fix is now in the Complex Vector Engine
 Specification or its Interface Specification, and no requirement was eased.
-The last column names the run that covers each finding and its outcome
-when this table was last brought up to date. The testbench runs are those of
+The last column names the run that covers each finding and its outcome,
+from the sign-off run R12 of the released design. The testbench runs are those of
 ``design.json``, and the layout runs are recorded in runs/.
 
 The findings are listed below.
@@ -36,8 +36,8 @@ The findings are listed below.
        exchange leg.
      - high
      - North row placed R0 and south row MX, so the pin edge faces the spine.
-     - Floorplan rules script on the placed top, passed (CI), and the first
-       placed top (run R04)
+     - Floorplan rules script on the placed top, passed in the sign-off run
+       R12
    * - R2
      - Root clock gate blocks the synchronous reset
      - The gate opens only for an operation, a Viterbi block or BIST. During
@@ -47,8 +47,8 @@ The findings are listed below.
      - high
      - Gate enables are forced open while ``reset`` is high and for two cycles
        after, and reset to open.
-     - ``make reset-xcheck``, passed, and testbench run ``test=resets``
-       (core reset in a MAC stream, access in the first cycle after), passed
+     - ``make reset-xcheck`` and testbench run ``test=resets`` (core reset in
+       a MAC stream, access in the first cycle after), passed in R12
    * - R3
      - Correlator read-out stops despreading
      - With one set of sums, reading out N registers halts accumulation. At
@@ -58,7 +58,7 @@ The findings are listed below.
      - Hold registers load at each symbol end and drain during the next
        symbol. Their cells are in the budget.
      - ``correlations_per_cycle`` over despread and read-out together: 144 at
-       N = 9, passed
+       N = 9, passed in R12
    * - R4
      - Survivor ping-pong has no interlock
      - A 256-step K=9 block followed by a 48-step one overwrites words 0 to 12
@@ -69,7 +69,7 @@ The findings are listed below.
      - K=7 banks carry a busy flag, set at block end and cleared by
        traceback, and a block waits for its bank. K=9 is settled by S2.
      - Testbench run ``test=k7``: a 960-step block then a 40-step block with
-       ``res_ready`` held low for a stretch, passed
+       ``res_ready`` held low for a stretch, passed in R12
    * - R5
      - BIST start and configuration changes have no bounded point
      - A start that waits for a drained engine waits about 8,400 cycles behind
@@ -79,8 +79,8 @@ The findings are listed below.
      - high
      - Each unit copies its configuration when its operation issues. The
        BIST start is settled by S1, which replaces the first fix.
-     - Testbench run ``test=cfgswitch`` (ring write during a long despread),
-       passed, and the runs of S1
+     - Testbench run ``test=cfgswitch`` (ring write during a long despread)
+       and the runs of S1, passed in R12
    * - R6
      - Test bypass leaves enables and write masks unobservable
      - A bypass loaded only from address and data observes 76 of the 142
@@ -88,8 +88,9 @@ The findings are listed below.
        decode or on the BIST mux of ``wen_in`` escapes scan.
      - high
      - The bypass captures all macro inputs, one group per macro clock.
-     - ``make scan-simulation``: shift through every chain of both levels and
-       capture through both macro types' bypass in the partition, passed
+     - ``make scan-simulation``: shift through every chain of the partition,
+       the top and the flat engine, and capture through both macro types'
+       bypass in all eight partitions, passed in R12
    * - R7
      - Long K=9 blocks do not fit a survivor bank
      - K=9 blocks reach 512 steps (504 bits and 8 tail steps) but a bank holds
@@ -98,7 +99,8 @@ The findings are listed below.
      - medium
      - In K=9 the two macros form one 512-word circular store, with a
        sliding-window traceback in the free cycles.
-     - ``k9_steps_per_cycle`` on a stream of 512-step blocks: 0.25, passed
+     - ``k9_steps_per_cycle`` on a stream of 512-step blocks: 0.25, passed in
+       R12
    * - R8
      - Throughput window counts queued work untimed
      - Ending the window at the last acceptance counts up to 192 cycles of
@@ -107,7 +109,7 @@ The findings are listed below.
      - medium
      - Differential measurement from idle over streams of L and 2L, each
        timed to the last beat of a dependent STORE.
-     - ``FIGURE`` lines of testbench run ``test=workload``, passed
+     - ``FIGURE`` lines of testbench run ``test=workload``, passed in R12
    * - R9
      - Despread sample order differs from a load
      - A load leaves samples ``2l`` and ``2l+1`` in lane ``l``, while lane
@@ -115,7 +117,8 @@ The findings are listed below.
      - medium
      - Lane ``l`` takes ``n+2l`` and then ``n+2l+1``, and the chips follow that
        index.
-     - Testbench run ``test=despread`` against the reference model, passed
+     - Testbench run ``test=basic,despread`` against the reference model,
+       passed in R12
    * - R10
      - Macro hold buffers missing from the cell budget
      - Each partition has 368 macro inputs with 50 ps hold at all corners. At
@@ -124,17 +127,18 @@ The findings are listed below.
      - medium
      - Macro clocks lead the flops by about 40 ps, the remaining buffers are
        budgeted, and N is checked against the first placed partition.
-     - Cell counts at the first placement (run R01), and hold at FF in all
-       modes: +5.5 ps in the partition (R03), +2.9 ps at the top (R04)
+     - Cell counts at the first placement (R01), and hold at FF in every
+       mode in R12: +12.0 ps in the partition, +10.0 ps at the top, +10.3 ps
+       flat
    * - R11
      - Top IR share fails with one source point per bump
      - The partitions reach about 1.6 W/mm\ :sup:`2`. One M9 point per bump at
        a 50 um pitch drops 2.7%, above the top's share of 2.5%.
      - medium
      - Bumps are modelled as points spread over each pad, the pitch and the
-       M8 and M9 widths come from the first power run, and each macro gets
-       two M5 straps.
-     - IR drop at SS: 0.449% in the partition (R03), 0.568% at the top (R04)
+       M8 and M9 widths come from the first power run, each macro gets two M5
+       straps, and M8 repeats at the M9 pitch of 10.8 um.
+     - IR drop at SS in R12: 0.449% in the partition, 1.65% at the top
    * - S1
      - A drain bounded by a fixed count truncates transfers
      - At a BIST start a fixed drain cuts off a STORE held by ``res_ready``, a
@@ -145,9 +149,9 @@ The findings are listed below.
        every accepted operation, Viterbi blocks included, has finished and its
        results are taken. The 4,000-cycle figure is measured from an idle
        engine.
-     - Testbench run ``test=bist`` (start in mid-traffic with ``res_ready``
-       held low, every result checked), passed, and ``bist_cycles`` from idle:
-       2,679
+     - Testbench runs ``test=bist`` (start in mid-traffic with ``res_ready``
+       held low, every result checked) and ``test=bistfault``, passed in
+       R12, and ``bist_cycles`` from idle: 2,679
    * - S2
      - K=9 trellis can overwrite decisions traceback has not read
      - With busy flags checked only at block start, a K=9 block runs through
@@ -158,7 +162,7 @@ The findings are listed below.
        needs and stalls if the write would reach it, and blocks start without
        waiting for whole banks.
      - Testbench run ``test=k9``: back-to-back 512-step blocks with
-       ``res_ready`` held low, passed
+       ``res_ready`` held low, passed in R12
    * - S3
      - Scan capture through the macro bypass is not timed
      - Capture with ``test_mode`` 1 and ``scan_en`` 0 falls in none of the
@@ -168,8 +172,8 @@ The findings are listed below.
      - A capture analysis (``test_mode`` 1, ``scan_en`` 0, 10 ns clock) is
        added to the partition and flat timing scripts, setup at SS and hold
        at SS and FF.
-     - ``make targets`` (capture mode of the flat timing script); run on the
-       placed levels with estimated parasitics only, see runs/
+     - Capture mode of the flat timing script on both routed levels in R12:
+       setup +5,261.3 ps at SS, hold +10.3 ps at FF
    * - S4
      - Port budgets measured from the ``clk`` pin do not fit the insertion
        delay
@@ -181,4 +185,4 @@ The findings are listed below.
        neighbouring blocks' port clocks at that same arrival. The integration
        notes state this requirement.
      - Sign-off clocks check (registers on port paths near their mean
-       arrival), passed at both levels (R03, R04)
+       arrival), passed at both levels in R12

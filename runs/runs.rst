@@ -93,3 +93,30 @@ named in the first column.
      - 0
      - 0
      - 6,585 cells
+   * - r10_post_route_repair.rst
+     - 0d0a3ea, 43cf5c5
+     - repair stages, trial builds of both levels
+     - +11.9 (flat +19.9)
+     - 0
+     - +13.1 (flat +11.2)
+     - 0
+     - 0
+     - 4,255 cells
+   * - r11_memory_faults_mutants.rst
+     - 9c2ee9c
+     - testbench, mutants 27 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r12_release_signoff.rst
+     - e46d253
+     - both levels signed off, release bars, clean checkout
+     - +12.2 partition, +96.8 top (flat +18.9)
+     - 0
+     - +12.0 partition, +10.0 top (flat +10.3)
+     - 0
+     - 0
+     - 4,255 and 6,427 cells

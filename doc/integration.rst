@@ -140,7 +140,7 @@ Views.
 
 The partitions stand in two rows of four, with the spine of top cells
 between them (Specification, section 5). Every signal pin lies on the west,
-north or south edge. The pins of the layout of run R08 are listed below by
+north or south edge. The pins of the layout of run R12 are listed below by
 edge.
 
 =====  ====================================================  ====  ======  ======================================
@@ -214,18 +214,18 @@ mean clock arrival at the engine's port registers, not from the clock pins.
 This holds for the links, the ring and the scan ports. The sign-off clocks
 check also holds each port register within 5% of the period of that mean,
 which is 58.8 ps at 1.176 ns. The arrivals measured on the routed top in the
-sign-off run of run R08 are listed below.
+sign-off run of run R12 are listed below.
 
 ============  ==============  ======  ======  ======  ===============================
 Clock         Port registers  SS      TT      FF      Largest distance from the mean
 ============  ==============  ======  ======  ======  ===============================
-``clk``       1,259           356 ps  272 ps  227 ps  11.5 ps at SS
-``ring_clk``  55              117 ps  87 ps   72 ps   1.0 ps at SS
+``clk``       1,259           300 ps  227 ps  188 ps  8.5 ps at SS
+``ring_clk``  55              106 ps  83 ps   72 ps   2.4 ps at FF
 ============  ==============  ======  ======  ======  ===============================
 
 The plan put the ``clk`` arrival at about 450 ps (Specification, section 6.3),
-and the tree as built arrives earlier. Across both levels the tree has 269 to
-385 ps of insertion and 78.8 ps of skew at SS (flat timing of run R08).
+and the tree as built arrives earlier. Across both levels the tree has 239 to
+356 ps of insertion and 79.4 ps of skew at SS (flat timing of run R12).
 
 The chip's clock distribution must clock the registers of the control DSP
 and the sample memory that face these links at the same time as the
@@ -278,7 +278,7 @@ first operation can be accepted in that cycle. A STATUS read that shows
 
 The ring domain leaves reset two ``ring_clk`` edges after ``ring_rst_n``
 rises, and the bytes on ``ring_in`` before then are ignored. The ring master
-must start its first frame after that. In run R08 the testbench started a
+must start its first frame after that. In run R12 the testbench started a
 STATUS read in the first cycle after the release, and the engine dropped it.
 
 5.3 One reset alone
@@ -292,7 +292,7 @@ the control DSP and the sample memory must start their streams afresh
 The ring registers keep their values and are copied again into the core
 shadows before ``op_ready`` rises. The ring domain launches that copy, so
 ``ring_clk`` must run and ``ring_rst_n`` must be high for ``op_ready`` to rise
-again. In run R08 the testbench, with its operations waiting, saw the first
+again. In run R12 the testbench, with its operations waiting, saw the first
 one accepted 3 ``clk`` cycles after ``rst_n`` rose.
 
 A ring reset alone returns the ring registers to their reset values, so all
@@ -304,7 +304,7 @@ ignored, so a frame that passes through the engine then is lost and must be
 sent again. STATUS, ``BIST_FAILMAP`` and ``BIST_CYCLES`` read 0 until the
 next status transfer.
 
-Both cases passed in the testbench run ``test=resets`` of run R08, which
+Both cases passed in the testbench run ``test=resets`` of run R12, which
 applies each reset alone in mid-traffic and makes an access in the first
 cycle after each. The four-state reset simulation ``make reset-xcheck``
 passed as well (Design Review, finding R2).
@@ -326,7 +326,7 @@ through one ``ring_clk`` register.
 Supply enters from bumps on M9. The top grid runs M8 and M9 over the whole
 die and drops through M7 straps onto the partitions' M6 supply pins and the
 spine's rails. Each layer carries its VDD and VSS straps in pairs. The straps
-of the layout of run R08 are listed below, with positions measured from the
+of the layout of run R12 are listed below, with positions measured from the
 lower left corner of the die to the centre of each strap, in um.
 
 =====  ==========  =====  ===========  ==========  =========  =========  ==============  ===========
@@ -376,17 +376,17 @@ The limit of 3% per rail is shared as 0.5% inside a partition and 2.5% at the
 top, because the drops of the two levels add. The drop is analysed at SS
 from ideal sources, at the feed points for the top and at the 17 M6 supply
 pin shapes of each net for the partition. The top takes each partition at
-the 14.49 mW of the partition's sign-off run and the top's cells on the
-workload window, 125.2 mW in all. The macros have no power model, so the
+the 14.46 mW of the partition's sign-off run and the top's cells on the
+workload window, 124.7 mW in all. The macros have no power model, so the
 partition takes 2.0 mW for each 256x32 macro and 2.5 mW for each 64x64
 macro, and the figures are estimates. The results of the sign-off runs of
-run R08 are listed below.
+run R12 are listed below.
 
 =====  =====================================  =====================  =============
 Rail   Top, share 2.5%                        Partition, share 0.5%  Sum, limit 3%
 =====  =====================================  =====================  =============
-VDD    2.30% (14.5 mV, in ``u_lane_pair_2``)  0.449% (2.83 mV)       2.75%
-VSS    2.41% (15.2 mV, in ``u_lane_pair_7``)  0.443% (2.79 mV)       2.86%
+VDD    1.55% (9.75 mV, in ``u_lane_pair_2``)  0.449% (2.83 mV)       2.00%
+VSS    1.65% (10.4 mV, in ``u_lane_pair_7``)  0.443% (2.79 mV)       2.09%
 =====  =====================================  =====================  =============
 
 The figures start at ideal sources on M9, so the bumps, the package and the

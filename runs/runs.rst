@@ -120,3 +120,12 @@ named in the first column.
      - 0
      - 0
      - 4,255 and 6,427 cells
+   * - r13_handoff_views.rst
+     - e46d253
+     - hand-off views of R12, compared with flat timing
+     - +18.9 (flat), views within 3 ps
+     - 0
+     - +10.3 (flat), views within 3 ps
+     - 0
+     - 0
+     - -

@@ -307,8 +307,8 @@ reached at the top through ``scan_in[12p+c]`` and ``scan_out[12p+c]``.
 =================  ==================================  ===========  ======
 Chains ``c``       Ports of the partition              Clock        Length
 =================  ==================================  ===========  ======
-0 to 8, 11         ``scan_in[c]``, ``scan_out[c]``     ``clk``      379
-9, 10              ``scan_in[c]``, ``scan_out[c]``     ``clk``      378
+0 to 3, 5 to 10    ``scan_in[c]``, ``scan_out[c]``     ``clk``      379
+4, 11              ``scan_in[c]``, ``scan_out[c]``     ``clk``      378
 =================  ==================================  ===========  ======
 
 The top's chains are listed below. Each is numbered by its ports.
@@ -316,8 +316,8 @@ The top's chains are listed below. Each is numbered by its ports.
 ==============================================  ==================================  ============  ======
 Chains ``n``                                    Ports of the top                    Clock         Length
 ==============================================  ==================================  ============  ======
-96, 97, 99, 101, 102, 104 to 112, 114           ``scan_in[n]``, ``scan_out[n]``     ``clk``       422
-98, 100, 103, 113                               ``scan_in[n]``, ``scan_out[n]``     ``clk``       421
+96, 97, 99, 101, 102, 104, 105, 107 to 114      ``scan_in[n]``, ``scan_out[n]``     ``clk``       422
+98, 100, 103, 106                               ``scan_in[n]``, ``scan_out[n]``     ``clk``       421
 115                                             ``scan_in[n]``, ``scan_out[n]``     ``ring_clk``  407
 ==============================================  ==================================  ============  ======
 
@@ -469,10 +469,11 @@ address field is set to bit ``r`` of ``i``, where ``r`` is the capture's
 number, so that two swapped or bridged bits of a field are seen. The others
 are random.
 
-The results are listed below. Bits counts the compared ``scan_out`` bits and
-Captured the part of them that shows captured flops. Time is the wall time
-of the level's make target with four simulator threads, chain trace and RTL
-run included.
+The results of run R12 are listed below. Bits counts the compared
+``scan_out`` bits and Captured the part of them that shows captured flops.
+Time is the wall time of the level's make target with four simulator
+threads, chain trace and RTL run included, measured on an earlier build with
+the same chain lengths.
 
 =============================  ======  ======  ======  ======  ========  ========  ======  ======
 Routed netlist                 Chains  Flops   Cycles  Bits    Captured  Mismatch  Time    Result

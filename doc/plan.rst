@@ -731,16 +731,16 @@ Exchange and broadcast repeaters, clock tree                    top           1,
 **Engine as placed** (8 x 29,000 + 16,000)                                    **248,000**
 ==============================================================  ============  ============
 
-The counts as built are given below, by level, at N = 9. Placed counts are
-after placement and its repair, routed counts include the clock trees and
-hold buffers.
+The counts as released (run R12) are given below, by level, at N = 9.
+Placed counts are after placement and its repair, routed counts include the
+clock trees, the post-route repair and hold buffers.
 
 =====================  ============  ==========  ==========
 Level                  Synthesized   Placed      Routed
 =====================  ============  ==========  ==========
-``lane_pair``          23,643        25,413      27,108
-``vector_engine``      35,566        39,657      43,306
-Engine (8 x + top)     224,710       242,961     260,170
+``lane_pair``          23,715        25,603      28,047
+``vector_engine``      35,566        39,625      41,349
+Engine (8 x + top)     225,286       244,449     265,725
 =====================  ============  ==========  ==========
 
 A trial synthesis of the partition with its hierarchy kept, at N = 8 and one
@@ -783,7 +783,7 @@ The partition's core follows from its synthesized cells, with every flop
 counted at the area of its scan twin, and its four macros at 54%
 utilization: (4,060 + 1,170) / 0.54 = 9,685 um\ :sup:`2`, at the plan's
 aspect of 110 to 90, with a 1.08 um margin to the die edge. The top's width
-is four partitions and three channels of 10.15 um; its height is two
+is four partitions and three channels of 10.10 um; its height is two
 partitions and the 76.4 um between them, which holds the 72.1 um spine,
 whose cell rows take 63.45 um, and a 2.15 um band beside each row of
 partitions.

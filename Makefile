@@ -195,6 +195,8 @@ scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/pass
 # ----------------------------------------------------------------------------
 
 include targets.mk
+include reports.mk
+include proofs.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

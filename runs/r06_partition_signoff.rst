@@ -10,9 +10,8 @@ the closure of R03. It took 20 min 16 s with a peak of 4.8 GB and ended::
    SIGNOFF PASS lane_pair: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record
 
-The verdict lines are in lane_pair_signoff.txt and the worst setup path in
-lane_pair_worst_setup.txt, both in this folder; runs/signoff.csv holds the
-recorded figures.
+runs/signoff.csv holds the recorded figures. The verdict lines in
+lane_pair_signoff.txt are those of the repeated run on the frozen RTL (R08).
 
 .. table:: Partition figures at sign-off
 

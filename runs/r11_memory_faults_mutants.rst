@@ -51,10 +51,11 @@ survivors left, and what was tried on each, are listed below.
   without link stalls, passes with the mutant. The traceback base comes from
   the same shifted register, so writes and reads move together, and only
   read stalls change.
-* ``vit_soft_buffer``, ``read_byte == 15``. A property proof of the unit
-  with the trellis control, run outside the repository, shows that
-  ``read_byte`` never reaches 15 during a rate 1/2 step, the only case the
-  mutant changes. The same harness reaches 15 at rate 1/3.
+* ``vit_soft_buffer``, ``read_byte == 15``. An unbounded property proof of
+  the unit with the trellis control, tests/proofs/soft_buffer.sby run by
+  ``make proof-soft-buffer``, shows that ``read_byte`` never reaches 15 while
+  the step rate is 1/2, the only case the mutant changes. The same proof at
+  rate 1/3 finds a trace that reaches 15 (``make proof-soft-buffer-fail-test``).
 * ``vit_bit_buffer``, ``res_last`` stuck at 0 (control draw). It only delays
   a store until the decoder is idle, and results and their order are
   unchanged.

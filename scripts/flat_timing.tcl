@@ -127,6 +127,37 @@ check_setup -verbose -unconstrained_endpoints
 utl::redirectFileEnd
 
 # ----------------------------------------------------------------------------
+# Worst path
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF, one path per group ordered by slack, of which the first is kept
+if {[info exists ::env(FLAT_WORST_PATH)]} {
+  if {![info exists ::env(FLAT_COMMIT)] || $::env(FLAT_COMMIT) eq ""} {
+    error "flat timing: no commit given for the worst path"
+  }
+  set worst_check [expr {$corner eq "SS" ? "setup" : "hold"}]
+  utl::redirectStringBegin
+  report_checks -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -group_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+  set worst_report [utl::redirectStringEnd]
+  set first [string first "Startpoint:" $worst_report]
+  set second [string first "Startpoint:" $worst_report [expr {$first + 1}]]
+  if {$second > 0} {
+    set worst_report [string range $worst_report 0 [expr {$second - 1}]]
+  }
+  if {$first < 0 || ![regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)} $worst_report]} {
+    error "flat timing: no $worst_check path found at $corner"
+  }
+  file mkdir [file dirname $::env(FLAT_WORST_PATH)]
+  set handle [open $::env(FLAT_WORST_PATH) w]
+  puts $handle [format "# flat %s with %d %s, mode %s, corner %s, worst %s path, netlists %s and %s, commit %s, written by scripts/flat_timing.tcl" \
+    $top $partition_count $partition $flat_mode $corner $worst_check [dict get $inputs top_netlist] \
+    [dict get $inputs partition_netlist] $::env(FLAT_COMMIT)]
+  puts -nonewline $handle [string trimright [string range $worst_report $first end]]\n
+  close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# reports.mk
+# Worst timing paths of the routed levels
+# ----------------------------------------------------------------------------
+
+WORST_BUILD ?= $(BUILD)/worst_paths
+WORST_MODE  := func
+WORST_LOGS   = $(WORST_BUILD)/logs
+
+.PHONY: worst-paths worst-paths-fail-test
+
+# Short commit of the checkout, marked -dirty when a tracked file differs from it
+worst_commit = $(shell commit=$$(git rev-parse --short HEAD) && \
+  { git diff --quiet HEAD -- && echo $$commit || echo $$commit-dirty; })
+
+# ----------------------------------------------------------------------------
+# Worst path of each level
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at FF. Every call times the inputs as they stand, and another top
+# build is reported with VE_TARGET_NETLIST and VE_TARGET_SPEF_SS set to its files.
+WORST_CHECKS := SS_setup FF_hold
+WORST_FILES  := $(foreach level,lane_pair vector_engine flat, \
+                  $(foreach check,$(WORST_CHECKS),$(WORST_BUILD)/$(level)_$(WORST_MODE)_$(check).txt))
+
+worst_corner = $(word 1,$(subst _, ,$(1)))
+worst_check  = $(word 2,$(subst _, ,$(1)))
+
+# Settings of the level, then the script
+define worst_session
+	@mkdir -p $(WORST_LOGS)
+	@rm -f $@
+	@echo "worst path $(notdir $@): log in $(WORST_LOGS)/$(basename $(notdir $@)).log"
+	@$(1) $(PNR) $(PNR_FLAGS) $(2) > $(WORST_LOGS)/$(basename $(notdir $@)).log 2>&1 || \
+	  { tail -5 $(WORST_LOGS)/$(basename $(notdir $@)).log; exit 1; }
+	@test -s $@ || { echo "worst paths: $@ was not written"; exit 1; }
+endef
+
+worst_env = WORST_MODE=$(WORST_MODE) WORST_CORNER=$(call worst_corner,$(1)) WORST_CHECK=$(call worst_check,$(1)) \
+            WORST_COMMIT=$(worst_commit) WORST_PATH=$@
+
+$(WORST_BUILD)/lane_pair_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl targets-always
+	$(call worst_session,$(call worst_env,$*) WORST_LEVEL=partition WORST_SDC=$(LP_SDC) \
+	  WORST_NETLIST=$(LP_TARGET_NETLIST) WORST_SPEF=$(LP_TARGET_SPEF_$(call worst_corner,$*)),$<)
+
+# The partition by its routed timing view of the same corner
+$(WORST_BUILD)/vector_engine_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl targets-always
+	$(call worst_session,$(call worst_env,$*) WORST_LEVEL=top WORST_SDC=$(VE_SDC) \
+	  WORST_NETLIST=$(VE_TARGET_NETLIST) WORST_SPEF=$(VE_TARGET_SPEF_$(call worst_corner,$*)) \
+	  WORST_PARTITION_LIB=$(LP_VIEWS)/lane_pair_$(call worst_corner,$*).lib,$<)
+
+# The flat session of the targets, which also writes its report and summary
+$(WORST_BUILD)/flat_$(WORST_MODE)_%.txt: scripts/flat_timing.tcl targets-always
+	$(call worst_session,FLAT_MODE=$(WORST_MODE) FLAT_CORNER=$(call worst_corner,$*) FLAT_CLOCKS=propagated \
+	  FLAT_STAGE="$(TARGETS_STAGE)" FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_TOP_NETLIST=$(VE_TARGET_NETLIST) FLAT_TOP_SPEF=$(VE_TARGET_SPEF_$(call worst_corner,$*)) \
+	  FLAT_PARTITION_NETLIST=$(LP_TARGET_NETLIST) FLAT_PARTITION_SPEF=$(LP_TARGET_SPEF_$(call worst_corner,$*)) \
+	  FLAT_REPORT=$(WORST_LOGS)/flat_$(WORST_MODE)_$*.rpt FLAT_SUMMARY=$(WORST_LOGS)/flat_$(WORST_MODE)_$*.summary \
+	  FLAT_WORST_PATH=$@ FLAT_COMMIT=$(worst_commit),$<)
+
+worst-paths: $(WORST_FILES)
+	@for file in $^; do \
+	  printf '%-28s %s\n' "$$(basename $$file .txt)" "$$(grep -m1 'slack (' $$file | sed 's/^ *//')"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Fail test
+# ----------------------------------------------------------------------------
+
+# A missing SPEF of either level, or the top's SPEF read onto the partition, must fail
+# the whole target
+worst-paths-fail-test: FAIL_BUILD := $(WORST_BUILD)/fail_tests
+worst-paths-fail-test:
+	$(call expect_failure,worst_partition_spef,$(MAKE) --no-print-directory worst-paths \
+	  WORST_BUILD=$(FAIL_BUILD)/partition_spef LP_TARGET_SPEF_SS=$(FAIL_BUILD)/missing.spef,WORST_SPEF $(FAIL_BUILD)/missing.spef cannot be read)
+	$(call expect_failure,worst_top_spef,$(MAKE) --no-print-directory worst-paths \
+	  WORST_BUILD=$(FAIL_BUILD)/top_spef VE_TARGET_SPEF_SS=$(FAIL_BUILD)/missing.spef,WORST_SPEF $(FAIL_BUILD)/missing.spef cannot be read)
+	$(call expect_failure,worst_foreign_spef,$(MAKE) --no-print-directory worst-paths \
+	  WORST_BUILD=$(FAIL_BUILD)/foreign_spef LP_TARGET_SPEF_SS=$(VE_TARGET_SPEF_SS),warnings in reading)
+	@echo "worst-paths-fail-test: the report failed on every bad SPEF"

@@ -270,13 +270,19 @@ signoff:
 
 # Every view is made here from the routed databases, one mode and corner a session, apart
 # from the views that the layout itself used. The folder is then collected with a manifest.
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_VIEWS   := $(BUILD)/handoff_views
-LP_HANDOFF      := $(HANDOFF_VIEWS)/lane_pair
-VE_HANDOFF_VIEW := $(HANDOFF_VIEWS)/vector_engine
-HANDOFF_MODES   := func bist shift capture
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_PAIRS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+# The top's database and chain list may come from another build of the top, for example
+# HANDOFF_TOP=build/vector_engine_eco_vlen with folders of its own.
+HANDOFF            ?= $(BUILD)/handoff
+HANDOFF_VIEWS      ?= $(BUILD)/handoff_views
+HANDOFF_TOP        ?= $(VE_BUILD)
+HANDOFF_TOP_CHAINS ?= $(VE_BUILD)/5_scan_stitch.chains
+HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
+LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
+LP_RESOLVED        := $(HANDOFF_VIEWS)/lane_pair_resolved
+VE_HANDOFF_VIEW    := $(HANDOFF_VIEWS)/vector_engine
+HANDOFF_MODES      := func bist shift capture
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_PAIRS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
@@ -293,14 +299,25 @@ $(LP_HANDOFF)/lane_pair.lef: $(LP_HANDOFF)/lane_pair_func_SS.lib ;
 $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc): $(LP_HANDOFF)/lane_pair_%.sdc: \
     $(LP_HANDOFF)/lane_pair_%_SS.lib ;
 
+# The view script resolves the constraints at SS alone and stays as released, so each mode
+# and corner is resolved again in a session of its own
+$(LP_RESOLVED)/lane_pair_%.sdc: scripts/resolved_sdc.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb \
+                                $(LP_BUILD)/final/lane_pair.spef
+	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$(call view_corner,$*) RESOLVED_MODE=$(call view_mode,$*) \
+	  RESOLVED_SDC=$@)
+
+LP_RESOLVED_SDC := $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc) \
+                   $(foreach pair,$(HANDOFF_PAIRS),$(LP_RESOLVED)/lane_pair_$(pair).sdc)
+
 # Top: timed with the partition's hand-off view of the same mode and corner
 $(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/view_port_arcs.tcl $(VE_FLOW)/corners.tcl \
                                         $(VE_FLOW)/settings.tcl \
                                         $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_HANDOFF)/lane_pair.lef \
-                                        $(LP_HANDOFF)/lane_pair_%.lib $(VE_BUILD)/final/vector_engine.odb \
-                                        $(VE_BUILD)/final/vector_engine.spef
+                                        $(LP_HANDOFF)/lane_pair_%.lib $(HANDOFF_TOP_FINAL)/vector_engine.odb \
+                                        $(HANDOFF_TOP_FINAL)/vector_engine.spef
 	$(call layout_stage,$<,$(VE_BACK_ENV) LP_VIEWS=$(LP_HANDOFF) VE_HANDOFF=$(VE_HANDOFF_VIEW) \
-	  VE_VIEW_MODE=$(call view_mode,$*) VE_CORNER=$(call view_corner,$*) VE_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib)
+	  VE_HANDOFF_FINAL=$(HANDOFF_TOP_FINAL) VE_VIEW_MODE=$(call view_mode,$*) VE_CORNER=$(call view_corner,$*) \
+	  VE_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib)
 
 $(VE_HANDOFF_VIEW)/vector_engine.lef: $(VE_HANDOFF_VIEW)/vector_engine_func_SS.lib ;
 
@@ -313,14 +330,15 @@ $(HANDOFF_VIEWS)/abstract_checks.txt: scripts/check_abstract.py $(LP_HANDOFF)/la
 	  --supply-layer M9 >> $@.partial
 	mv $@.partial $@
 
-# The budget table of the plan must match the partition's resolved constraints
-$(HANDOFF_VIEWS)/budget_table.txt: scripts/partition_budgets.py doc/plan.rst \
-                                   $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
-	$(PYTHON) $< --check doc/plan.rst $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc) > $@.partial
+# The budget table of the plan must match the partition's resolved constraints of every mode
+# and corner. The budgets are the same at every corner, and only the reference register that
+# they count from may differ.
+$(HANDOFF_VIEWS)/budget_table.txt: scripts/partition_budgets.py doc/plan.rst $(LP_RESOLVED_SDC)
+	$(PYTHON) $< --check doc/plan.rst $(LP_RESOLVED_SDC) > $@.partial
 	mv $@.partial $@
 
 .PHONY: handoff-budget-table
-handoff-budget-table: $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
+handoff-budget-table: $(LP_RESOLVED_SDC)
 	$(PYTHON) scripts/partition_budgets.py --write doc/plan.rst $^
 
 # The routed partition's netlist is written with its database
@@ -330,6 +348,7 @@ $(LP_BUILD)/final/lane_pair.v: $(LP_BUILD)/final/lane_pair.odb ;
 HANDOFF_COPIES := $(LP_HANDOFF)/lane_pair.lef:lane_pair.lef \
                   $(foreach pair,$(HANDOFF_PAIRS),$(LP_HANDOFF)/lane_pair_$(pair).lib:lane_pair_$(pair).lib) \
                   $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc:lane_pair_$(mode).sdc) \
+                  $(foreach pair,$(HANDOFF_PAIRS),$(LP_RESOLVED)/lane_pair_$(pair).sdc:lane_pair_$(pair).sdc) \
                   $(LP_BUILD)/stream/lane_pair.gds:lane_pair.gds \
                   $(LP_BUILD)/final/lane_pair.v:lane_pair.v \
                   $(LP_BUILD)/final/lane_pair.spef:lane_pair.spef \
@@ -337,11 +356,11 @@ HANDOFF_COPIES := $(LP_HANDOFF)/lane_pair.lef:lane_pair.lef \
                   $(VE_HANDOFF_VIEW)/vector_engine.lef:vector_engine.lef \
                   $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).lib:vector_engine_$(pair).lib) \
                   $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).sdc:vector_engine_$(pair).sdc) \
-                  $(VE_BUILD)/final/vector_engine_top.gds:vector_engine_top.gds \
-                  $(VE_BUILD)/final/vector_engine.gds:vector_engine.gds \
-                  $(VE_BUILD)/final/vector_engine.v:vector_engine.v \
-                  $(VE_BUILD)/final/vector_engine.spef:vector_engine.spef \
-                  $(VE_BUILD)/5_scan_stitch.chains:vector_engine.chains \
+                  $(HANDOFF_TOP_FINAL)/vector_engine_top.gds:vector_engine_top.gds \
+                  $(HANDOFF_TOP_FINAL)/vector_engine.gds:vector_engine.gds \
+                  $(HANDOFF_TOP_FINAL)/vector_engine.v:vector_engine.v \
+                  $(HANDOFF_TOP_FINAL)/vector_engine.spef:vector_engine.spef \
+                  $(HANDOFF_TOP_CHAINS):vector_engine.chains \
                   doc/test.rst:test.rst
 HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair))))
 
@@ -351,7 +370,7 @@ $(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(HANDOFF_SOURCES) \
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@for pair in $(HANDOFF_COPIES); do cp $${pair%%:*} $(HANDOFF)/$${pair##*:}; done
-	cat $(LP_BUILD)/final/lane_pair.v $(VE_BUILD)/final/vector_engine.v > $(HANDOFF)/vector_engine_flat.v
+	cat $(LP_BUILD)/final/lane_pair.v $(HANDOFF_TOP_FINAL)/vector_engine.v > $(HANDOFF)/vector_engine_flat.v
 	$(PYTHON) $< --folder $(HANDOFF) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
 .PHONY: handoff
@@ -363,15 +382,15 @@ handoff: $(HANDOFF)/MANIFEST
 # ----------------------------------------------------------------------------
 
 # The top timed with the partition's views, and the top's own view in a shell, each against
-# the flat design of the same layouts, in every mode at SS and FF
-COMPARE         := $(BUILD)/handoff_compare
-COMPARE_CORNERS := SS FF
+# the flat design of the same layouts, in every mode at every corner of the views
+COMPARE         ?= $(BUILD)/handoff_compare
+COMPARE_CORNERS := $(HANDOFF_CORNERS)
 COMPARE_PAIRS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode)_$(corner)))
 COMPARE_FLAT    := $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef \
-                   $(VE_BUILD)/final/vector_engine.v $(VE_BUILD)/final/vector_engine.spef
+                   $(HANDOFF_TOP_FINAL)/vector_engine.v $(HANDOFF_TOP_FINAL)/vector_engine.spef
 compare_env      = ABSTRACT_MODE=$(call view_mode,$(1)) ABSTRACT_CORNER=$(call view_corner,$(1)) ABSTRACT_SDC=$(VE_SDC) \
-                   ABSTRACT_TOP_NETLIST=$(VE_BUILD)/final/vector_engine.v \
-                   ABSTRACT_TOP_SPEF=$(VE_BUILD)/final/vector_engine.spef ABSTRACT_FIGURES=$@
+                   ABSTRACT_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/vector_engine.v \
+                   ABSTRACT_TOP_SPEF=$(HANDOFF_TOP_FINAL)/vector_engine.spef ABSTRACT_FIGURES=$@
 
 # The top's resolved constraints of each mode and corner are written by its flat session,
 # so that port delays count from the register that flat sign-off takes at that corner.
@@ -396,13 +415,20 @@ $(COMPARE)/top_view_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/
 
 COMPARE_FIGURES := $(foreach kind,flat abstract top_view,$(foreach pair,$(COMPARE_PAIRS),$(COMPARE)/$(kind)_$(pair).figures))
 
-# The flat sessions must repeat the flat timing of the targets, and the table is written
-# before the verdict, so that it stands where a view is optimistic
-COMPARE_STATUS := $(foreach pair,$(COMPARE_PAIRS),$(TARGETS_BUILD)/flat/$(pair).status)
+# The flat sessions must repeat the flat timing of the targets at the corners that the targets
+# time, SS and FF, and TT has no such run. The summaries of make targets on the same databases
+# are read as they stand, so that another top is held to its own targets run. A missing
+# summary fails the comparison. The table is written before the verdict, so that it stands
+# where a view is optimistic.
+COMPARE_SUMMARY_CORNERS := $(filter $(FLAT_CORNERS),$(COMPARE_CORNERS))
+COMPARE_SUMMARIES       := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_SUMMARY_CORNERS),\
+                             $(TARGETS_BUILD)/flat/$(mode)_$(corner).summary))
 
-$(COMPARE)/comparison.rst: scripts/abstract_compare.py $(COMPARE_FIGURES) $(COMPARE_STATUS)
+$(COMPARE_SUMMARIES): ;
+
+$(COMPARE)/comparison.rst: scripts/abstract_compare.py $(COMPARE_FIGURES) $(COMPARE_SUMMARIES)
 	$(PYTHON) $< --figures $(COMPARE) --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) \
-	  --flat-summaries $(TARGETS_BUILD)/flat --out $@
+	  --flat-summaries $(TARGETS_BUILD)/flat --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $@
 
 .PHONY: handoff-compare
 handoff-compare: $(COMPARE)/comparison.rst
@@ -410,14 +436,18 @@ handoff-compare: $(COMPARE)/comparison.rst
 # Each check fails on a bad input
 .PHONY: handoff-fail-tests
 handoff-fail-tests: FAIL_BUILD := $(COMPARE)/fail_tests
-handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc)
+handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUMMARIES) $(LP_RESOLVED_SDC)
 	$(call expect_failure,abstract_pin_edge,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
 	  --pin-edges north --closed M1-M6 --supply-layer M6,FAIL)
 	$(call expect_failure,abstract_open_layer,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
 	  --pin-edges south --closed M1-M7 --supply-layer M6,FAIL)
 	@sed 's/^\(``pm_out`` *out *\)[0-9]*/\1 1/' doc/plan.rst > $(FAIL_BUILD)/plan.rst
 	$(call expect_failure,budget_table_drift,$(PYTHON) scripts/partition_budgets.py --check $(FAIL_BUILD)/plan.rst \
-	  $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc),differs)
+	  $(LP_RESOLVED_SDC),differs)
+	@sed 's/^set_output_delay [0-9.]* \(.* -max .*{pm_out\[0\]}\]\)$$/set_output_delay 1.000 \1/' \
+	  $(LP_RESOLVED)/lane_pair_func_FF.sdc > $(FAIL_BUILD)/lane_pair_func_FF.sdc
+	$(call expect_failure,budget_corner_drift,$(PYTHON) scripts/partition_budgets.py --check doc/plan.rst \
+	  $(filter-out $(LP_RESOLVED)/lane_pair_func_FF.sdc,$(LP_RESOLVED_SDC)) $(FAIL_BUILD)/lane_pair_func_FF.sdc,differ from)
 	@rm -rf $(FAIL_BUILD)/compare && mkdir -p $(FAIL_BUILD)/compare && cp $(COMPARE_FIGURES) $(FAIL_BUILD)/compare/
 	@sed -i '/^exchange setup/d' $(FAIL_BUILD)/compare/abstract_func_SS.figures
 	$(call expect_failure,compare_missing_section,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
@@ -438,4 +468,14 @@ handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(foreach mod
 	@sed -i '/^handoff_reference ring_clk/d' $(FAIL_BUILD)/compare/flat_shift_SS.figures
 	$(call expect_failure,compare_handoff_reference,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
 	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,handoff_reference ring_clk' is missing)
+	@cp $(COMPARE)/flat_shift_SS.figures $(FAIL_BUILD)/compare/
+	@sed -i '/^into hold/d' $(FAIL_BUILD)/compare/abstract_bist_TT.figures
+	$(call expect_failure,compare_missing_tt_section,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,abstract_bist_TT.figures: section 'into hold' is missing)
+	@cp $(COMPARE)/abstract_bist_TT.figures $(FAIL_BUILD)/compare/
+	@rm -rf $(FAIL_BUILD)/summaries && mkdir -p $(FAIL_BUILD)/summaries && cp $(COMPARE_SUMMARIES) $(FAIL_BUILD)/summaries/
+	@sed -i 's/^\(func  *FF  *hold  *wns  *\)[-0-9.]*/\1 99.9/' $(FAIL_BUILD)/summaries/func_FF.summary
+	$(call expect_failure,compare_flat_summary,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
+	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --flat-summaries $(FAIL_BUILD)/summaries \
+	  --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,flat func FF hold)
 	@echo "handoff fail tests: every check failed on its bad input"

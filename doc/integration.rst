@@ -36,7 +36,9 @@ File                                   Contents                                 
                                        M1 to M6 closed, supply pins on the M6 straps
 ``lane_pair_<mode>_<corner>.lib``      partition timing view of one mode and corner    ``handoff``
 ``lane_pair_<mode>.sdc``               partition constraints and port budgets of one   ``handoff``
-                                       mode, resolved
+                                       mode, resolved at SS in the view session
+``lane_pair_<mode>_<corner>.sdc``      partition constraints and port budgets of one   ``handoff``
+                                       mode, resolved at one corner
 ``lane_pair.gds``                      routed partition with the kit's cells           ``handoff``
 ``lane_pair.v``                        routed partition netlist with scan              ``handoff``
 ``lane_pair.spef``                     partition parasitics for SS, TT and FF          ``handoff``
@@ -105,10 +107,16 @@ mean clock arrival, through the port budget procedure that the sign-off
 command installs. The hand-off constraints are the files as the timer
 resolved them, so they name the reference register and need no procedure.
 
-``lane_pair_<mode>.sdc`` is resolved in the partition's own session at SS,
-as the partition is signed off. The partition's port budgets are derived in
-the Specification, section 6, and ``make handoff`` checks the budget table
-there against these four files.
+``lane_pair_<mode>_<corner>.sdc`` is resolved in a session of the routed
+partition that loads that corner alone, as sign-off times one corner at a
+time. The port delays are the budgets of the source constraints and do not
+change with the corner, but each corner has its own mean clock arrival, so
+the reference register can differ. On the partition of release 1.0, SS, TT
+and FF each take a different register. ``lane_pair_<mode>.sdc`` is the file
+that the SS view session writes, and it equals ``lane_pair_<mode>_SS.sdc``
+apart from comments. The partition's port budgets are derived in the
+Specification, section 6, and ``make handoff`` checks the budget table there
+against all sixteen files, which must give every port the same delays.
 
 ``vector_engine_<mode>_<corner>.sdc`` is resolved in a flat session of its
 corner, because sign-off times the top flat, one corner at a time, and finds
@@ -121,16 +129,19 @@ each corner has its own file. The files must be read with
 2.4 Accuracy
 ------------
 
-``make handoff-compare`` times the top in every mode at SS and FF in three
-ways and compares the results. The top is timed flat as sign-off does, with
-the partition's views in place of its netlist, and as the top's own view in
-a shell of one instance. A view may read at most 3 ps more slack than the
+``make handoff-compare`` times the top in every mode at SS, TT and FF in
+three ways and compares the results. The top is timed flat as sign-off does,
+with the partition's views in place of its netlist, and as the top's own view
+in a shell of one instance. A view may read at most 3 ps more slack than the
 flat design on any port or partition path, because a view drives the top's
 net as a lumped load where the flat design drives its resistance. The flat
 design is also timed with the top's hand-off constraints, which may read at
-most 1 ps more slack at any port than the source constraints. The figures of
-the last comparison are recorded in the run record Accuracy of the Hand-off
-Views.
+most 1 ps more slack at any port than the source constraints. At SS and FF
+the flat sessions must also repeat, to 0.1 ps, the worst slacks of the flat
+timing that ``make targets`` gives on the same databases, which must have
+run first. That flat timing covers SS and FF alone, so the flat sessions at
+TT have no such cross-check. The figures of the last comparison are recorded
+in the run record Accuracy of the Hand-off Views.
 
 3 Outline and abutment
 ======================

@@ -210,8 +210,21 @@ figures before the fix, as given above.
 What was not run
 ================
 
-TT was not compared, although its views and resolved constraints are
-written. The partition's resolved constraints are resolved at SS alone and
-were not checked against the partition's sign-off at FF, where another
-reference register may be taken. Figures on paths through the SRAM macros
-rest on their typical-only views and are estimates.
+This run compared SS and FF alone, although the TT views and resolved
+constraints were written, and resolved the partition's constraints at SS
+alone. Both were added afterwards and run with ``make handoff``,
+``make handoff-compare`` and ``make handoff-fail-tests`` on the release 1.0
+databases in build/, at commit f88d77c with the added rules, at 4 threads.
+The comparison at SS, TT and FF compared 1,344 figures and found none
+optimistic. Its SS and FF rows equal the tables above. At TT the largest
+optimism is 1.0 ps for the abstract (exchange setup) and 1.9 ps for the top
+view (``op_data`` setup), and the top's hand-off constraints give every port
+the slack of the source constraints. The flat timing of the targets runs at
+SS and FF alone, so the flat sessions at TT are not checked against it.
+
+The partition's constraints are now also resolved at each corner in a
+session of their own. SS, TT and FF each take a different reference
+register, and the port delays of all sixteen files match the plan's budget
+table. The files of FF were not compared with the partition's sign-off at
+FF. Figures on paths through the SRAM macros rest on their typical-only
+views and are estimates.

@@ -121,8 +121,15 @@ def main():
     parser.add_argument("--sdc-tolerance", type=float, default=1.0,
                         help="ps of optimism of the hand-off constraints taken as agreement")
     parser.add_argument("--flat-summaries", help="folder of the flat timing summaries, which must agree")
+    parser.add_argument("--flat-summary-corners", nargs="+", default=[],
+                        help="corners of the flat timing summaries; the other corners have none to agree with")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.flat_summaries) != bool(args.flat_summary_corners):
+        parser.error("--flat-summaries and --flat-summary-corners go together")
+    stray = [corner for corner in args.flat_summary_corners if corner not in args.corners]
+    if stray:
+        parser.error(f"flat summary corners {', '.join(stray)} are not among the compared corners")
 
     summary_rows = []
     detail_rows = []
@@ -138,7 +145,7 @@ def main():
                 flat, flat_references = data["flat"]
 
                 # The flat session must reproduce the sign-off flat timing of the same layouts
-                if args.flat_summaries:
+                if corner in args.flat_summary_corners:
                     for check in (("setup", "hold") if corner == "SS" else ("hold",)):
                         signed = flat_summary(args.flat_summaries, mode, corner, check)
                         if signed is None or flat[("as_read", check)] is None or \
@@ -211,11 +218,17 @@ def main():
         print(f"abstract compare: {error}")
         sys.exit(1)
 
+    unchecked = [corner for corner in args.corners if corner not in args.flat_summary_corners]
     lines = ["Accuracy of the hand-off views", "=" * 30, "",
              "Slacks in ps, the flat design against the top timed with the partition's views (abstract)",
              "and against the top's own view in a shell (top view). A positive difference is slack that",
-             f"the view shows and the flat design does not; more than {args.tolerance:.1f} ps of it is optimistic.", "",
-             "Worst slack and largest optimism of each session:", ""]
+             f"the view shows and the flat design does not; more than {args.tolerance:.1f} ps of it is optimistic.", ""]
+    if args.flat_summary_corners:
+        lines += [f"The flat sessions agree to 0.1 ps with the flat timing summaries at "
+                  f"{', '.join(args.flat_summary_corners)}, which give setup at SS and hold at every corner.", ""]
+    if unchecked:
+        lines += [f"The flat sessions at {', '.join(unchecked)} have no flat timing summary to agree with.", ""]
+    lines += ["Worst slack and largest optimism of each session:", ""]
     lines += rst_table(("Mode", "Corner", "View", "Check", "Flat worst", "View worst", "Largest difference",
                         "Optimistic"), summary_rows)
     lines += ["", "Late arrival at the register that the port delays count from, as each session reads the",
@@ -233,6 +246,11 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     print(f"abstract compare: {len(detail_rows)} figures compared, table in {args.out}")
+    if args.flat_summary_corners:
+        print(f"abstract compare: flat sessions at {' '.join(args.flat_summary_corners)} agree with the flat "
+              f"timing summaries in {args.flat_summaries}")
+    if unchecked:
+        print(f"abstract compare: flat sessions at {' '.join(unchecked)} have no flat timing summary to agree with")
     if misses:
         for miss in misses:
             print(f"OPTIMISTIC  {miss}")

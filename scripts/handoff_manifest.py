@@ -35,8 +35,11 @@ def expected_files(modes, corners):
         "test.rst": "BIST and scan port description",
     }
     for mode in modes:
-        files[f"lane_pair_{mode}.sdc"] = f"partition constraints and port budgets of the {MODE_NAMES[mode]}, resolved"
+        files[f"lane_pair_{mode}.sdc"] = \
+            f"partition constraints and port budgets of the {MODE_NAMES[mode]}, resolved at SS in its view session"
         for corner in corners:
+            files[f"lane_pair_{mode}_{corner}.sdc"] = \
+                f"partition constraints and port budgets of the {MODE_NAMES[mode]}, resolved at {corner}"
             files[f"lane_pair_{mode}_{corner}.lib"] = \
                 f"partition timing view, {MODE_NAMES[mode]}, {corner}, port checks raised to the timer's"
             files[f"vector_engine_{mode}_{corner}.sdc"] = \

@@ -11,6 +11,7 @@ import sys
 MARKER = ".. Port budget table: written by scripts/partition_budgets.py"
 DELAY = re.compile(r"^set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*"
                    r"\[get_ports \{([^}]+)\}\]\s*$")
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
 HEADER = ("Ports", "Direction", "Delay, max (ps)", "Delay, min (ps)", "Partition's share (ps)")
 
 
@@ -21,6 +22,7 @@ def read_constraints(path):
         raise SystemExit(f"partition_budgets: {path} cannot be read ({error})")
     period = uncertainty = None
     delays = {}
+    references = set()
     for line in lines:
         clock = re.match(r"^create_clock -name clk -period ([\d.]+) ", line)
         if clock:
@@ -32,9 +34,11 @@ def read_constraints(path):
         if delay:
             direction, value, _, side, port = delay.groups()
             delays.setdefault(port, {"direction": direction})[side] = float(value)
+            reference = REFERENCE.search(line)
+            references.add(reference.group(1) if reference else "the clock edge")
     if period is None or uncertainty is None or not delays:
         raise SystemExit(f"partition_budgets: {path} gives no clock, setup uncertainty or port delay")
-    return period, uncertainty, delays
+    return period, uncertainty, delays, references
 
 
 def group_ports(delays):
@@ -76,7 +80,12 @@ def wrap(names, width):
 
 
 def table(sources):
-    constraints = [read_constraints(path) for path in sources]
+    """The plan's table from the port delays, which must be the same in every file given.
+
+    The files of one mode at SS, TT and FF may name different reference registers, since each
+    corner has its own mean clock arrival, but the delays counted from them are the budgets
+    and do not depend on the corner."""
+    constraints = [read_constraints(path)[:3] for path in sources]
     first_period, uncertainty, first = None, None, None
     for path, (period, setup, delays) in zip(sources, constraints):
         if first is None:
@@ -131,7 +140,8 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--check", metavar="DOCUMENT")
     action.add_argument("--write", metavar="DOCUMENT")
-    parser.add_argument("constraints", nargs="+", help="resolved constraints of each mode, the functional one first")
+    parser.add_argument("constraints", nargs="+",
+                        help="resolved constraints of each mode and corner, a functional one first")
     args = parser.parse_args()
 
     document = args.check or args.write
@@ -160,6 +170,9 @@ def main():
             print(f"  found     {line}")
         sys.exit(1)
     print(f"PASS  the budget table of {document} matches {len(args.constraints)} resolved constraint files")
+    for path in args.constraints:
+        references = sorted(read_constraints(path)[3])
+        print(f"  {path}  port delays count from {', '.join(references)}")
 
 
 if __name__ == "__main__":

@@ -7,8 +7,10 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set corner  $::env(VE_CORNER)
 set handoff $::env(VE_HANDOFF)
-set final   $build/final
 file mkdir $handoff
+
+# The routed top is this build's own unless another database is named
+set final [expr {[info exists ::env(VE_HANDOFF_FINAL)] ? $::env(VE_HANDOFF_FINAL) : "$build/final"}]
 
 # A view of one mode is named with it, and capture is shift with scan_en low. Without a
 # mode the view is the functional one under the corner's name alone. The resolved

@@ -92,6 +92,9 @@ VITERBI, K=9  ``ceil(L * R / 16)``                    ``ceil((L - 8) / 128)``
 Others        0                                       0
 ============  ======================================  ========================
 
+A VITERBI that is rejected for its block length (section 3) takes no sample
+beat and sends no result beat.
+
 2.4 Links in reset
 ------------------
 
@@ -150,9 +153,25 @@ Code         Operation
 0x0C-0x3F    illegal
 ===========  ============
 
-A VITERBI whose ``vlen`` is outside its range, or a DESPREAD continuation whose
-``sf`` differs from its stream's, gives undefined results and must not be
-issued.
+The block lengths of VITERBI are listed below by code.
+
+========  ==============  ==================================
+``k9``    ``vlen`` range  Rejected from release 1.1
+========  ==============  ==================================
+0 (K=7)   1 to 960        0, and 961 to 2,047
+1 (K=9)   9 to 512        0 to 8, and 513 to 2,047
+========  ==============  ==================================
+
+Release 1.0 leaves a VITERBI whose ``vlen`` is outside its range undefined,
+and such an operation must not be issued to a 1.0 engine. Release 1.1 rejects
+it. The operation is accepted and ignored like an illegal opcode and sets
+``STATUS.illegal_op``. It takes no sample beat, sends no result beat, and
+changes no path metric, survivor word, register, accumulator or correlator.
+The operations after it run in order as if it had never been issued, and
+this holds for a VITERBI that follows it at once.
+
+A DESPREAD continuation whose ``sf`` differs from its stream's gives undefined
+results in both releases and must not be issued.
 
 4 Configuration ring
 ====================
@@ -213,8 +232,9 @@ The STATUS bits have these meanings:
 * ``bist_done`` is set when the test started last has finished, and cleared
   by the next start.
 * ``bist_fail`` is set when any bit of ``BIST_FAILMAP`` is set.
-* ``illegal_op`` is sticky. It is set by an illegal opcode and cleared by
-  ``CONTROL.clear_illegal`` or a core reset.
+* ``illegal_op`` is sticky. It is set by an illegal opcode, and from release
+  1.1 by a VITERBI rejected for its block length (section 3). It is cleared
+  by ``CONTROL.clear_illegal`` or a core reset.
 * ``core_ready`` is set when the core shadows have been loaded since the last
   core reset.
 * ``cfg_synced`` is set when no configuration transfer is pending or in
@@ -502,7 +522,9 @@ order may be seen and both are correct.
 | or running                         |                                            |
 +------------------------------------+--------------------------------------------+
 | ``clear_illegal`` and an illegal   | Free. The bit may end set or clear.        |
-| opcode in the same cycle           |                                            |
+| opcode, or a VITERBI rejected for  |                                            |
+| its block length, in the same      |                                            |
+| cycle                              |                                            |
 +------------------------------------+--------------------------------------------+
 | Core reset during traffic or a     | Accepted operations, undelivered beats and |
 | test                               | the test are dropped (section 2.4).        |

@@ -246,6 +246,11 @@ Decoded bits                ``u`` at steps ``W`` to     ``u`` at steps 0 to
                             ``W+L-1``                   ``L-9``
 ==========================  ==========================  ==========================
 
+A VITERBI whose ``L`` lies outside its block length range is undefined in
+release 1.0. Release 1.1 rejects it like an illegal opcode, with no beat on
+either link and no other effect, as the Interface Specification, section 3,
+gives.
+
 The best state has the smallest metric in the 12-bit modulo order, with ties
 to the lowest index. Traceback from state ``S`` after step ``t`` gives
 ``u_t = S[K-2]`` and the earlier state ``((S << 1) | dec_t(S)) mod 2^(K-1)``.

@@ -510,3 +510,73 @@ capture case rest on the flat timing analysis of Specification, section 4.1),
 an ATPG pattern set and its fault coverage, and a capture of the top's own
 logic and of the ``ring_clk`` chain. The memory test is simulated as section
 2.5 describes.
+
+5 Block length rejection
+========================
+
+5.1 Checks
+----------
+
+Release 1.1 rejects a VITERBI whose block length is out of range (Interface
+Specification, section 3). Its testbench and reference model are the committed
+ones with ``eco/vlen/tb.patch`` and ``eco/vlen/model.patch`` applied, and
+``make eco-vlen-source`` builds that copy together with the RTL change. The
+checks of the change are listed below.
+
+===========================  ====================================================
+Check                        Content
+===========================  ====================================================
+Testbench test               Runs case ``vlenrange`` whole, with the link gaps of
+``vlenrange``                the run and the result link held for 300 cycles at
+                             each long block. It then runs the case again with a
+                             stop before and after each of its 14 rejected ops.
+                             Before the op ``STATUS`` must read 0x30. After it
+                             no result beat may come for 100 cycles, and
+                             ``illegal_op`` must read 1, then 0 once
+                             ``CONTROL.clear_illegal`` has been written. Every
+                             result beat is compared with the model's, so a
+                             sample beat taken by a rejected op leaves the next
+                             block short and fails it.
+``make eco-vlen-mutants``    Ten mutants of the length compare in the sequencer
+                             (``eco/vlen/mutants``): each bound off by one in
+                             both directions, the K=7 lower bound also never
+                             rejecting, the K=7 and K=9 ranges swapped, and the
+                             rejection stuck at 0. Each runs ``+test=vlenrange``
+                             in the simulator on a fresh copy, four at a time,
+                             and must fail. The unmutated copy must pass.
+===========================  ====================================================
+
+The test runs in two entries of the 1.1 bench list (``eco/vlen/design.json``),
+``+test=basic,despread,vlenrange`` and
+``+test=despread,vlenrange +seed=3 +stall=60``, so the list keeps twelve runs.
+
+5.2 Results
+-----------
+
+The results are listed below. The bench runs were built in Verilator by the
+sign-off command's bench check, on ``signoff/vector_engine_eco_vlen.toml`` for
+1.1, and for 1.0 on a temporary configuration with the same limits whose
+sources lack the RTL patch. The time is that of the built runs repeated one
+after another.
+
+==================================================  ===================================
+Run                                                 Result
+==================================================  ===================================
+Twelve runs of the 1.1 bench list                   pass, 2.9 s together
+``+test=vlenrange`` on the 1.0 RTL with the 1.1     fail at the first block after the
+testbench                                           rejected L = 0 op (result beat 0x1,
+                                                    0x41 expected), then a read of a
+                                                    survivor word never written
+``make eco-vlen-mutants``                           10 of 10 caught, unmutated copy
+                                                    passed
+Reference model tests with the 1.1 patch            39 pass
+Reference model tests against the 1.0 model         4 fail
+==================================================  ===================================
+
+The mutant target was also run with two extra mutants placed for the purpose
+and removed again. One only added a comment and was reported as not caught,
+and one did not compile and was reported as broken. Both made the target
+fail.
+
+Not run: the 1.1 bench on netlists, coverage, and the sign-off command's own
+mutants of the patched RTL.

@@ -74,14 +74,15 @@ define layout_picture
 	$(PICTURE_ENV) PICTURE_DEF=$(2) PICTURE_PNG=$@ $(PICTURE) -exit -no_splash $(1) > $(basename $@).log 2>&1
 endef
 
-# Equivalence of a layout netlist with the RTL: top, file list, netlist, synthesis stages.
-# The checker refuses linked paths and inputs beside its job, so it runs in the real
-# folder with its inputs one level down. Scan is held off, and the chains' outputs are
-# taken off both sides because the RTL ties them low.
+# Equivalence of a layout netlist with the RTL: top, file list, netlist, synthesis stages,
+# then black boxes and clocks beyond clk. The checker refuses linked paths and inputs beside
+# its job, so it runs in the real folder with its inputs one level down. Scan is held off,
+# and the chains' outputs are taken off both sides because the RTL ties them low. With a
+# second clock the control rule is off, so crossings go unchecked here.
 define equivalence
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
 	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
-	  -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
+	  $(foreach box,$(5),--blackbox $(box)) -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
 	@sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(3) > $(dir $@)inputs/netlist.v
 	@! grep -q 'output.* scan_out;' $(dir $@)inputs/netlist.v
 	@hints=$$(realpath $(4)); cd $$(realpath $(dir $@)) && { \
@@ -94,7 +95,8 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: ['clk'$(foreach clock,$(6),$(comma) '$(clock)')]"; \
+	  $(if $(6),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
 	  echo "hints: ['$$hints']"; \
@@ -113,11 +115,13 @@ endef
 SCAN_SIM_FLAGS := -nospecify --threads 4
 
 # Level, netlist, chain list, scan ports; for the top also the partition's netlist and chain
-# list. A level with captures runs them on the RTL first, which gives the expected values.
+# list, then the design description. A level with captures runs them on the RTL first, which
+# gives the expected values.
 define scan_simulation
 	@rm -f $@ && mkdir -p $(dir $@)
 	python3 tests/scan/scan_sequence.py plan --level $(1) --netlist $(2) --chains $(3) \
-	  $(if $(5),--partition-netlist $(5)) $(if $(6),--partition-chains $(6)) --out $(dir $@) > $(dir $@)plan.log
+	  $(if $(5),--partition-netlist $(5)) $(if $(6),--partition-chains $(6)) --design $(or $(7),design.json) \
+	  --out $(dir $@) > $(dir $@)plan.log
 	cd $(dir $@) && if [ -f reference.f ]; then $(SIM) sim -f reference.f --top capture_reference $(SCAN_SIM_FLAGS) +macro_reads_unchecked \
 	  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }; fi
 	python3 tests/scan/scan_sequence.py sequence --out $(dir $@) > $(dir $@)sequence.log
@@ -141,6 +145,10 @@ define workload_activity
 	$(SIM) sim -f tb/vector_engine_tb.f -v $(SIM_CELL_MODELS) --top vector_engine_tb $(1) \
 	  --threads $(THREADS) $(SIM_DUMP) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# One testbench run on one thread, stopped after 15 minutes: file list, plusargs, log
+bench_simulation = timeout 900 $(SIM) sim -f $(1) -v $(SIM_CELL_MODELS) --top vector_engine_tb \
+  --threads 1 --build-threads 1 $(2) > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

@@ -167,13 +167,17 @@ ci-flow: lane_pair-scan-stitch lane_pair-equivalence
 # Test structures
 # ----------------------------------------------------------------------------
 
-SCAN_BUILD ?= $(BUILD)/dft
-SCAN_BENCH := tests/scan/scan_sequence.py tests/scan/scan_tb.sv design.json $(RTL) \
-              tb/models/fakeregfile_64x64.sv tb/models/fakeram7_256x32.sv
-LP_ROUTED  := $(LP_BUILD)/final/lane_pair.v
-LP_CHAINS  := $(LP_BUILD)/5_scan_stitch.chains
-VE_ROUTED  := $(VE_BUILD)/final/vector_engine.v
-VE_CHAINS  := $(VE_BUILD)/5_scan_stitch.chains
+# Another top build, such as the 1.1 ECO, is simulated with SCAN_TOP, SCAN_DESIGN and SCAN_RTL
+SCAN_BUILD  ?= $(BUILD)/dft
+SCAN_TOP    ?= $(VE_BUILD)
+SCAN_DESIGN ?= design.json
+SCAN_RTL    ?= $(RTL)
+SCAN_BENCH  := tests/scan/scan_sequence.py tests/scan/scan_tb.sv $(SCAN_DESIGN) $(SCAN_RTL) \
+               tb/models/fakeregfile_64x64.sv tb/models/fakeram7_256x32.sv
+LP_ROUTED   := $(LP_BUILD)/final/lane_pair.v
+LP_CHAINS   := $(LP_BUILD)/5_scan_stitch.chains
+VE_ROUTED   := $(SCAN_TOP)/final/vector_engine.v
+VE_CHAINS   := $(SCAN_TOP)/5_scan_stitch.chains
 
 # Routed netlists against the chain lists of the stitch stage. The top runs alone with
 # empty partitions, and flat with the partition netlist in all eight places.
@@ -181,11 +185,11 @@ $(SCAN_BUILD)/lane_pair/passed: $(SCAN_BENCH) tests/scan/lane_pair/scan_dut.sv $
 	$(call scan_simulation,lane_pair,$(LP_ROUTED),$(LP_CHAINS),12)
 
 $(SCAN_BUILD)/vector_engine/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_ROUTED) $(VE_CHAINS) $(LP_ROUTED)
-	$(call scan_simulation,vector_engine,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED))
+	$(call scan_simulation,vector_engine,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED),,$(SCAN_DESIGN))
 
 $(SCAN_BUILD)/flat/passed: $(SCAN_BENCH) tests/scan/vector_engine/scan_dut.sv $(VE_ROUTED) $(VE_CHAINS) \
                            $(LP_ROUTED) $(LP_CHAINS)
-	$(call scan_simulation,flat,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED),$(LP_CHAINS))
+	$(call scan_simulation,flat,$(VE_ROUTED),$(VE_CHAINS),116,$(LP_ROUTED),$(LP_CHAINS),$(SCAN_DESIGN))
 
 .PHONY: scan-simulation
 scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/passed $(SCAN_BUILD)/flat/passed
@@ -203,6 +207,12 @@ include proofs.mk
 # ----------------------------------------------------------------------------
 
 include ci.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+include eco.mk
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -248,10 +258,14 @@ signoff-lane_pair: lane_pair-final lane_pair-views lane_pair-ir-drop
 signoff-vector_engine: vector_engine-final
 	$(SIGNOFF_FULL) signoff/vector_engine.toml --out $(BUILD)/signoff/vector_engine
 
-# Every level rebuilt, both whole runs, then the own checks; every step runs
-SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
-                 scan-simulation reset-xcheck reset-xcheck-fail-test \
-                 floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine
+# Every level rebuilt to release 1.0 and both whole runs, then the 1.1 ECO on the 1.0 top,
+# its whole run and the own checks on the changed design; every step runs
+SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine \
+                 eco-vlen-exceptions-check signoff-vector_engine_eco_vlen eco-vlen-equivalence eco-vlen-mutants \
+                 eco-vlen-targets eco-vlen-targets-fail-tests eco-vlen-scan-simulation \
+                 eco-vlen-reset-xcheck reset-xcheck-fail-test \
+                 floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine eco-vlen-floorplan-rules \
+                 eco-vlen-worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -270,12 +284,14 @@ signoff:
 
 # Every view is made here from the routed databases, one mode and corner a session, apart
 # from the views that the layout itself used. The folder is then collected with a manifest.
-# The top's database and chain list may come from another build of the top, for example
-# HANDOFF_TOP=build/vector_engine_eco_vlen with folders of its own.
+# The views are those of release 1.1, whose top is the ECO on the 1.0 top. The 1.0 views
+# are built with HANDOFF_TOP=build/vector_engine and HANDOFF_FLAT=build/targets/flat, with
+# folders of their own.
 HANDOFF            ?= $(BUILD)/handoff
 HANDOFF_VIEWS      ?= $(BUILD)/handoff_views
-HANDOFF_TOP        ?= $(VE_BUILD)
-HANDOFF_TOP_CHAINS ?= $(VE_BUILD)/5_scan_stitch.chains
+HANDOFF_TOP        ?= $(ECO_VE)
+HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP)/5_scan_stitch.chains
+HANDOFF_FLAT       ?= $(ECO_TARGETS_BUILD)/flat
 HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
 LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
 LP_RESOLVED        := $(HANDOFF_VIEWS)/lane_pair_resolved
@@ -422,13 +438,13 @@ COMPARE_FIGURES := $(foreach kind,flat abstract top_view,$(foreach pair,$(COMPAR
 # where a view is optimistic.
 COMPARE_SUMMARY_CORNERS := $(filter $(FLAT_CORNERS),$(COMPARE_CORNERS))
 COMPARE_SUMMARIES       := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_SUMMARY_CORNERS),\
-                             $(TARGETS_BUILD)/flat/$(mode)_$(corner).summary))
+                             $(HANDOFF_FLAT)/$(mode)_$(corner).summary))
 
 $(COMPARE_SUMMARIES): ;
 
 $(COMPARE)/comparison.rst: scripts/abstract_compare.py $(COMPARE_FIGURES) $(COMPARE_SUMMARIES)
 	$(PYTHON) $< --figures $(COMPARE) --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) \
-	  --flat-summaries $(TARGETS_BUILD)/flat --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $@
+	  --flat-summaries $(HANDOFF_FLAT) --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $@
 
 .PHONY: handoff-compare
 handoff-compare: $(COMPARE)/comparison.rst

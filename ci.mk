@@ -8,7 +8,7 @@ CI_THREADS ?= 4
 CI_OUT     := $(BUILD)/signoff
 SIGNOFF    := signoff run -j $(CI_THREADS)
 
-.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-layout-vector_engine \
+.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-design-vector_engine_eco_vlen ci-layout-lane_pair ci-layout-vector_engine \
         ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
         floorplan-rules-vector_engine power-sources
 
@@ -17,7 +17,8 @@ SIGNOFF    := signoff run -j $(CI_THREADS)
 # ----------------------------------------------------------------------------
 
 # Every step runs even after a failure, so that one landing shows all of them
-CI_STEPS := ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-layout-vector_engine \
+CI_STEPS := ci-design-vector_engine ci-design-lane_pair ci-design-vector_engine_eco_vlen eco-vlen-mutants \
+            ci-layout-lane_pair ci-layout-vector_engine \
             ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
             floorplan-rules-vector_engine
 
@@ -44,6 +45,10 @@ ci-design-vector_engine:
 
 ci-design-lane_pair:
 	$(SIGNOFF) signoff/lane_pair.toml --only lock,design,bench --out $(CI_OUT)/ci_lane_pair
+
+# Release 1.1 runs on the patched copy of the sources
+ci-design-vector_engine_eco_vlen: eco-vlen-source
+	$(SIGNOFF) signoff/vector_engine_eco_vlen.toml --only lock,design,bench --out $(CI_OUT)/ci_vector_engine_eco_vlen
 
 # ----------------------------------------------------------------------------
 # Both levels through global placement and stitching

@@ -381,7 +381,7 @@ def bit_values(fields):
 # ----------------------------------------------------------------------------
 
 
-def write_reference(out, level, plans):
+def write_reference(out, level, plans, design_file):
     """Bench that loads each round's registers into a copy of the RTL of its own, applies
     one capture clock and prints the registers that the capture is checked on."""
     ports = LEVELS[level]["ports"]
@@ -418,7 +418,7 @@ def write_reference(out, level, plans):
     with open(os.path.join(out, "reference.sv"), "w") as target:
         target.write("\n".join(lines))
 
-    design = json.load(open(os.path.join(REPOSITORY, "design.json")))
+    design = json.load(open(os.path.join(REPOSITORY, design_file)))
     stdcell = os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell")
     files = [os.path.join(REPOSITORY, name) for name in design["files"]]
     files += [os.path.join(REPOSITORY, "tb", "models", name) for name in ("fakeregfile_64x64.sv", "fakeram7_256x32.sv")]
@@ -657,7 +657,7 @@ def plan_step(arguments):
     else:
         plans = [capture_plan(rng, round_index) for round_index in range(rounds)]
     if plans:
-        write_reference(out, arguments.level, plans)
+        write_reference(out, arguments.level, plans, arguments.design)
 
     # Netlists as simulated, and the file list
     simulated = []
@@ -723,6 +723,7 @@ def main():
     plan.add_argument("--partition-chains", help="partition chain list, for the flat level")
     plan.add_argument("--out", required=True, help="folder for the plan, benches and file lists")
     plan.add_argument("--seed", type=int, default=1)
+    plan.add_argument("--design", default="design.json", help="design description whose RTL gives the capture reference")
     sequence = steps.add_parser("sequence", help="write the sequence from the plan and the RTL reference")
     sequence.add_argument("--out", required=True, help="folder of the plan")
     arguments = parser.parse_args()

@@ -22,6 +22,7 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
 
 empty        :=
 comma        := ,
+space        := $(empty) $(empty)
 LIBERTY_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
 # ----------------------------------------------------------------------------
@@ -74,17 +75,20 @@ define layout_picture
 	$(PICTURE_ENV) PICTURE_DEF=$(2) PICTURE_PNG=$@ $(PICTURE) -exit -no_splash $(1) > $(basename $@).log 2>&1
 endef
 
+# Netlist without its scan outputs: netlist, copy
+without_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/, *scan_out);/);/' \
+  -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(1) > $(2) && ! grep -q 'output.* scan_out;' $(2)
+
 # Equivalence of a layout netlist with the RTL: top, file list, netlist, synthesis stages,
-# then black boxes and clocks beyond clk. The checker refuses linked paths and inputs beside
-# its job, so it runs in the real folder with its inputs one level down. Scan is held off,
-# and the chains' outputs are taken off both sides because the RTL ties them low. With a
-# second clock the control rule is off, so crossings go unchecked here.
+# then black boxes, clocks beyond clk and resets (active low). The checker refuses linked
+# paths and inputs beside its job, so it runs in the real folder with its inputs one level
+# down. Scan is held off, and the chains' outputs are taken off both sides because the RTL
+# ties them low. With a second clock the control rule is off, so crossings go unchecked here.
 define equivalence
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
 	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
 	  $(foreach box,$(5),--blackbox $(box)) -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
-	@sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(3) > $(dir $@)inputs/netlist.v
-	@! grep -q 'output.* scan_out;' $(dir $@)inputs/netlist.v
+	@$(call without_scan_out,$(3),$(dir $@)inputs/netlist.v)
 	@hints=$$(realpath $(4)); cd $$(realpath $(dir $@)) && { \
 	  echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
@@ -97,9 +101,41 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk'$(foreach clock,$(6),$(comma) '$(clock)')]"; \
 	  $(if $(6),echo "control_rule: off";) \
+	  $(if $(7),echo "reset: {$(subst |,$(space),$(subst $(space),$(comma)$(space),$(foreach reset,$(7),$(reset):|0)))}"; echo "reset_cycles: 4";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
 	  echo "hints: ['$$hints']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > job.yaml && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -3 $(dir $@)equivalence.log
+	@touch $@
+endef
+
+# Equivalence of a changed layout netlist with the synthesis of the changed RTL, register by
+# register from the first cycle: top, file list (for the black boxes' ports), synthesized
+# netlist, layout netlist, black boxes, clocks beyond clk
+define netlist_equivalence
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
+	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
+	  $(foreach box,$(5),--blackbox $(box)) -o $(dir $@)reference.v > $(dir $@)reference.log 2>&1
+	@cp $(dir $@)reference.v.boxes $(dir $@)inputs/boxes.v
+	@$(call without_scan_out,$(3),$(dir $@)inputs/golden.v)
+	@$(call without_scan_out,$(4),$(dir $@)inputs/netlist.v)
+	@cd $$(realpath $(dir $@)) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/golden.v', 'inputs/boxes.v']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/boxes.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
+	  echo "mode: strict"; \
+	  echo "coarse_cells: false"; \
+	  echo "clock: ['clk'$(foreach clock,$(6),$(comma) '$(clock)')]"; \
+	  $(if $(6),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \

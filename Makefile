@@ -261,7 +261,8 @@ signoff-vector_engine: vector_engine-final
 # Every level rebuilt to release 1.0 and both whole runs, then the 1.1 ECO on the 1.0 top,
 # its whole run and the own checks on the changed design; every step runs
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine \
-                 eco-vlen-exceptions-check signoff-vector_engine_eco_vlen eco-vlen-equivalence eco-vlen-mutants \
+                 eco-vlen-exceptions-check signoff-vector_engine_eco_vlen eco-vlen-equivalence eco-vlen-equivalence-fail-test \
+                 eco-vlen-mutants \
                  eco-vlen-targets eco-vlen-targets-fail-tests eco-vlen-scan-simulation \
                  eco-vlen-reset-xcheck reset-xcheck-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine eco-vlen-floorplan-rules \

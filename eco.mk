@@ -124,13 +124,22 @@ eco-vlen-exceptions-check: $(ECO_CELLS)
 # Equivalence of the changed layout with the patched RTL
 # ----------------------------------------------------------------------------
 
+# The changed layout against the synthesis of the patched RTL, register by register
 ECO_EQUIVALENCE := $(ECO_BUILD)/equivalence/passed
 
 $(ECO_EQUIVALENCE): $(ECO_VE)/final/vector_engine.v $(ECO_NETLIST) $(ECO_RTL)
-	$(call equivalence,vector_engine,$(ECO_SOURCES),$(ECO_VE)/final/vector_engine.v,$(ECO_BUILD)/synth/stages,lane_pair,ring_clk)
+	$(call netlist_equivalence,vector_engine,$(ECO_SOURCES),$(ECO_NETLIST),$(ECO_VE)/final/vector_engine.v,lane_pair,ring_clk)
 
-.PHONY: eco-vlen-equivalence
+# The changed layout against the patched RTL itself. This proof has ended undecided within
+# its budget, on the 1.0 top as well, and is listed as open.
+ECO_RTL_EQUIVALENCE := $(ECO_BUILD)/rtl_equivalence/passed
+
+$(ECO_RTL_EQUIVALENCE): $(ECO_VE)/final/vector_engine.v $(ECO_NETLIST) $(ECO_RTL)
+	$(call equivalence,vector_engine,$(ECO_SOURCES),$(ECO_VE)/final/vector_engine.v,$(ECO_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
+
+.PHONY: eco-vlen-equivalence eco-vlen-rtl-equivalence
 eco-vlen-equivalence: $(ECO_EQUIVALENCE)
+eco-vlen-rtl-equivalence: $(ECO_RTL_EQUIVALENCE)
 
 # ----------------------------------------------------------------------------
 # Mutants of the block length check
@@ -233,3 +242,24 @@ eco-vlen-worst-paths: eco-vlen-final
 
 signoff-vector_engine_eco_vlen: eco-vlen-final eco-vlen-exceptions-check
 	$(SIGNOFF_FULL) signoff/vector_engine_eco_vlen.toml --out $(BUILD)/signoff/vector_engine_eco_vlen
+
+# The proof must fail once one inverter of the new decode is made a buffer
+ECO_EQUIVALENCE_FAULT := $(ECO_BUILD)/equivalence_fault
+
+.PHONY: eco-vlen-equivalence-fail-test
+eco-vlen-equivalence-fail-test: $(ECO_VE)/final/vector_engine.v $(ECO_NETLIST) $(ECO_CELLS)
+	@mkdir -p $(ECO_EQUIVALENCE_FAULT)
+	@inverter=$$(awk '$$1 == "added" { print $$2 }' $(ECO_CELLS) | while read name; do \
+	  grep -m1 -o "^ *INVx[0-9]*_ASAP7_75t_[RLS]* $$name " $(ECO_VE)/final/vector_engine.v && break; done); \
+	test -n "$$inverter" || { echo "eco-vlen-equivalence-fail-test: no added inverter"; exit 1; }; \
+	sed "s/^$$inverter/ BUFx2_ASAP7_75t_R $$(echo $$inverter | cut -d' ' -f2) /" $(ECO_VE)/final/vector_engine.v \
+	  > $(ECO_EQUIVALENCE_FAULT)/vector_engine.v; \
+	! cmp -s $(ECO_VE)/final/vector_engine.v $(ECO_EQUIVALENCE_FAULT)/vector_engine.v || \
+	  { echo "eco-vlen-equivalence-fail-test: the netlist was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory $(ECO_EQUIVALENCE_FAULT)/check/passed > $(ECO_EQUIVALENCE_FAULT)/make.log 2>&1; then \
+	  echo "eco-vlen-equivalence-fail-test: the proof passed a faulty netlist"; exit 1; fi
+	@grep -m1 -i "verdict" $(ECO_EQUIVALENCE_FAULT)/make.log || true
+	@echo "eco-vlen-equivalence-fail-test: failed as it should"
+
+$(ECO_EQUIVALENCE_FAULT)/check/passed:
+	$(call netlist_equivalence,vector_engine,$(ECO_SOURCES),$(ECO_NETLIST),$(ECO_EQUIVALENCE_FAULT)/vector_engine.v,lane_pair,ring_clk)

@@ -793,7 +793,46 @@ partitions and the 76.4 um between them, which holds the 72.1 um spine,
 whose cell rows take 63.45 um, and a 2.15 um band beside each row of
 partitions.
 
-9.2 Runs
+9.2 Release 1.1
+---------------
+
+Release 1.1 rejects a VITERBI whose block length lies outside its range
+(Interface Specification, section 3). The change is an ECO on the routed
+1.0 top, and the 1.0 RTL and layout scripts stay as released, so that the
+1.0 database is still rebuilt from them. The RTL, model and testbench
+changes are patches in eco/vlen/ that make applies to a copy of the sources.
+
+Only the sequencer's operation decode changes. It takes two 11-bit
+comparisons of ``vlen`` for each code and a select by ``k9``, which turn the
+operation into an ignored one and set ``illegal_op``. The registers that
+follow it are ``cur_kind_q`` and ``illegal_op``, and no register is added,
+so scan is unchanged. The partitions are not touched, and the partition's
+1.0 run serves the levels check of the ECO.
+
+The ECO stage synthesizes the patched top, carries the released scan flops
+and chains into that netlist, and brings into the routed 1.0 top only the
+gates for which no equal net is already in place. Those gates are placed in
+the fill of the spine rows beside their loads, with every other cell locked,
+and only the nets whose pins changed are routed again, on M2 to M7.
+
+The ECO is signed off by signoff/vector_engine_eco_vlen.toml, with the top's
+limits and a frozen table whose start is the routed 1.0 top. Its own targets
+are listed below.
+
+============================  ==============  =================================
+Target                        Limit           Reason
+============================  ==============  =================================
+Cells added                   at most 60      two comparators and a select, as
+                                              mapped at the 1.0 synthesis
+                                              settings
+Cells resized or moved        none            the rest of the layout as released
+Die area                      122,708 um2     the 1.0 outline
+Signal wires on M8 and M9     none            the top routes on M2 to M7
+Frozen                        unchanged       ports, pins, outline, placement,
+                                              clock tree, and the M8 and M9 grid
+============================  ==============  =================================
+
+9.3 Runs
 --------
 
 The runs that set or checked the figures of this document are recorded in

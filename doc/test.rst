@@ -578,5 +578,8 @@ and removed again. One only added a comment and was reported as not caught,
 and one did not compile and was reported as broken. Both made the target
 fail.
 
-Not run: the 1.1 bench on netlists, coverage, and the sign-off command's own
-mutants of the patched RTL.
+The whole sign-off of the 1.1 configuration (runs R14 and R15) adds the 1.1
+bench on the synthesized and routed netlists, coverage, and the sign-off
+command's own mutants of the patched RTL. Its draw of 30 and 20 mutants did
+not fall on the new comparison, whose mutants are those of
+``make eco-vlen-mutants``.

@@ -135,7 +135,24 @@ checked, 0 mismatches on the flat engine), the four-state reset check of the
 patched RTL (XCHECK PASS) and the floorplan and scan rules on the routed
 DEF (FLOORPLAN PASS).
 
-What was not run here
-=====================
+Sign-off of the changed top
+===========================
 
-The whole sign-off of the changed top and the release run are run R15.
+``signoff run signoff/vector_engine_eco_vlen.toml --record`` ran whole on the
+changed top at 80ecac8, 3 jobs, in 96 minutes, with the partition's run of
+the same build in place, and gave SIGNOFF PASS with 30 checks passed. It
+wrote the configuration's 27 figures to runs/signoff.csv, which a release
+run compares. Its mutant draw caught 27 of 30 and 19 of 20 and left the four
+survivors of 1.0 (runs/r11_memory_faults_mutants.rst); it did not fall on the
+new comparison. The goals passed: 52 cells added, none resized or moved, the
+die of 1.0 and no wire on M8 or M9::
+
+   PASS  frozen       12 of 12 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  mutants      2 of 2 items passed, 4965 s
+   PASS  drc          3 of 3 items passed, 5731 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        14 of 14 items passed, 0 s
+   SIGNOFF PASS vector_engine_eco_vlen: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The release run from a clean checkout is run R15.

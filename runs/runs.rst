@@ -129,3 +129,12 @@ named in the first column.
      - 0
      - 0
      - -
+   * - r14_eco_vlen.rst
+     - 80ecac8
+     - 1.1 ECO on the routed 1.0 top, top signed off
+     - +96.8 top (flat +18.9)
+     - 0
+     - +10.0 top (flat +10.3)
+     - -
+     - 0
+     - 6,433 cells

@@ -50,3 +50,30 @@ vector_engine,setup_slack_ns,0.09675
 vector_engine,synth_cells,35566
 vector_engine,timed_endpoints,62787
 vector_engine,wire_length_um,849024
+vector_engine_eco_vlen,bench_bist_cycles,2679
+vector_engine_eco_vlen,bench_bist_idle_cycles,2573
+vector_engine_eco_vlen,bench_bist_traffic_cycles,4138
+vector_engine_eco_vlen,bench_busy_end_ns,5685.4
+vector_engine_eco_vlen,bench_busy_start_ns,2643.1
+vector_engine_eco_vlen,bench_cmac_per_cycle,16
+vector_engine_eco_vlen,bench_correlations_per_cycle,144
+vector_engine_eco_vlen,bench_correlators_per_lane,9
+vector_engine_eco_vlen,bench_cycles,37541
+vector_engine_eco_vlen,bench_idle_end_ns,40679.6
+vector_engine_eco_vlen,bench_idle_start_ns,37151.6
+vector_engine_eco_vlen,bench_k7_steps_per_cycle,1
+vector_engine_eco_vlen,bench_k9_steps_per_cycle,0.25
+vector_engine_eco_vlen,cell_area_um2,6432.56
+vector_engine_eco_vlen,core_area_um2,30069.2
+vector_engine_eco_vlen,correlator_rate,1
+vector_engine_eco_vlen,die_area_um2,122708
+vector_engine_eco_vlen,excepted_endpoints,1284
+vector_engine_eco_vlen,exceptions,12
+vector_engine_eco_vlen,hold_slack_ns,0.009961
+vector_engine_eco_vlen,max_delays_ns,11.176
+vector_engine_eco_vlen,period_ns,1.176
+vector_engine_eco_vlen,power_mw,124.681
+vector_engine_eco_vlen,setup_slack_ns,0.09675
+vector_engine_eco_vlen,synth_cells,35594
+vector_engine_eco_vlen,timed_endpoints,62787
+vector_engine_eco_vlen,wire_length_um,849425

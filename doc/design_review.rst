@@ -13,8 +13,10 @@ Rows R1 to R11 come from that review, and rows S1 to S4 are cases raised
 against the plan afterwards. Every fix is now in the Complex Vector Engine
 Specification or its Interface Specification, and no requirement was eased.
 The last column names the run that covers each finding and its outcome,
-from the sign-off run R12 of the released design. The testbench runs are those of
-``design.json``, and the layout runs are recorded in runs/.
+from the sign-off run R12 of release 1.0. The testbench runs are those of
+``design.json``, and the layout runs are recorded in runs/. Run R15 of
+release 1.1 repeated every one of these checks with the same outcome, on the
+1.1 bench (``eco/vlen/design.json``) and the changed top.
 
 The findings are listed below.
 

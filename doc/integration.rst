@@ -16,8 +16,12 @@ the BIST and Scan Port Description.
 2 Hand-off views
 ================
 
-``make handoff`` writes every view from the routed databases of both levels
-and collects them in ``build/handoff/``. None of them is kept in the
+``make handoff`` writes every view of release 1.1 from the routed databases
+of both levels and collects them in ``build/handoff/``. The 1.1 top is the
+1.0 top with the ECO of the operation decode (Complex Vector Engine
+Specification, section 9.2), so its outline, pins, ports, clock tree, supply
+straps and scan chains are those of 1.0, and only its netlist, parasitics,
+GDS and timing views differ. None of them is kept in the
 repository. ``MANIFEST`` gives the SHA-256 sum and contents of every file,
 and ``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c``
 reads. The modes are ``func``, ``bist``, ``shift`` and ``capture``, where

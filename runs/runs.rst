@@ -138,3 +138,21 @@ named in the first column.
      - -
      - 0
      - 6,433 cells
+   * - r15_release_1_1.rst
+     - ffbeadb
+     - 1.0 rebuilt and signed off, 1.1 ECO signed off, release bars, clean checkout
+     - +12.2 partition, +96.8 top (flat +18.9)
+     - 0
+     - +12.0 partition, +10.0 top (flat +10.3)
+     - 0
+     - 0
+     - 4,255 and 6,433 cells
+   * - r16_handoff_1_1.rst
+     - ffbeadb
+     - hand-off views of R15, compared with flat timing at SS, TT and FF
+     - +18.9 (flat), views within 3 ps
+     - 0
+     - +10.3 (flat), views within 3 ps
+     - 0
+     - 0
+     - -

@@ -829,7 +829,9 @@ Cells resized or moved        none            the rest of the layout as released
 Die area                      122,708 um2     the 1.0 outline
 Signal wires on M8 and M9     none            the top routes on M2 to M7
 Frozen                        unchanged       ports, pins, outline, placement,
-                                              clock tree, and the M8 and M9 grid
+                                              clock tree, the M8 and M9 grid,
+                                              and netlist and logic outside
+                                              the listed exceptions
 ============================  ==============  =================================
 
 9.3 Runs

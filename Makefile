@@ -167,7 +167,7 @@ ci-flow: lane_pair-scan-stitch lane_pair-equivalence
 # Test structures
 # ----------------------------------------------------------------------------
 
-# Another top build, such as the 1.1 ECO, is simulated with SCAN_TOP, SCAN_DESIGN and SCAN_RTL
+# Another top build is simulated with SCAN_TOP, SCAN_DESIGN and SCAN_RTL
 SCAN_BUILD  ?= $(BUILD)/dft
 SCAN_TOP    ?= $(VE_BUILD)
 SCAN_DESIGN ?= design.json
@@ -201,18 +201,13 @@ scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/pass
 include targets.mk
 include reports.mk
 include proofs.mk
+include tests.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 include ci.mk
-
-# ----------------------------------------------------------------------------
-# Release 1.1 ECO
-# ----------------------------------------------------------------------------
-
-include eco.mk
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
@@ -258,15 +253,13 @@ signoff-lane_pair: lane_pair-final lane_pair-views lane_pair-ir-drop
 signoff-vector_engine: vector_engine-final
 	$(SIGNOFF_FULL) signoff/vector_engine.toml --out $(BUILD)/signoff/vector_engine
 
-# Every level rebuilt to release 1.0 and both whole runs, then the 1.1 ECO on the 1.0 top,
-# its whole run and the own checks on the changed design; every step runs
-SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine \
-                 eco-vlen-exceptions-check signoff-vector_engine_eco_vlen eco-vlen-equivalence eco-vlen-equivalence-fail-test \
-                 eco-vlen-mutants \
-                 eco-vlen-targets eco-vlen-targets-fail-tests eco-vlen-scan-simulation \
-                 eco-vlen-reset-xcheck reset-xcheck-fail-test \
-                 floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine eco-vlen-floorplan-rules \
-                 eco-vlen-worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test
+# Every level rebuilt, both whole runs, then the own checks; every step runs
+SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
+                 scan-simulation reset-xcheck reset-xcheck-fail-test \
+                 floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
+                 floorplan-rules-vector_engine-routed \
+                 worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
+                 vlen-mutants
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -285,14 +278,11 @@ signoff:
 
 # Every view is made here from the routed databases, one mode and corner a session, apart
 # from the views that the layout itself used. The folder is then collected with a manifest.
-# The views are those of release 1.1, whose top is the ECO on the 1.0 top. The 1.0 views
-# are built with HANDOFF_TOP=build/vector_engine and HANDOFF_FLAT=build/targets/flat, with
-# folders of their own.
 HANDOFF            ?= $(BUILD)/handoff
 HANDOFF_VIEWS      ?= $(BUILD)/handoff_views
-HANDOFF_TOP        ?= $(ECO_VE)
+HANDOFF_TOP        ?= $(VE_BUILD)
 HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP)/5_scan_stitch.chains
-HANDOFF_FLAT       ?= $(ECO_TARGETS_BUILD)/flat
+HANDOFF_FLAT       ?= $(TARGETS_BUILD)/flat
 HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
 LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
 LP_RESOLVED        := $(HANDOFF_VIEWS)/lane_pair_resolved

@@ -8,16 +8,16 @@ CI_THREADS ?= 4
 CI_OUT     := $(BUILD)/signoff
 SIGNOFF    := signoff run -j $(CI_THREADS)
 
-.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-design-vector_engine_eco_vlen ci-layout-lane_pair ci-layout-vector_engine \
+.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-layout-vector_engine \
         ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
-        floorplan-rules-vector_engine power-sources
+        floorplan-rules-vector_engine floorplan-rules-vector_engine-routed power-sources
 
 # ----------------------------------------------------------------------------
 # Entry
 # ----------------------------------------------------------------------------
 
 # Every step runs even after a failure, so that one landing shows all of them
-CI_STEPS := ci-design-vector_engine ci-design-lane_pair ci-design-vector_engine_eco_vlen eco-vlen-mutants \
+CI_STEPS := ci-design-vector_engine ci-design-lane_pair vlen-mutants \
             ci-layout-lane_pair ci-layout-vector_engine \
             ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
             floorplan-rules-vector_engine
@@ -45,10 +45,6 @@ ci-design-vector_engine:
 
 ci-design-lane_pair:
 	$(SIGNOFF) signoff/lane_pair.toml --only lock,design,bench --out $(CI_OUT)/ci_lane_pair
-
-# Release 1.1 runs on the patched copy of the sources
-ci-design-vector_engine_eco_vlen: eco-vlen-source
-	$(SIGNOFF) signoff/vector_engine_eco_vlen.toml --only lock,design,bench --out $(CI_OUT)/ci_vector_engine_eco_vlen
 
 # ----------------------------------------------------------------------------
 # Both levels through global placement and stitching
@@ -95,6 +91,12 @@ floorplan-rules-vector_engine: $(BUILD)/vector_engine/5_scan_stitch.odb
 	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level vector_engine \
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/vector_engine/views/lane_pair.lef) \
 	  --settings flow/vector_engine/settings.tcl --global-placement --def $(VE_PLACED_DEF)
+
+# The routed top, outside CI
+floorplan-rules-vector_engine-routed: $(BUILD)/vector_engine/final/vector_engine.def $(BUILD)/lane_pair/views/lane_pair.lef
+	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level vector_engine \
+	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/lane_pair/views/lane_pair.lef) \
+	  --settings flow/vector_engine/settings.tcl --def $(BUILD)/vector_engine/final/vector_engine.def
 
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off

@@ -16,7 +16,7 @@ The last column names the run that covers each finding and its outcome,
 from the sign-off run R12 of release 1.0. The testbench runs are those of
 ``design.json``, and the layout runs are recorded in runs/. Run R15 of
 release 1.1 repeated every one of these checks with the same outcome, on the
-1.1 bench (``eco/vlen/design.json``) and the changed top.
+1.1 bench, whose runs ``design.json`` now lists, and the changed top.
 
 The findings are listed below.
 

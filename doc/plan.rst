@@ -800,7 +800,8 @@ Release 1.1 rejects a VITERBI whose block length lies outside its range
 (Interface Specification, section 3). The change is an ECO on the routed
 1.0 top, and the 1.0 RTL and layout scripts stay as released, so that the
 1.0 database is still rebuilt from them. The RTL, model and testbench
-changes are patches in eco/vlen/ that make applies to a copy of the sources.
+changes were patches that make applied to a copy of the sources, and now
+stand in rtl/, model/ and tb/.
 
 Only the sequencer's operation decode changes. It takes two 11-bit
 comparisons of ``vlen`` for each code and a select by ``k9``, which turn the
@@ -815,7 +816,7 @@ gates for which no equal net is already in place. Those gates are placed in
 the fill of the spine rows beside their loads, with every other cell locked,
 and only the nets whose pins changed are routed again, on M2 to M7.
 
-The ECO is signed off by signoff/vector_engine_eco_vlen.toml, with the top's
+The ECO was signed off by a sign-off configuration of its own, with the top's
 limits and a frozen table whose start is the routed 1.0 top. Its own targets
 are listed below.
 

@@ -518,10 +518,8 @@ logic and of the ``ring_clk`` chain. The memory test is simulated as section
 ----------
 
 Release 1.1 rejects a VITERBI whose block length is out of range (Interface
-Specification, section 3). Its testbench and reference model are the committed
-ones with ``eco/vlen/tb.patch`` and ``eco/vlen/model.patch`` applied, and
-``make eco-vlen-source`` builds that copy together with the RTL change. The
-checks of the change are listed below.
+Specification, section 3). The testbench (``tb/vector_engine_tb.sv``) and the
+reference model hold the checks of the change, which are listed below.
 
 ===========================  ====================================================
 Check                        Content
@@ -537,8 +535,8 @@ Testbench test               Runs case ``vlenrange`` whole, with the link gaps o
                              result beat is compared with the model's, so a
                              sample beat taken by a rejected op leaves the next
                              block short and fails it.
-``make eco-vlen-mutants``    Ten mutants of the length compare in the sequencer
-                             (``eco/vlen/mutants``): each bound off by one in
+``make vlen-mutants``        Ten mutants of the length compare in the sequencer
+                             (``tests/mutants/vlen``): each bound off by one in
                              both directions, the K=7 lower bound also never
                              rejecting, the K=7 and K=9 ranges swapped, and the
                              rejection stuck at 0. Each runs ``+test=vlenrange``
@@ -546,7 +544,7 @@ Testbench test               Runs case ``vlenrange`` whole, with the link gaps o
                              and must fail. The unmutated copy must pass.
 ===========================  ====================================================
 
-The test runs in two entries of the 1.1 bench list (``eco/vlen/design.json``),
+The test runs in two entries of the bench list (``design.json``),
 ``+test=basic,despread,vlenrange`` and
 ``+test=despread,vlenrange +seed=3 +stall=60``, so the list keeps twelve runs.
 
@@ -554,8 +552,8 @@ The test runs in two entries of the 1.1 bench list (``eco/vlen/design.json``),
 -----------
 
 The results are listed below. The bench runs were built in Verilator by the
-sign-off command's bench check, on ``signoff/vector_engine_eco_vlen.toml`` for
-1.1, and for 1.0 on a temporary configuration with the same limits whose
+sign-off command's bench check, on the sign-off configuration of 1.1, and for
+1.0 on a temporary configuration with the same limits whose
 sources lack the RTL patch. The time is that of the built runs repeated one
 after another.
 
@@ -567,7 +565,7 @@ Twelve runs of the 1.1 bench list                   pass, 2.9 s together
 testbench                                           rejected L = 0 op (result beat 0x1,
                                                     0x41 expected), then a read of a
                                                     survivor word never written
-``make eco-vlen-mutants``                           10 of 10 caught, unmutated copy
+``make vlen-mutants``                               10 of 10 caught, unmutated copy
                                                     passed
 Reference model tests with the 1.1 patch            39 pass
 Reference model tests against the 1.0 model         4 fail
@@ -582,4 +580,4 @@ The whole sign-off of the 1.1 configuration (runs R14 and R15) adds the 1.1
 bench on the synthesized and routed netlists, coverage, and the sign-off
 command's own mutants of the patched RTL. Its draw of 30 and 20 mutants did
 not fall on the new comparison, whose mutants are those of
-``make eco-vlen-mutants``.
+``make vlen-mutants``.

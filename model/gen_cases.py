@@ -75,6 +75,13 @@ class Case:
         assert len(beats) == vm.soft_beats(k9, rate13, length)
         self.samples.extend(beats)
 
+    # Fields that VITERBI ignores are filled, so that a rejected op read as
+    # another operation would change the stored registers or accumulators
+    def rejected_viterbi(self, k9, rate13, length, vd):
+        assert not vm.block_length_legal(k9, length)
+        self.op(vm.OP_VITERBI, k9=int(k9), rate13=int(rate13), vlen=length, vd=vd, va=vd + 1,
+                vb=vd + 2, length=64, acc=0, shift=9, clear=1, conj=1)
+
     def expected(self):
         engine = vm.VectorEngine(self.correlators)
         for address, data in self.config:
@@ -93,7 +100,7 @@ class Case:
                 total += operation.length * (2 if same_bank else 1)
             elif operation.opcode == vm.OP_DESPREAD:
                 total += 2 * operation.length
-            elif operation.opcode == vm.OP_VITERBI:
+            elif operation.opcode == vm.OP_VITERBI and vm.block_length_legal(operation.k9, operation.vlen):
                 steps = vm.trellis_steps(operation.k9, operation.vlen)
                 total += 4 * steps if operation.k9 else steps
             else:
@@ -497,6 +504,52 @@ def build_vitmix(case):
     case.store(0, 1)
 
 
+def build_vlenrange(case):
+    rng = case.random
+    size = case.correlators
+    case.load(0, [random_register(rng) for _ in range(8)])
+    case.mark()
+
+    # K=7 at both rates, each rejected length followed at once by a valid block
+    for rate13 in (False, True):
+        viterbi_block(case, False, rate13, 1, amplitude=40)
+        case.rejected_viterbi(False, rate13, 0, vd=0)
+        viterbi_block(case, False, rate13, 7, noise=22)
+        case.rejected_viterbi(False, rate13, 961, vd=2)
+        viterbi_block(case, False, rate13, 960, noise=22)
+        case.rejected_viterbi(False, rate13, 2047, vd=4)
+        viterbi_block(case, False, rate13, 1, amplitude=40)
+    case.store(0, 1)
+
+    # K=9 at both rates
+    viterbi_block(case, True, False, 9, amplitude=40)
+    case.rejected_viterbi(True, False, 8, vd=1)
+    viterbi_block(case, True, True, 9, amplitude=40)
+    case.rejected_viterbi(True, True, 513, vd=3)
+    viterbi_block(case, True, False, 512, noise=22)
+    case.rejected_viterbi(True, True, 8, vd=5)
+    viterbi_block(case, True, True, 12, noise=22)
+    case.rejected_viterbi(True, False, 513, vd=6)
+
+    # A multiply-accumulate stream split by rejected ops, and a load right
+    # after one
+    case.op(vm.OP_CMAC, va=0, vb=1, acc=0, clear=1, length=4)
+    case.rejected_viterbi(False, True, 961, vd=0)
+    case.op(vm.OP_CMAC, va=2, vb=5, acc=0, conj=1, length=3)
+    case.rejected_viterbi(True, False, 8, vd=2)
+    case.load(8, [random_register(rng)])
+    case.op(vm.OP_ACCRD, vd=9, acc=0, shift=14)
+
+    # A despread symbol split by a rejected op
+    case.op(vm.OP_DESPREAD, va=0, vd=16, shift=3, clear=1, sf=0, length=2)
+    case.rejected_viterbi(False, False, 0, vd=16)
+    case.op(vm.OP_DESPREAD, va=2, vd=0, shift=0, clear=0, sf=0, length=2)
+    case.rejected_viterbi(True, True, 2047, vd=1)
+    viterbi_block(case, False, False, 1, amplitude=40)
+    case.store(0, 10)
+    case.store(16, size)
+
+
 def build_work_cmac(case, operations):
     rng = case.random
     case.load(0, [random_register(rng) for _ in range(vm.VREGS)])
@@ -582,6 +635,7 @@ CASES = {
     "cfgswitch":   (121, build_cfgswitch),
     "hazards":     (122, build_hazards),
     "vitmix":      (123, build_vitmix),
+    "vlenrange":   (124, build_vlenrange),
 }
 
 

@@ -424,6 +424,108 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(results, vm.pack_bits(bits))
 
 
+# ---- Block length range -----------------------------------------------------
+
+REJECTED_LENGTHS = ((False, 0), (False, 961), (False, 2047), (True, 0), (True, 8), (True, 513), (True, 2047))
+LEGAL_LENGTHS    = ((False, 1), (False, 960), (True, 9), (True, 512))
+
+
+def coded_block(rng, k9, rate13, length):
+    if k9:
+        bits = [rng.getrandbits(1) for _ in range(length - 8)]
+        symbols, _ = vm.encode(bits + [0] * 8, True, rate13)
+    else:
+        bits = [rng.getrandbits(1) for _ in range(length)]
+        _, state = vm.encode(bits * 6, False, rate13)
+        block, _ = vm.encode(bits, False, rate13, state)
+        symbols = [block[index % length] for index in range(-32, length + 32)]
+    beats = vm.pack_soft(soft_from_symbols(symbols, 20), rng)
+    return (vm.OP_VITERBI, {"k9": int(k9), "rate13": int(rate13), "vlen": length}), beats, bits
+
+
+def engine_state(engine):
+    return (list(engine.registers), [list(lane) for lane in engine.accumulators],
+            [[list(total) for total in lane] for lane in engine.sums], engine.stream)
+
+
+class BlockLengthTest(unittest.TestCase):
+    def test_rejected_between_blocks(self):
+        rng = random.Random(31)
+        for k9, length in REJECTED_LENGTHS:
+            for rate13 in (False, True):
+                before, before_beats, before_bits = coded_block(rng, False, rate13, 5)
+                after, after_beats, after_bits = coded_block(rng, k9, not rate13, 20)
+                rejected = (vm.OP_VITERBI, {"k9": int(k9), "rate13": int(rate13), "vlen": length,
+                                            "vd": 3, "va": 4, "length": 8, "clear": 1})
+                engine = vm.VectorEngine()
+                results = run_ops(engine, [before, rejected, after], before_beats + after_beats)
+                self.assertEqual(results, vm.pack_bits(before_bits) + vm.pack_bits(after_bits), (k9, length))
+                self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8, (k9, length))
+
+    def test_rejected_changes_nothing(self):
+        rng = random.Random(32)
+        registers = {index: tuple(rng.getrandbits(32) for _ in range(16)) for index in range(8)}
+        for k9, length in REJECTED_LENGTHS:
+            engine = despread_engine(4, DespreadTest.codes, 3, 8)
+            for index, register in registers.items():
+                engine.registers[index] = register
+            run_ops(engine, [(vm.OP_CMAC, {"va": 0, "vb": 1, "acc": 2, "clear": 1, "length": 4}),
+                             (vm.OP_DESPREAD, {"va": 0, "vd": 100, "clear": 1, "sf": 0, "length": 2})])
+            state = engine_state(engine)
+            results = run_ops(engine, [(vm.OP_VITERBI, {"k9": int(k9), "rate13": 1, "vlen": length, "vd": 0,
+                                                        "va": 1, "vb": 2, "acc": 2, "clear": 1, "length": 64})])
+            self.assertEqual(results, [], (k9, length))
+            self.assertEqual(engine_state(engine), state, (k9, length))
+
+    def test_legal_boundaries(self):
+        rng = random.Random(33)
+        for k9, length in LEGAL_LENGTHS:
+            for rate13 in (False, True):
+                operation, beats, bits = coded_block(rng, k9, rate13, length)
+                engine = vm.VectorEngine()
+                self.assertEqual(run_ops(engine, [operation], beats), vm.pack_bits(bits), (k9, rate13, length))
+                self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0, (k9, rate13, length))
+
+    def test_rejected_after_clear_sets_again(self):
+        engine = vm.VectorEngine()
+        run_ops(engine, [(vm.OP_VITERBI, {"k9": 1, "vlen": 8})])
+        engine.ring_write(vm.RR_CONTROL, 2)
+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0)
+        run_ops(engine, [(vm.OP_VITERBI, {"vlen": 961})])
+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8)
+
+    def test_vlenrange_case(self):
+        case = gen_cases.build("vlenrange", 9)
+        operations = [vm.Operation(word) for word in case.operations]
+        viterbi = [(bool(operation.k9), bool(operation.rate13), operation.vlen)
+                   for operation in operations if operation.opcode == vm.OP_VITERBI]
+        for rate13 in (False, True):
+            for length in (0, 1, 960, 961, 2047):
+                self.assertIn((False, rate13, length), viterbi)
+        for length in (8, 9, 512, 513):
+            self.assertIn(length, [block for k9, _, block in viterbi if k9])
+
+        # Every rejected op is removed, and the results stay the same
+        legal = [word for word, operation in zip(case.operations, operations)
+                 if operation.opcode != vm.OP_VITERBI or vm.block_length_legal(operation.k9, operation.vlen)]
+        self.assertLess(len(legal), len(case.operations))
+        engine = vm.VectorEngine(9)
+        self.assertEqual(engine.run(legal, case.samples), case.expected())
+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0)
+
+        # A rejected op followed at once by a valid block, for every rejected length
+        following = {(k9, length) for (k9, _, length), (next_k9, _, next_length)
+                     in zip(viterbi, viterbi[1:]) if not vm.block_length_legal(k9, length)
+                     and vm.block_length_legal(next_k9, next_length)}
+        self.assertTrue({(False, 0), (False, 961), (False, 2047), (True, 8), (True, 513)} <= following)
+
+        files = gen_cases.case_files(case)
+        for kind, text in files.items():
+            header, *lines = text.splitlines()
+            self.assertEqual(header + "\n", gen_cases.HEADER, kind)
+            self.assertEqual(int(lines[0], 16), len(lines) - 1, kind)
+
+
 # ---- Generator --------------------------------------------------------------
 
 class GeneratorTest(unittest.TestCase):

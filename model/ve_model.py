@@ -212,6 +212,14 @@ def constraint_length(k9):
     return 9 if k9 else 7
 
 
+BLOCK_LENGTHS = {False: (1, 960), True: (9, 512)}
+
+
+def block_length_legal(k9, length):
+    shortest, longest = BLOCK_LENGTHS[bool(k9)]
+    return shortest <= length <= longest
+
+
 def trellis_steps(k9, length):
     return length if k9 else length + 2 * TAIL_WINDOW
 
@@ -759,8 +767,13 @@ class VectorEngine:
         k9 = bool(operation.k9)
         rate13 = bool(operation.rate13)
         length = operation.vlen
-        if k9 and not 9 <= length <= 512 or not k9 and not 1 <= length <= 960:
-            raise ValueError(f"VITERBI block length {length} out of range")
+
+        # A block length outside its range is rejected like an illegal
+        # opcode, and the operation takes and gives no beat
+        if not block_length_legal(k9, length):
+            self.illegal_op = True
+            return None
+
         beats = [next(samples) for _ in range(soft_beats(k9, rate13, length))]
         soft = unpack_soft(beats)
         return pack_bits(viterbi_decode(soft, k9, rate13, length))

@@ -1,275 +1,0 @@
---- a/model/ve_model.py
-+++ b/model/ve_model.py
-@@ -212,6 +212,14 @@
-     return 9 if k9 else 7
- 
- 
-+BLOCK_LENGTHS = {False: (1, 960), True: (9, 512)}
-+
-+
-+def block_length_legal(k9, length):
-+    shortest, longest = BLOCK_LENGTHS[bool(k9)]
-+    return shortest <= length <= longest
-+
-+
- def trellis_steps(k9, length):
-     return length if k9 else length + 2 * TAIL_WINDOW
- 
-@@ -759,8 +767,13 @@
-         k9 = bool(operation.k9)
-         rate13 = bool(operation.rate13)
-         length = operation.vlen
--        if k9 and not 9 <= length <= 512 or not k9 and not 1 <= length <= 960:
--            raise ValueError(f"VITERBI block length {length} out of range")
-+
-+        # A block length outside its range is rejected like an illegal
-+        # opcode, and the operation takes and gives no beat
-+        if not block_length_legal(k9, length):
-+            self.illegal_op = True
-+            return None
-+
-         beats = [next(samples) for _ in range(soft_beats(k9, rate13, length))]
-         soft = unpack_soft(beats)
-         return pack_bits(viterbi_decode(soft, k9, rate13, length))
---- a/model/gen_cases.py
-+++ b/model/gen_cases.py
-@@ -75,6 +75,13 @@
-         assert len(beats) == vm.soft_beats(k9, rate13, length)
-         self.samples.extend(beats)
- 
-+    # Fields that VITERBI ignores are filled, so that a rejected op read as
-+    # another operation would change the stored registers or accumulators
-+    def rejected_viterbi(self, k9, rate13, length, vd):
-+        assert not vm.block_length_legal(k9, length)
-+        self.op(vm.OP_VITERBI, k9=int(k9), rate13=int(rate13), vlen=length, vd=vd, va=vd + 1,
-+                vb=vd + 2, length=64, acc=0, shift=9, clear=1, conj=1)
-+
-     def expected(self):
-         engine = vm.VectorEngine(self.correlators)
-         for address, data in self.config:
-@@ -93,7 +100,7 @@
-                 total += operation.length * (2 if same_bank else 1)
-             elif operation.opcode == vm.OP_DESPREAD:
-                 total += 2 * operation.length
--            elif operation.opcode == vm.OP_VITERBI:
-+            elif operation.opcode == vm.OP_VITERBI and vm.block_length_legal(operation.k9, operation.vlen):
-                 steps = vm.trellis_steps(operation.k9, operation.vlen)
-                 total += 4 * steps if operation.k9 else steps
-             else:
-@@ -497,6 +504,52 @@
-     case.store(0, 1)
- 
- 
-+def build_vlenrange(case):
-+    rng = case.random
-+    size = case.correlators
-+    case.load(0, [random_register(rng) for _ in range(8)])
-+    case.mark()
-+
-+    # K=7 at both rates, each rejected length followed at once by a valid block
-+    for rate13 in (False, True):
-+        viterbi_block(case, False, rate13, 1, amplitude=40)
-+        case.rejected_viterbi(False, rate13, 0, vd=0)
-+        viterbi_block(case, False, rate13, 7, noise=22)
-+        case.rejected_viterbi(False, rate13, 961, vd=2)
-+        viterbi_block(case, False, rate13, 960, noise=22)
-+        case.rejected_viterbi(False, rate13, 2047, vd=4)
-+        viterbi_block(case, False, rate13, 1, amplitude=40)
-+    case.store(0, 1)
-+
-+    # K=9 at both rates
-+    viterbi_block(case, True, False, 9, amplitude=40)
-+    case.rejected_viterbi(True, False, 8, vd=1)
-+    viterbi_block(case, True, True, 9, amplitude=40)
-+    case.rejected_viterbi(True, True, 513, vd=3)
-+    viterbi_block(case, True, False, 512, noise=22)
-+    case.rejected_viterbi(True, True, 8, vd=5)
-+    viterbi_block(case, True, True, 12, noise=22)
-+    case.rejected_viterbi(True, False, 513, vd=6)
-+
-+    # A multiply-accumulate stream split by rejected ops, and a load right
-+    # after one
-+    case.op(vm.OP_CMAC, va=0, vb=1, acc=0, clear=1, length=4)
-+    case.rejected_viterbi(False, True, 961, vd=0)
-+    case.op(vm.OP_CMAC, va=2, vb=5, acc=0, conj=1, length=3)
-+    case.rejected_viterbi(True, False, 8, vd=2)
-+    case.load(8, [random_register(rng)])
-+    case.op(vm.OP_ACCRD, vd=9, acc=0, shift=14)
-+
-+    # A despread symbol split by a rejected op
-+    case.op(vm.OP_DESPREAD, va=0, vd=16, shift=3, clear=1, sf=0, length=2)
-+    case.rejected_viterbi(False, False, 0, vd=16)
-+    case.op(vm.OP_DESPREAD, va=2, vd=0, shift=0, clear=0, sf=0, length=2)
-+    case.rejected_viterbi(True, True, 2047, vd=1)
-+    viterbi_block(case, False, False, 1, amplitude=40)
-+    case.store(0, 10)
-+    case.store(16, size)
-+
-+
- def build_work_cmac(case, operations):
-     rng = case.random
-     case.load(0, [random_register(rng) for _ in range(vm.VREGS)])
-@@ -582,8 +635,12 @@
-     "cfgswitch":   (121, build_cfgswitch),
-     "hazards":     (122, build_hazards),
-     "vitmix":      (123, build_vitmix),
-+    "vlenrange":   (124, build_vlenrange),
- }
- 
-+# Cases of release 1.1, whose files come from the patched generator
-+PATCHED_CASES = {"vlenrange"}
-+
- 
- def build(name, correlators):
-     seed, builder = CASES[name]
-@@ -595,23 +652,31 @@
- # ---- Files ------------------------------------------------------------------
- 
- HEADER = "// Generated by model/gen_cases.py from the reference model. Do not edit by hand.\n"
-+PATCHED_HEADER = ("// Generated by model/gen_cases.py with eco/vlen/model.patch applied, from the "
-+                  "reference model. Do not edit by hand.\n")
-+
-+
-+def header_of(name):
-+    return PATCHED_HEADER if name in PATCHED_CASES else HEADER
- 
- 
--def hex_lines(values, digits):
--    return HEADER + "".join(f"{value:0{digits}x}\n" for value in [len(values), *values])
-+def hex_lines(values, digits, header=HEADER):
-+    return header + "".join(f"{value:0{digits}x}\n" for value in [len(values), *values])
- 
- 
- def case_files(case):
-+    header = header_of(case.name)
-     config = [(address << 32) | data for address, data in case.config]
-     files = {
--        "ops":  hex_lines(case.operations, OPS_DIGITS),
--        "smp":  hex_lines(case.samples, BEAT_DIGITS),
--        "res":  hex_lines(case.expected(), BEAT_DIGITS),
--        "cfg":  hex_lines(config, CONFIG_DIGITS),
--        "mark": hex_lines(case.marks, MARK_DIGITS),
-+        "ops":  hex_lines(case.operations, OPS_DIGITS, header),
-+        "smp":  hex_lines(case.samples, BEAT_DIGITS, header),
-+        "res":  hex_lines(case.expected(), BEAT_DIGITS, header),
-+        "cfg":  hex_lines(config, CONFIG_DIGITS, header),
-+        "mark": hex_lines(case.marks, MARK_DIGITS, header),
-     }
-     if case.switch:
--        files["cfg2"] = hex_lines([(address << 32) | data for address, data in case.switch], CONFIG_DIGITS)
-+        files["cfg2"] = hex_lines([(address << 32) | data for address, data in case.switch], CONFIG_DIGITS,
-+                                  header)
-     return files
- 
- 
---- a/model/test_model.py
-+++ b/model/test_model.py
-@@ -424,6 +424,108 @@
-         self.assertEqual(results, vm.pack_bits(bits))
- 
- 
-+# ---- Block length range -----------------------------------------------------
-+
-+REJECTED_LENGTHS = ((False, 0), (False, 961), (False, 2047), (True, 0), (True, 8), (True, 513), (True, 2047))
-+LEGAL_LENGTHS    = ((False, 1), (False, 960), (True, 9), (True, 512))
-+
-+
-+def coded_block(rng, k9, rate13, length):
-+    if k9:
-+        bits = [rng.getrandbits(1) for _ in range(length - 8)]
-+        symbols, _ = vm.encode(bits + [0] * 8, True, rate13)
-+    else:
-+        bits = [rng.getrandbits(1) for _ in range(length)]
-+        _, state = vm.encode(bits * 6, False, rate13)
-+        block, _ = vm.encode(bits, False, rate13, state)
-+        symbols = [block[index % length] for index in range(-32, length + 32)]
-+    beats = vm.pack_soft(soft_from_symbols(symbols, 20), rng)
-+    return (vm.OP_VITERBI, {"k9": int(k9), "rate13": int(rate13), "vlen": length}), beats, bits
-+
-+
-+def engine_state(engine):
-+    return (list(engine.registers), [list(lane) for lane in engine.accumulators],
-+            [[list(total) for total in lane] for lane in engine.sums], engine.stream)
-+
-+
-+class BlockLengthTest(unittest.TestCase):
-+    def test_rejected_between_blocks(self):
-+        rng = random.Random(31)
-+        for k9, length in REJECTED_LENGTHS:
-+            for rate13 in (False, True):
-+                before, before_beats, before_bits = coded_block(rng, False, rate13, 5)
-+                after, after_beats, after_bits = coded_block(rng, k9, not rate13, 20)
-+                rejected = (vm.OP_VITERBI, {"k9": int(k9), "rate13": int(rate13), "vlen": length,
-+                                            "vd": 3, "va": 4, "length": 8, "clear": 1})
-+                engine = vm.VectorEngine()
-+                results = run_ops(engine, [before, rejected, after], before_beats + after_beats)
-+                self.assertEqual(results, vm.pack_bits(before_bits) + vm.pack_bits(after_bits), (k9, length))
-+                self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8, (k9, length))
-+
-+    def test_rejected_changes_nothing(self):
-+        rng = random.Random(32)
-+        registers = {index: tuple(rng.getrandbits(32) for _ in range(16)) for index in range(8)}
-+        for k9, length in REJECTED_LENGTHS:
-+            engine = despread_engine(4, DespreadTest.codes, 3, 8)
-+            for index, register in registers.items():
-+                engine.registers[index] = register
-+            run_ops(engine, [(vm.OP_CMAC, {"va": 0, "vb": 1, "acc": 2, "clear": 1, "length": 4}),
-+                             (vm.OP_DESPREAD, {"va": 0, "vd": 100, "clear": 1, "sf": 0, "length": 2})])
-+            state = engine_state(engine)
-+            results = run_ops(engine, [(vm.OP_VITERBI, {"k9": int(k9), "rate13": 1, "vlen": length, "vd": 0,
-+                                                        "va": 1, "vb": 2, "acc": 2, "clear": 1, "length": 64})])
-+            self.assertEqual(results, [], (k9, length))
-+            self.assertEqual(engine_state(engine), state, (k9, length))
-+
-+    def test_legal_boundaries(self):
-+        rng = random.Random(33)
-+        for k9, length in LEGAL_LENGTHS:
-+            for rate13 in (False, True):
-+                operation, beats, bits = coded_block(rng, k9, rate13, length)
-+                engine = vm.VectorEngine()
-+                self.assertEqual(run_ops(engine, [operation], beats), vm.pack_bits(bits), (k9, rate13, length))
-+                self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0, (k9, rate13, length))
-+
-+    def test_rejected_after_clear_sets_again(self):
-+        engine = vm.VectorEngine()
-+        run_ops(engine, [(vm.OP_VITERBI, {"k9": 1, "vlen": 8})])
-+        engine.ring_write(vm.RR_CONTROL, 2)
-+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0)
-+        run_ops(engine, [(vm.OP_VITERBI, {"vlen": 961})])
-+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8)
-+
-+    def test_vlenrange_case(self):
-+        case = gen_cases.build("vlenrange", 9)
-+        operations = [vm.Operation(word) for word in case.operations]
-+        viterbi = [(bool(operation.k9), bool(operation.rate13), operation.vlen)
-+                   for operation in operations if operation.opcode == vm.OP_VITERBI]
-+        for rate13 in (False, True):
-+            for length in (0, 1, 960, 961, 2047):
-+                self.assertIn((False, rate13, length), viterbi)
-+        for length in (8, 9, 512, 513):
-+            self.assertIn(length, [block for k9, _, block in viterbi if k9])
-+
-+        # Every rejected op is removed, and the results stay the same
-+        legal = [word for word, operation in zip(case.operations, operations)
-+                 if operation.opcode != vm.OP_VITERBI or vm.block_length_legal(operation.k9, operation.vlen)]
-+        self.assertLess(len(legal), len(case.operations))
-+        engine = vm.VectorEngine(9)
-+        self.assertEqual(engine.run(legal, case.samples), case.expected())
-+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0)
-+
-+        # A rejected op followed at once by a valid block, for every rejected length
-+        following = {(k9, length) for (k9, _, length), (next_k9, _, next_length)
-+                     in zip(viterbi, viterbi[1:]) if not vm.block_length_legal(k9, length)
-+                     and vm.block_length_legal(next_k9, next_length)}
-+        self.assertTrue({(False, 0), (False, 961), (False, 2047), (True, 8), (True, 513)} <= following)
-+
-+        files = gen_cases.case_files(case)
-+        for kind, text in files.items():
-+            header, *lines = text.splitlines()
-+            self.assertEqual(header + "\n", gen_cases.PATCHED_HEADER, kind)
-+            self.assertEqual(int(lines[0], 16), len(lines) - 1, kind)
-+
-+
- # ---- Generator --------------------------------------------------------------
- 
- class GeneratorTest(unittest.TestCase):

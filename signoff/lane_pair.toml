@@ -7,10 +7,13 @@ include = "signoff/lane_pair.limits.toml"
 design  = "designs/lane_pair.json"
 patience = 3
 
+[vars]
+layout = "build/lane_pair"
+
 [files]
-synth = "build/lane_pair/synth/lane_pair.v"
-def   = "build/lane_pair/final/lane_pair.def"
-gds   = "build/lane_pair/stream/lane_pair.gds"
+synth = "$layout/synth/lane_pair.v"
+def   = "$layout/final/lane_pair.def"
+gds   = "$layout/stream/lane_pair.gds"
 
 # Modes
 [[mode]]

@@ -12,7 +12,7 @@ layout    = "build/vector_engine"
 partition = "build/lane_pair"
 
 [files]
-synth = "build/vector_engine/synth/vector_engine.v"
+synth = "$layout/synth/vector_engine.v"
 def   = "$layout/final/vector_engine.def"
 gds   = "$layout/final/vector_engine.gds"
 

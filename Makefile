@@ -10,7 +10,7 @@ RTL   := $(wildcard rtl/*.sv)
 MODES := func bist shift
 
 .PHONY: all synth ci-flow lane_pair-floorplan lane_pair-power-grid lane_pair-scan-swap \
-        lane_pair-global-place lane_pair-scan-stitch lane_pair-place lane_pair-reports \
+        lane_pair-global-place lane_pair-scan-stitch lane_pair-spare-cells lane_pair-place lane_pair-reports \
         lane_pair-picture lane_pair-equivalence lane_pair-clock-tree lane_pair-tree-repair \
         lane_pair-global-route lane_pair-route lane_pair-eco lane_pair-fill lane_pair-final lane_pair-views \
         lane_pair-ir-drop clean
@@ -63,7 +63,10 @@ $(LP_BUILD)/5_scan_stitch.odb: $(LP_FLOW)/scan_stitch.tcl flow/scan/stitch_chain
 
 $(LP_BUILD)/5_scan_stitch.chains: $(LP_BUILD)/5_scan_stitch.odb ;
 
-$(LP_BUILD)/6_place.odb: $(LP_FLOW)/place.tcl $(LP_COMMON) $(LP_BUILD)/5_scan_stitch.odb
+$(LP_BUILD)/5_spare_cells.odb: $(LP_FLOW)/spare_cells.tcl flow/spares/spare_cells.tcl $(LP_COMMON) $(LP_BUILD)/5_scan_stitch.odb
+	$(call layout_stage,$<,$(LP_ENV))
+
+$(LP_BUILD)/6_place.odb: $(LP_FLOW)/place.tcl $(LP_COMMON) $(LP_BUILD)/5_spare_cells.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
 LP_CORNERS := $(LP_FLOW)/corners.tcl $(LP_COMMON)
@@ -131,6 +134,7 @@ lane_pair-power-grid:   $(LP_BUILD)/2_power_grid.odb
 lane_pair-scan-swap:    $(LP_BUILD)/3_scan_swap.odb
 lane_pair-global-place: $(LP_BUILD)/4_global_place.odb
 lane_pair-scan-stitch:  $(LP_BUILD)/5_scan_stitch.odb
+lane_pair-spare-cells:  $(LP_BUILD)/5_spare_cells.odb
 lane_pair-place:        $(LP_BUILD)/6_place.odb
 lane_pair-clock-tree:   $(LP_BUILD)/7_clock_tree.odb
 lane_pair-tree-repair:  $(LP_BUILD)/8_tree_repair.odb
@@ -160,8 +164,8 @@ include flow/vector_engine/rules.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The part of the flow that runs on every landing: through global placement and stitching
-ci-flow: lane_pair-scan-stitch lane_pair-equivalence
+# The part of the flow that runs on every landing: through global placement, stitching and spares
+ci-flow: lane_pair-spare-cells lane_pair-equivalence
 
 # ----------------------------------------------------------------------------
 # Test structures
@@ -257,7 +261,7 @@ signoff-vector_engine: vector_engine-final
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
                  scan-simulation reset-xcheck reset-xcheck-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
-                 floorplan-rules-vector_engine-routed \
+                 floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
                  vlen-mutants
 

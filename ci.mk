@@ -10,7 +10,7 @@ SIGNOFF    := signoff run -j $(CI_THREADS)
 
 .PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-layout-vector_engine \
         ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
-        floorplan-rules-vector_engine floorplan-rules-vector_engine-routed power-sources
+        floorplan-rules-vector_engine floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed power-sources
 
 # ----------------------------------------------------------------------------
 # Entry
@@ -50,24 +50,24 @@ ci-design-lane_pair:
 # Both levels through global placement and stitching
 # ----------------------------------------------------------------------------
 
-LP_PLACED_DEF := $(BUILD)/lane_pair/5_scan_stitch.def
-VE_PLACED_DEF := $(BUILD)/vector_engine/5_scan_stitch.def
+LP_PLACED_DEF := $(BUILD)/lane_pair/5_spare_cells.def
+VE_PLACED_DEF := $(BUILD)/vector_engine/5_spare_cells.def
 
 # The partition's run ends with the equivalence check of its stitched netlist
 ci-layout-lane_pair: ci-flow
 
-ci-layout-vector_engine: $(BUILD)/vector_engine/5_scan_stitch.odb
+ci-layout-vector_engine: $(BUILD)/vector_engine/5_spare_cells.odb
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
 
-ci-early-lane_pair: $(BUILD)/lane_pair/5_scan_stitch.odb
+ci-early-lane_pair: $(BUILD)/lane_pair/5_spare_cells.odb
 	$(SIGNOFF) signoff/lane_pair.toml --early $(LP_PLACED_DEF) --out $(CI_OUT)/ci_lane_pair_early
 
 # The partition is not routed in CI, so the top reads the abstract that its own
 # flow writes from the placed partition, and the partition's paths go untimed
-ci-early-vector_engine: $(BUILD)/vector_engine/5_scan_stitch.odb
+ci-early-vector_engine: $(BUILD)/vector_engine/5_spare_cells.odb
 	$(SIGNOFF) signoff/vector_engine.toml -D partition=$(BUILD)/vector_engine --early $(VE_PLACED_DEF) \
 	  --out $(CI_OUT)/ci_vector_engine_early
 
@@ -81,22 +81,26 @@ KIT_LEFS        := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 LP_RULES_ARGS   := --rules $(FLOORPLAN_RULES) --level lane_pair $(addprefix --lef ,$(KIT_LEFS)) \
                    --settings flow/lane_pair/settings.tcl --global-placement
 
-floorplan-rules-lane_pair: $(BUILD)/lane_pair/5_scan_stitch.odb
+floorplan-rules-lane_pair: $(BUILD)/lane_pair/5_spare_cells.odb
 	python3 scripts/check_floorplan.py $(LP_RULES_ARGS) --def $(LP_PLACED_DEF)
 
-floorplan-rules-test: $(BUILD)/lane_pair/5_scan_stitch.odb
+floorplan-rules-test: $(BUILD)/lane_pair/5_spare_cells.odb
 	python3 tests/test_check_floorplan.py $(LP_RULES_ARGS) --def $(LP_PLACED_DEF)
 
-floorplan-rules-vector_engine: $(BUILD)/vector_engine/5_scan_stitch.odb
+floorplan-rules-vector_engine: $(BUILD)/vector_engine/5_spare_cells.odb
 	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level vector_engine \
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/vector_engine/views/lane_pair.lef) \
 	  --settings flow/vector_engine/settings.tcl --global-placement --def $(VE_PLACED_DEF)
 
-# The routed top, outside CI
+# The routed levels, outside CI
+floorplan-rules-lane_pair-routed: $(BUILD)/lane_pair/final/lane_pair.def
+	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level lane_pair $(addprefix --lef ,$(KIT_LEFS)) \
+	  --settings flow/lane_pair/settings.tcl --routed --def $<
+
 floorplan-rules-vector_engine-routed: $(BUILD)/vector_engine/final/vector_engine.def $(BUILD)/lane_pair/views/lane_pair.lef
 	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level vector_engine \
 	  $(addprefix --lef ,$(KIT_LEFS) $(BUILD)/lane_pair/views/lane_pair.lef) \
-	  --settings flow/vector_engine/settings.tcl --def $(BUILD)/vector_engine/final/vector_engine.def
+	  --settings flow/vector_engine/settings.tcl --routed --def $(BUILD)/vector_engine/final/vector_engine.def
 
 # ----------------------------------------------------------------------------
 # Bump feed points for sign-off

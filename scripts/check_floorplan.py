@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_floorplan.py
-# Floorplan, pin and scan rules on a placed DEF
+# Floorplan, pin, scan and spare cell rules on a DEF
 # ----------------------------------------------------------------------------
 
 import argparse
+import collections
 import fnmatch
 import re
 import sys
@@ -15,11 +16,12 @@ class InputError(Exception):
     pass
 
 
-# LEF sizes and classes
+# LEF sizes, classes and pins
 
 def read_lef(paths):
     sizes = {}
     classes = {}
+    terminals = {}
     for path in paths:
         macro = None
         pin = None
@@ -30,12 +32,16 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    terminals[macro] = {}
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "CLASS" and pin is None:
                     classes[macro] = " ".join(words[1:]).rstrip(" ;")
                 elif macro and words[0] == "PIN":
                     pin = words[1]
+                    terminals[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif macro and pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    terminals[macro][pin][words[0].lower()] = words[1].rstrip(";")
                 elif macro and words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
@@ -43,7 +49,7 @@ def read_lef(paths):
                         macro = None
     if not sizes:
         raise InputError("no MACRO sizes in the LEF files")
-    return sizes, classes
+    return sizes, classes, terminals
 
 
 # DEF reader
@@ -209,8 +215,11 @@ def check_utilization(rules, design, sizes, classes, report):
         area += width * height
     percent = 100.0 * area / core
     low, high = limits["percent"]
-    report.rule("utilization", low <= percent <= high,
-                f"{percent:.1f}% of {core:.0f} um2 (cells, taps and macros), allowed {low} to {high}")
+    detail = f"{percent:.1f}% of {core:.0f} um2 (cells, taps and macros), allowed {low} to {high}"
+    if design["routed"]:
+        print(f"note utilization: {detail} at placement; routed figure not judged")
+        return
+    report.rule("utilization", low <= percent <= high, detail)
 
 
 def check_macros(rules, design, boxes, report):
@@ -390,49 +399,67 @@ def check_settings(rules, settings_paths, report):
             report.rule(f"settings.{key}", ok, f"{found}, allowed {rule.get('min', '-')} to {rule.get('max', '-')}")
 
 
+def net_maps(design):
+    net_of = {}
+    port_net = {}
+    for net, conns in design["nets"].items():
+        for inst, pin in conns:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                net_of[(inst, pin)] = net
+    return net_of, port_net
+
+
+# The port that a clock pin traces back to through buffers and gates, else the last net
+def clock_root(design, net_of, inst, clock_pin, clock_through):
+    components = design["components"]
+    nets = design["nets"]
+    net = net_of.get((inst, clock_pin))
+    for _ in range(64):
+        if net is None:
+            return None
+        port = next((p for i, p in nets[net] if i == "PIN"), None)
+        if port is not None:
+            return port
+        step = None
+        for driver, pin in nets[net]:
+            for pattern, (pin_in, pin_out) in clock_through.items():
+                if pin == pin_out and fnmatch.fnmatchcase(components[driver][0], pattern):
+                    step = net_of.get((driver, pin_in))
+        if step is None:
+            return net
+        net = step
+    return net
+
+
+def spare_masters(rules):
+    return [entry["master"] for entry in rules.get("spares", {}).get("mix", {}).values()]
+
+
 def check_chains(rules, design, report):
     scan = rules.get("scan")
     if not scan:
         return
     components = design["components"]
     nets = design["nets"]
-    net_of = {}
-    port_net = {}
-    for net, conns in nets.items():
-        for inst, pin in conns:
-            if inst == "PIN":
-                port_net[pin] = net
-            else:
-                net_of[(inst, pin)] = net
+    net_of, port_net = net_maps(design)
 
     def master_in(inst, patterns):
         return any(fnmatch.fnmatchcase(components[inst][0], p) for p in patterns)
 
+    # Spare flops stay off the chains, so only a spare name on a spare master is let through
+    spare_prefix = rules.get("spares", {}).get("prefix")
     scan_flops = {n for n, c in components.items() if fnmatch.fnmatchcase(c[0], scan["flop_master"])}
     plain_flops = sorted(n for n in components if master_in(n, scan.get("plain_flop_masters", [])))
+    spare_flops = [n for n in plain_flops
+                   if spare_prefix and n.startswith(spare_prefix) and master_in(n, spare_masters(rules))]
+    plain_flops = [n for n in plain_flops if n not in spare_flops]
     report.rule("scan.all_flops_scan", not plain_flops,
-                f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan" +
+                f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan, {len(spare_flops)} spare flops" +
                 (f", e.g. {plain_flops[:3]}" if plain_flops else ""))
 
     clock_through = scan.get("clock_through", {})
-
-    def clock_root(inst):
-        net = net_of.get((inst, scan["clock_pin"]))
-        for _ in range(64):
-            if net is None:
-                return None
-            port = next((p for i, p in nets[net] if i == "PIN"), None)
-            if port is not None:
-                return port
-            step = None
-            for driver, pin in nets[net]:
-                for pattern, (pin_in, pin_out) in clock_through.items():
-                    if pin == pin_out and fnmatch.fnmatchcase(components[driver][0], pattern):
-                        step = net_of.get((driver, pin_in))
-            if step is None:
-                return net
-            net = step
-        return net
 
     # The next flop's scan input, directly or behind buffers that repair may have added
     pass_through = scan.get("pass_through", {})
@@ -497,7 +524,7 @@ def check_chains(rules, design, report):
                 break
             visited.add(flop)
             count += 1
-            roots.add(clock_root(flop))
+            roots.add(clock_root(design, net_of, flop, scan["clock_pin"], clock_through))
             net = net_of.get((flop, scan["q_pin"]))
         lengths.append(count)
         if count == 0:
@@ -515,9 +542,166 @@ def check_chains(rules, design, report):
                 "; ".join(problems[:3]) if problems else "each chain runs from its input to its output on one clock")
 
 
+# Spare cells
+
+# Spare groups by name, with the kind that each name gives, and functional cells by class and master
+def spare_groups(spares, design, classes):
+    components = design["components"]
+    name_pattern = re.compile(spares["name"])
+    groups = collections.defaultdict(list)
+    strays = []
+    functional = []
+    for name, (master, status, x, y, orient) in components.items():
+        if master not in classes:
+            raise InputError(f"no LEF class for {master}")
+        if name.startswith(spares["prefix"]):
+            match = name_pattern.fullmatch(name)
+            if match:
+                groups[match.group(1)].append((name, match.group(2)))
+            else:
+                strays.append(name)
+            continue
+        cell_class = classes[master]
+        if not cell_class.startswith("CORE"):
+            continue
+        if any(fnmatch.fnmatchcase(cell_class, p) for p in spares["physical_classes"]):
+            continue
+        if any(fnmatch.fnmatchcase(master, p) for p in spares["physical_masters"]):
+            continue
+        functional.append(name)
+    return groups, strays, functional
+
+
+def box_centre(box):
+    return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+
+
+def check_spares(rules, design, boxes, classes, terminals, report):
+    spares = rules.get("spares")
+    if not spares:
+        report.rule("spares", False, "no spare cell rules for this level")
+        return
+    components = design["components"]
+    mix = spares["mix"]
+
+    def kind_of(master):
+        return next((kind for kind, entry in mix.items() if fnmatch.fnmatchcase(master, entry["master"])), None)
+
+    groups, strays, functional = spare_groups(spares, design, classes)
+
+    # Count
+    total = sum(len(cells) for cells in groups.values()) + len(strays)
+    percent = 100.0 * total / len(functional) if functional else 0.0
+    low, high = spares["percent"]
+    report.rule("spares.count", total > 0 and low <= percent <= high,
+                f"{total} cells in {len(groups)} groups, {percent:.2f}% of {len(functional):,} functional cells, "
+                f"allowed {low} to {high}%")
+
+    # Mix
+    totals = collections.Counter()
+    complete = []
+    faults = [f"{name} has no group" for name in strays]
+    for group, cells in sorted(groups.items()):
+        found = collections.Counter()
+        problems = []
+        for name, named_kind in cells:
+            master = components[name][0]
+            kind = kind_of(master)
+            if kind is None or kind != named_kind:
+                problems.append(f"{name} is a {master}")
+            elif name not in boxes or components[name][1] not in ("PLACED", "FIXED"):
+                problems.append(f"{name} is not placed")
+            else:
+                found[kind] += 1
+        problems += [f"{found[kind]} {kind}, expected {entry['count']}"
+                     for kind, entry in mix.items() if found[kind] != entry["count"]]
+        totals.update(found)
+        if problems:
+            faults.append(f"{group}: {', '.join(problems[:3])}")
+        else:
+            complete.append(group)
+    report.rule("spares.mix", bool(groups) and not faults,
+                f"{len(complete)} of {len(groups)} groups complete" +
+                (f", {'; '.join(faults[:3])}" if faults else "") +
+                "; per kind " + ", ".join(f"{kind} {totals[kind]}" for kind in mix))
+
+    # Distance to the nearest complete group
+    limit = spares["max_distance_um"]
+    centres = []
+    for group in complete:
+        points = [box_centre(boxes[name]) for name, _ in groups[group]]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    worst, worst_cell = 0.0, None
+    unplaced = [name for name in functional if name not in boxes]
+    if centres:
+        for name in functional:
+            if name not in boxes:
+                continue
+            x, y = box_centre(boxes[name])
+            distance = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
+            if distance > worst:
+                worst, worst_cell = distance, name
+    detail = f"largest distance {worst:.2f} um (cell {worst_cell}) against {limit} um, to {len(centres)} complete groups"
+    report.rule("spares.distance", bool(centres) and not unplaced and worst <= limit,
+                (detail if centres else "no complete group to measure from") +
+                (f", {len(unplaced)} cells unplaced" if unplaced else ""))
+
+    # Ties, open outputs and clocks
+    net_of = net_maps(design)[0]
+    nets = design["nets"]
+    tie_kinds = set(spares["tie_kinds"])
+    clock_pin = spares["clock_pin"]
+    clock_through = rules["scan"]["clock_through"]
+
+    def pins_of(name, direction):
+        master = components[name][0]
+        if master not in terminals or not terminals[master]:
+            raise InputError(f"no LEF pins for {master}")
+        return [pin for pin, info in terminals[master].items()
+                if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
+
+    def is_tie(inst):
+        return inst != "PIN" and classes.get(components[inst][0], "").startswith("CORE TIE")
+
+    tied = opened = clocked = 0
+    misses = []
+    clock_misses = []
+    for group, cells in sorted(groups.items()):
+        ties = {(name, pin) for name, kind in cells if kind in tie_kinds for pin in pins_of(name, "OUTPUT")}
+        for name, kind in cells:
+            if kind in tie_kinds:
+                continue
+            for pin in pins_of(name, "INPUT"):
+                net = net_of.get((name, pin))
+                if pin == clock_pin:
+                    if net is None or any(is_tie(inst) for inst, _ in nets[net]):
+                        misses.append(f"{name} {pin} is tied or open")
+                        continue
+                    root = clock_root(design, net_of, name, clock_pin, clock_through)
+                    if root == spares["clock_port"]:
+                        clocked += 1
+                    else:
+                        clock_misses.append(f"{name} {pin} from {root}")
+                elif net is not None and ties & set(nets[net]):
+                    tied += 1
+                else:
+                    misses.append(f"{name} {pin} on {net}, not on a tie of {group}")
+            for pin in pins_of(name, "OUTPUT"):
+                net = net_of.get((name, pin))
+                if net is not None and len(nets[net]) > 1:
+                    opened += 1
+                    misses.append(f"{name} {pin} drives {net}")
+    report.rule("spares.ties", tied > 0 and not misses,
+                f"{tied} inputs on their own group's ties, {opened} outputs connected" +
+                (f"; {'; '.join(misses[:3])}" if misses else ""))
+    report.rule("spares.clock", clocked > 0 and not clock_misses,
+                f"{clocked} spare clock pins reach {spares['clock_port']}" +
+                (f"; {len(clock_misses)} do not, e.g. {'; '.join(clock_misses[:3])}" if clock_misses else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Hold a placed DEF and the flow settings to the floorplan and scan rules. "
+        description="Hold a placed or routed DEF and the flow settings to the floorplan, scan and spare cell rules. "
                     "Exit status 1 when a rule fails, 2 when an input cannot be read.")
     parser.add_argument("--rules", required=True)
     parser.add_argument("--level", required=True)
@@ -526,14 +710,17 @@ def main():
     parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so keep-outs are judged by the rows alone")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: the utilization rule, which holds at placement, is only reported")
     args = parser.parse_args()
     try:
         with open(args.rules, "rb") as handle:
             rules = tomllib.load(handle)[args.level]
-        sizes, classes = read_lef(args.lef)
+        sizes, classes, terminals = read_lef(args.lef)
         design = read_def(args.def_path)
         design["row_height"] = rules.get("row_height_um", 0.27)
         design["legal"] = not args.global_placement
+        design["routed"] = args.routed
         boxes = component_boxes(design, sizes)
         report = Report()
         check_outline(rules, design, report)
@@ -544,6 +731,7 @@ def main():
         check_pins(rules, design, report)
         check_settings(rules, args.settings, report)
         check_chains(rules, design, report)
+        check_spares(rules, design, boxes, classes, terminals, report)
     except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL input: {error}")
         return 2

@@ -36,6 +36,13 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 
+# Spare flops are leaves of the tree now and are kept as they are from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Late ACS groups
 # ----------------------------------------------------------------------------

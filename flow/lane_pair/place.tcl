@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-open_stage $build/5_scan_stitch.odb
+open_stage $build/5_spare_cells.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

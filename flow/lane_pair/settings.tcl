@@ -102,6 +102,18 @@ set scan_twin_rule  {{^DFFHQN(x[1-3]_ASAP7_75t_\w+)$} {SDFH\1}}
 set first_stage     *meta_q*
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every cell lies within the reach of a group. The grid aims at 85% of it, since
+# legalization and repair move cells after the groups are placed.
+set spare_reach        30
+set spare_reach_share  0.85
+set spare_share        {1.0 2.5}
+set spare_keepout      2.7
+set spare_group_width  3.24
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

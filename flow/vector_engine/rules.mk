@@ -24,7 +24,7 @@ VE_ENV    := VE_BUILD=$(VE_BUILD) VE_SDC=$(VE_SDC) VE_NETLIST=$(VE_NETLIST) SIGN
              LAYOUT_HOOKS=$(VE_HOOKS)
 
 .PHONY: vector_engine-views vector_engine-floorplan vector_engine-power-grid \
-        vector_engine-scan-swap vector_engine-global-place vector_engine-scan-stitch \
+        vector_engine-scan-swap vector_engine-global-place vector_engine-scan-stitch vector_engine-spare-cells \
         vector_engine-place vector_engine-reports vector_engine-picture \
         vector_engine-clock-tree vector_engine-tree-repair vector_engine-global-route \
         vector_engine-route vector_engine-eco vector_engine-fill vector_engine-final \
@@ -64,7 +64,10 @@ $(VE_BUILD)/5_scan_stitch.odb: $(VE_FLOW)/scan_stitch.tcl flow/scan/stitch_chain
 
 $(VE_BUILD)/5_scan_stitch.v $(VE_BUILD)/5_scan_stitch.chains: $(VE_BUILD)/5_scan_stitch.odb ;
 
-$(VE_BUILD)/6_place.odb: $(VE_FLOW)/place.tcl $(VE_COMMON) $(VE_BUILD)/5_scan_stitch.odb
+$(VE_BUILD)/5_spare_cells.odb: $(VE_FLOW)/spare_cells.tcl flow/spares/spare_cells.tcl $(VE_COMMON) $(VE_BUILD)/5_scan_stitch.odb
+	$(call layout_stage,$<,$(VE_ENV))
+
+$(VE_BUILD)/6_place.odb: $(VE_FLOW)/place.tcl $(VE_COMMON) $(VE_BUILD)/5_spare_cells.odb
 	$(call layout_stage,$<,$(VE_ENV))
 
 $(VE_BUILD)/reports/timing_%.rpt: $(VE_FLOW)/report.tcl $(VE_COMMON) $(VE_VIEWS)/lane_pair_%.lib \
@@ -152,6 +155,7 @@ vector_engine-power-grid:    $(VE_BUILD)/2_power_grid.odb
 vector_engine-scan-swap:     $(VE_BUILD)/3_scan_swap.odb
 vector_engine-global-place:  $(VE_BUILD)/4_global_place.odb
 vector_engine-scan-stitch:   $(VE_BUILD)/5_scan_stitch.odb
+vector_engine-spare-cells:   $(VE_BUILD)/5_spare_cells.odb
 vector_engine-place:         $(VE_BUILD)/6_place.odb
 vector_engine-reports:       $(foreach mode,$(MODES),$(VE_BUILD)/reports/timing_$(mode).rpt)
 vector_engine-picture:       $(VE_BUILD)/vector_engine.png

@@ -118,6 +118,18 @@ set case_ports        {scan_en test_mode}
 set case_port_buffer  BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spine cell lies within the reach of a group. The grid aims at 85% of it, since
+# legalization and repair move cells after the groups are placed.
+set spare_reach        40
+set spare_reach_share  0.85
+set spare_share        {1.0 2.5}
+set spare_keepout      4.32
+set spare_group_width  3.24
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

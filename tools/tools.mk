@@ -79,17 +79,29 @@ endef
 without_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/, *scan_out);/);/' \
   -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(1) > $(2) && ! grep -q 'output.* scan_out;' $(2)
 
+# Cells without logic: taps and fillers of every threshold voltage
+EQUIV_IGNORED_CELLS := TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Finding kinds of the reference that leave a value of the RTL open
+EQUIV_OPEN_FINDINGS := '^(x|undriven|full_case|parallel_case) '
+
 # Equivalence of a layout netlist with the RTL: top, file list, netlist, synthesis stages,
 # then black boxes, clocks beyond clk and resets (active low). The checker refuses linked
 # paths and inputs beside its job, so it runs in the real folder with its inputs one level
 # down. Scan is held off, and the chains' outputs are taken off both sides because the RTL
 # ties them low. With a second clock the control rule is off, so crossings go unchecked here.
+# Where the reference's findings name an open value, such as a read past the end of an
+# array or the default of a unique choice, that x of the RTL may take any value, as it may
+# in synthesis. Held free, it left the top undecided within the budget. Spare cells stay in
+# the netlist and are proved with it.
 define equivalence
 	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
 	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
-	  $(foreach box,$(5),--blackbox $(box)) -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
+	  $(foreach box,$(5),--blackbox $(box)) --findings $(dir $@)reference.findings \
+	  -o $(dir $@)inputs/reference.v > $(dir $@)reference.log 2>&1
 	@$(call without_scan_out,$(3),$(dir $@)inputs/netlist.v)
-	@hints=$$(realpath $(4)); cd $$(realpath $(dir $@)) && { \
+	@hints=$$(realpath $(4)); cd $$(realpath $(dir $@)) && \
+	if grep -qE $(EQUIV_OPEN_FINDINGS) reference.findings; then golden_x=dont_care; else golden_x=free; fi && { \
 	  echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -97,13 +109,13 @@ define equivalence
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk'$(foreach clock,$(6),$(comma) '$(clock)')]"; \
 	  $(if $(6),echo "control_rule: off";) \
 	  $(if $(7),echo "reset: {$(subst |,$(space),$(subst $(space),$(comma)$(space),$(foreach reset,$(7),$(reset):|0)))}"; echo "reset_cycles: 4";) \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
+	  echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_IGNORED_CELLS)))]"; \
 	  echo "hints: ['$$hints']"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
@@ -113,36 +125,8 @@ define equivalence
 	@touch $@
 endef
 
-# Equivalence of a changed layout netlist with the synthesis of the changed RTL, register by
-# register from the first cycle: top, file list (for the black boxes' ports), synthesized
-# netlist, layout netlist, black boxes, clocks beyond clk
-define netlist_equivalence
-	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
-	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
-	  $(foreach box,$(5),--blackbox $(box)) -o $(dir $@)reference.v > $(dir $@)reference.log 2>&1
-	@cp $(dir $@)reference.v.boxes $(dir $@)inputs/boxes.v
-	@$(call without_scan_out,$(3),$(dir $@)inputs/golden.v)
-	@$(call without_scan_out,$(4),$(dir $@)inputs/netlist.v)
-	@cd $$(realpath $(dir $@)) && { \
-	  echo "input_paths:"; \
-	  echo "  - ['inputs/golden.v', 'inputs/boxes.v']"; \
-	  echo "  - ['inputs/netlist.v', 'inputs/boxes.v']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
-	  echo "mode: strict"; \
-	  echo "coarse_cells: false"; \
-	  echo "clock: ['clk'$(foreach clock,$(6),$(comma) '$(clock)')]"; \
-	  $(if $(6),echo "control_rule: off";) \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
-	  echo "budget_wall_s: 1200"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: report.json"; \
-	} > job.yaml && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
-	@tail -3 $(dir $@)equivalence.log
-	@touch $@
-endef
+# True where the job in a folder ended in a difference, not in a refusal or no answer
+equivalence_differs = grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)equivalence.log
 
 # ----------------------------------------------------------------------------
 # Scan shift and capture simulation

@@ -205,6 +205,7 @@ scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/pass
 include targets.mk
 include reports.mk
 include proofs.mk
+include equivalence.mk
 include tests.mk
 
 # ----------------------------------------------------------------------------
@@ -263,7 +264,8 @@ SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-te
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
-                 vlen-mutants
+                 vlen-mutants lane_pair-rtl-equivalence lane_pair-rtl-equivalence-fail-test \
+                 top-rtl-equivalence top-rtl-equivalence-fail-test
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

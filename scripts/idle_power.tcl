@@ -65,6 +65,27 @@ proc pin_activity {name density duty} {
 
 set_power_activity -input -activity 0 -duty 0
 
+# Spare cells of both levels are part of the standard-cell power, and their share is
+# reported apart: leakage, and the total with the spare flops' clock pins
+set spares [get_cells -hierarchical -quiet spare_*]
+if {[llength $spares] == 0} {
+  error "idle power: the design holds no spare cells"
+}
+proc spare_power {cells} {
+  with_output_to_variable text {report_power -instances $cells -format json -digits 6}
+  set count 0
+  set sums {leakage 0.0 total 0.0}
+  foreach {-> leakage total} [regexp -all -inline {"leakage":\s*([-0-9.eE+]+),\s*"total":\s*([-0-9.eE+]+)} $text] {
+    incr count
+    dict set sums leakage [expr {[dict get $sums leakage] + $leakage}]
+    dict set sums total [expr {[dict get $sums total] + $total}]
+  }
+  if {$count != [llength $cells]} {
+    error "idle power: the report gives $count of [llength $cells] spare cells"
+  }
+  return $sums
+}
+
 foreach window {busy idle} {
   set missing 0
   source $power_dir/${window}_activity.tcl
@@ -81,6 +102,9 @@ foreach window {busy idle} {
   }
   dict set power $window cells [expr {[dict get $power $window Total] - [dict get $power $window Macro]}]
   dict set power $window span $window_ns
+  foreach {kind value} [spare_power $spares] {
+    dict set power $window spare_$kind $value
+  }
   puts "Window $window, $window_ns ns"
   report_power
 }
@@ -103,6 +127,8 @@ foreach window {busy idle} {
     $window [expr {1e3 * [dict get $power $window cells]}] [expr {1e3 * [dict get $power $window Clock]}] \
     [expr {1e3 * [dict get $power $window Macro]}]]
 }
+lappend lines [format "power    idle  spare cells %d included: leakage %.4f mW, total %.4f mW" \
+  [llength $spares] [expr {1e3 * [dict get $power idle spare_leakage]}] [expr {1e3 * [dict get $power idle spare_total]}]]
 lappend lines [format "power    idle/full %6.2f %%  limit %.0f %%  %s  (%s)" $ratio $limit $verdict $stage]
 set handle [open $summary w]
 puts $handle [join $lines \n]

@@ -24,6 +24,7 @@ report_corners
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+set_max_capacitance $route_max_capacitance [current_design]
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

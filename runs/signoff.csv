@@ -11,18 +11,18 @@ lane_pair,bench_idle_end_ns,40679.6
 lane_pair,bench_idle_start_ns,37151.6
 lane_pair,bench_k7_steps_per_cycle,1
 lane_pair,bench_k9_steps_per_cycle,0.25
-lane_pair,cell_area_um2,4255.09
+lane_pair,cell_area_um2,4277.89
 lane_pair,core_area_um2,9685.35
 lane_pair,die_area_um2,10117.3
 lane_pair,excepted_endpoints,0
 lane_pair,exceptions,6
-lane_pair,hold_slack_ns,0.011965
+lane_pair,hold_slack_ns,0.010239
 lane_pair,period_ns,1.176
-lane_pair,power_mw,14.4577
-lane_pair,setup_slack_ns,0.0122
+lane_pair,power_mw,14.4935
+lane_pair,setup_slack_ns,0.001935
 lane_pair,synth_cells,23715
 lane_pair,timed_endpoints,28691
-lane_pair,wire_length_um,155184
+lane_pair,wire_length_um,156406
 vector_engine,bench_bist_cycles,2679
 vector_engine,bench_bist_idle_cycles,2573
 vector_engine,bench_bist_traffic_cycles,4138
@@ -36,44 +36,17 @@ vector_engine,bench_idle_end_ns,40679.6
 vector_engine,bench_idle_start_ns,37151.6
 vector_engine,bench_k7_steps_per_cycle,1
 vector_engine,bench_k9_steps_per_cycle,0.25
-vector_engine,cell_area_um2,6427.46
+vector_engine,cell_area_um2,6595.44
 vector_engine,core_area_um2,30069.2
 vector_engine,correlator_rate,1
 vector_engine,die_area_um2,122708
 vector_engine,excepted_endpoints,1284
 vector_engine,exceptions,12
-vector_engine,hold_slack_ns,0.009961
+vector_engine,hold_slack_ns,0.010273
 vector_engine,max_delays_ns,11.176
 vector_engine,period_ns,1.176
-vector_engine,power_mw,124.68
-vector_engine,setup_slack_ns,0.09675
-vector_engine,synth_cells,35566
+vector_engine,power_mw,125.232
+vector_engine,setup_slack_ns,0.145422
+vector_engine,synth_cells,35594
 vector_engine,timed_endpoints,62787
-vector_engine,wire_length_um,849024
-vector_engine_eco_vlen,bench_bist_cycles,2679
-vector_engine_eco_vlen,bench_bist_idle_cycles,2573
-vector_engine_eco_vlen,bench_bist_traffic_cycles,4138
-vector_engine_eco_vlen,bench_busy_end_ns,5685.4
-vector_engine_eco_vlen,bench_busy_start_ns,2643.1
-vector_engine_eco_vlen,bench_cmac_per_cycle,16
-vector_engine_eco_vlen,bench_correlations_per_cycle,144
-vector_engine_eco_vlen,bench_correlators_per_lane,9
-vector_engine_eco_vlen,bench_cycles,37541
-vector_engine_eco_vlen,bench_idle_end_ns,40679.6
-vector_engine_eco_vlen,bench_idle_start_ns,37151.6
-vector_engine_eco_vlen,bench_k7_steps_per_cycle,1
-vector_engine_eco_vlen,bench_k9_steps_per_cycle,0.25
-vector_engine_eco_vlen,cell_area_um2,6432.56
-vector_engine_eco_vlen,core_area_um2,30069.2
-vector_engine_eco_vlen,correlator_rate,1
-vector_engine_eco_vlen,die_area_um2,122708
-vector_engine_eco_vlen,excepted_endpoints,1284
-vector_engine_eco_vlen,exceptions,12
-vector_engine_eco_vlen,hold_slack_ns,0.009961
-vector_engine_eco_vlen,max_delays_ns,11.176
-vector_engine_eco_vlen,period_ns,1.176
-vector_engine_eco_vlen,power_mw,124.681
-vector_engine_eco_vlen,setup_slack_ns,0.09675
-vector_engine_eco_vlen,synth_cells,35594
-vector_engine_eco_vlen,timed_endpoints,62787
-vector_engine_eco_vlen,wire_length_um,849425
+vector_engine,wire_length_um,855255

@@ -16,13 +16,15 @@ the BIST and Scan Port Description.
 2 Hand-off views
 ================
 
-``make handoff`` writes every view of release 1.1 from the routed databases
-of both levels and collects them in ``build/handoff/``. The 1.1 top is the
-1.0 top with the ECO of the operation decode (Complex Vector Engine
-Specification, section 9.2), so its outline, pins, ports, clock tree, supply
-straps and scan chains are those of 1.0, and only its netlist, parasitics,
-GDS and timing views differ. None of them is kept in the
-repository. ``MANIFEST`` gives the SHA-256 sum and contents of every file,
+``make handoff`` writes every view of release 1.2 from the routed databases
+of both levels and collects them in ``build/handoff/``. Release 1.2 lays both
+levels out again from the source with the block length check of 1.1, on the
+released floorplan, so the outlines, pins, ports, supply straps and scan
+chains are those of 1.0 and 1.1, while placement, clock trees, netlists,
+parasitics, GDS and timing views are new. Both levels hold groups of spare
+cells for metal-only changes (Complex Vector Engine Specification, section
+5.8), which have no ports and take no part in the views' arcs. None of the
+views is kept in the repository. ``MANIFEST`` gives the SHA-256 sum and contents of every file,
 and ``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c``
 reads. The modes are ``func``, ``bist``, ``shift`` and ``capture``, where
 capture runs on the shift clocks with ``scan_en`` held at 0, and the
@@ -228,19 +230,19 @@ The port budgets of the Interface Specification, section 1, count from the
 mean clock arrival at the engine's port registers, not from the clock pins.
 This holds for the links, the ring and the scan ports. The sign-off clocks
 check also holds each port register within 5% of the period of that mean,
-which is 58.8 ps at 1.176 ns. The arrivals measured on the routed top in the
-sign-off run of run R12 are listed below.
+which is 58.8 ps at 1.176 ns. The arrivals measured on the routed top of
+release 1.2 in the sign-off run of run R19 are listed below.
 
 ============  ==============  ======  ======  ======  ===============================
 Clock         Port registers  SS      TT      FF      Largest distance from the mean
 ============  ==============  ======  ======  ======  ===============================
-``clk``       1,259           300 ps  227 ps  188 ps  8.5 ps at SS
-``ring_clk``  55              106 ps  83 ps   72 ps   2.4 ps at FF
+``clk``       1,259           328 ps  248 ps  206 ps  8.2 ps at SS
+``ring_clk``  54              114 ps  88 ps   74 ps   3.8 ps at FF
 ============  ==============  ======  ======  ======  ===============================
 
 The plan put the ``clk`` arrival at about 450 ps (Specification, section 6.3),
-and the tree as built arrives earlier. Across both levels the tree has 239 to
-356 ps of insertion and 79.4 ps of skew at SS (flat timing of run R12).
+and the tree as built arrives earlier. Across both levels the tree has 241 to
+352 ps of insertion and 74.4 ps of skew at SS (flat timing of run R19).
 
 The chip's clock distribution must clock the registers of the control DSP
 and the sample memory that face these links at the same time as the

@@ -553,6 +553,89 @@ partitions reach about 1.6 W/mm\ :sup:`2`, and a single point per bump at a
 50 um pitch already drops 2.7% at that density. The bump pitch and the M8
 and M9 strap widths are set from the first power run.
 
+5.8 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can be
+made in the metal layers alone. The mix follows the 52 gates that the 1.1
+ECO added to the top (run R14): 10 inverters, 26 AND-OR and OR-AND gates
+(AO21, AO221, AO32, AO332, OA22, OA211, OA331), 14 AND and OR gates of two to
+four inputs and one NAND2, while three existing registers changed their next
+state and none was added. In spare cells each AND-OR becomes an AOI or OAI
+with an inverter, and each AND or OR a NAND or NOR with an inverter, so the
+inverting kinds are given twice. XOR and XNOR serve comparisons, which made
+up the 1.1 change, and flops serve a missed pipeline stage or a new flag.
+Buffers of two sizes mend a rewired net that has grown long. Every group
+holds the mix below.
+
+========  ==========================  =====  =========================
+Kind      Cell                        Count  Inputs
+========  ==========================  =====  =========================
+flop      ``DFFHQNx1``                2      D on TIELO, CLK on a leaf
+inv       ``INVx1``, ``INVx3``        2, 1   TIELO
+buf       ``BUFx2``, ``BUFx4``        1, 1   TIELO
+nand2     ``NAND2x1``                 2      TIEHI
+nor2      ``NOR2x1``                  2      TIELO
+aoi21     ``AOI21x1``                 1      TIEHI
+oai21     ``OAI21x1``                 1      TIELO
+aoi22     ``AOI22x1``                 1      TIEHI
+oai22     ``OAI22x1``                 1      TIELO
+xor2      ``XOR2x1``                  1      TIEHI
+xnor2     ``XNOR2x1``                 1      TIEHI
+tie       ``TIELOx1``, ``TIEHIx1``    1, 1   none
+========  ==========================  =====  =========================
+
+The spares are RVT. 48 of the 52 ECO gates were mapped to RVT, it is the
+flavor of lowest leakage among those the design uses, and spares leak at
+every moment whether used or not. A metal-only change cannot swap the
+flavor, so a spare on a path with little slack is a poor choice, and the
+change picks the group by slack as well as distance.
+
+The groups stand on a grid that the spare cell stage lays after global
+placement. It takes the box of the level's placement rows and divides it
+into the fewest tiles whose centre lies within 85% of the reach (30 um in
+the partition, 40 um at the top, Manhattan) of every tile corner, leaving
+the rest for legalization and repair. A group centre that falls into a
+macro's keep-out moves just beyond its nearest edge. The grids are given
+below.
+
+=================  ===================  ===========  ===========  ========
+Level              Rows box (um)        Grid         Tile (um)    Spares
+=================  ===================  ===========  ===========  ========
+``lane_pair``      108.7 x 89.1         4 x 4        27.2 x 22.3  304
+``vector_engine``  473.9 x 63.5 spine   2 x 14       33.9 x 31.7  532
+=================  ===================  ===========  ===========  ========
+
+In the partition the four columns fall between the two macro columns, and
+the second row runs along the channel between the register banks and the
+survivor stores. At the top the rows box is the spine, whose fourteen
+columns fall three or four to each column of partitions.
+
+Each group has one TIELO and one TIEHI. Every gate input and each flop's D
+is tied through them, never to a rail, so that a change can take a pin
+off its tie by cutting one wire. NAND, AOI, XOR and XNOR inputs go to
+TIEHI and the others to TIELO. The gates, the tie cells and the tie nets
+are marked so that no repair, resizing or buffering touches them. The
+flops' CLK is joined to the level's clock port before the clock tree is
+built, so the tree builder hangs them on its leaf buffers like any
+register, and they are marked once the tree is built. Their QN is open.
+
+Spare flops are plain ``DFFHQNx1`` and stay outside the scan chains. A
+flop in a chain would put its shift path, and a change of chain order,
+into every metal-only change that uses it. The chains therefore keep their
+length (at most 500 flops, section 7.3), and a spare flop that a change
+brings into use is not on scan until the next base release.
+
+A metal-only change joins a spare cell as follows. All cell pins lie on
+M1, which carries only pins and rails, so the change keeps M1 and every
+layer below it and rewires V1 and above: V1 and M2 to M6 in the partition
+(M7 and above belong to the top), and V1 and M2 to M7 at the top, whose
+M8 and M9 grid stays. A tie is cut by removing the tie net's V1 and M2
+segment at the spare's input pin and routing the pin to its new net. Each
+spare pin, the open QN and the tie outputs included, is reached from M2
+through V1 like any other cell pin. The change is routed as an ECO on the
+routed database, and sign-off's frozen table holds the base layers.
+
 6 Budgets
 =========
 
@@ -710,7 +793,8 @@ chains, and the last of them (port 115) holds the ``ring_clk`` flops. The top th
 has 116 ``scan_in`` and 116 ``scan_out`` ports. Scan flops are swapped in after
 the floorplan, and chains are stitched by location after the first global
 placement. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
-has a buffer tree of its own.
+has a buffer tree of its own. The spare flops (section 5.8) stay outside
+the chains.
 
 8 Cell budget
 =============
@@ -748,6 +832,24 @@ Level                  Synthesized   Placed      Routed
 Engine (8 x + top)     225,286       244,449     265,725
 =====================  ============  ==========  ==========
 
+Release 1.2 (run R19) places the same logic, with the block length check at
+the top, and adds the spare cells of section 5.8, which are counted apart.
+Its counts are given below. Placed counts are those after placement and its
+repair, routed counts those of the final netlist.
+
+=====================  ============  ====================  ====================
+Level                  Synthesized   Placed, functional    Routed, functional
+                                     (and spares)          (and spares)
+=====================  ============  ====================  ====================
+``lane_pair``          23,715        25,558 (304)          28,018 (304)
+``vector_engine``      35,594        39,879 (532)          43,404 (532)
+Engine (8 x + top)     225,314       244,343 (2,964)       267,548 (2,964)
+=====================  ============  ====================  ====================
+
+The spares are 1.2% of the engine's placed functional cells, and the
+functional count of 244,343 is the one to compare with the estimate of
+about 248,000.
+
 A trial synthesis of the partition with its hierarchy kept, at N = 8 and one
 threshold voltage, gave these unit counts: MAC lanes 11,740, correlator bank
 8,424, ACS array 3,373, register bank with operands and write pipeline 1,678,
@@ -772,10 +874,14 @@ moved between placement settings (run R04), so N stays at 9.
 9.1 RTL freeze
 --------------
 
-The RTL is frozen at commit a42dbe4, whose last change packed the
-scoreboard's register arrays so that the sign-off rtl check pairs every
-register. Later changes to the RTL need the review and an ECO of their own.
-The frozen outlines are given below.
+The RTL of release 1.2 is frozen at commit c7397a7, which took the block
+length check of release 1.1 (section 9.2) into rtl/, model/ and tb/. The
+check had been signed off as an ECO on the 1.0 top, and 1.2 lays both
+levels out again from it. Release 1.0's RTL was frozen at commit a42dbe4,
+whose last change packed the scoreboard's register arrays so that the
+sign-off rtl check pairs every register. A later change to the RTL needs a
+reason from a report, a review or a failing test, and an ECO of its own.
+The outlines, unchanged since 1.0, are given below.
 
 =================  =================  ==============  ======================
 Level              Die (um)           Die area (um2)  Core (um)
@@ -817,8 +923,10 @@ the fill of the spine rows beside their loads, with every other cell locked,
 and only the nets whose pins changed are routed again, on M2 to M7.
 
 The ECO was signed off by a sign-off configuration of its own, with the top's
-limits and a frozen table whose start is the routed 1.0 top. Its own targets
-are listed below.
+limits and a frozen table whose start is the routed 1.0 top. Its stage,
+configuration and patches stand at commit 9b817b5, from which release 1.1 is
+rebuilt; release 1.2 took the change into the sources (section 9.1). Its own
+targets were as listed below.
 
 ============================  ==============  =================================
 Target                        Limit           Reason
@@ -835,7 +943,28 @@ Frozen                        unchanged       ports, pins, outline, placement,
                                               the listed exceptions
 ============================  ==============  =================================
 
-9.3 Runs
+9.3 Release 1.2
+---------------
+
+Release 1.2 is the base for metal-only changes. Both levels are laid out
+again from the RTL frozen at c7397a7, with the released floorplan: outline,
+partition places, pins, power grid and clock structure are those of 1.0.
+The only layout change is the spare cell stage (section 5.8), which runs
+after global placement at both levels. The RTL and the layout scripts of
+1.2 freeze at its release, as those of 1.0 did, so that a metal-only change
+starts from the 1.2 routed databases that they rebuild. Such a change is a
+release of its own, with a sign-off configuration whose frozen table starts
+from the 1.2 layout and holds M1 and the base layers (section 5.8).
+
+Run R19 rebuilt and signed off both levels of 1.2 from a clean checkout of
+commit 184c71a with the release bars (SIGNOFF PASS at both levels, every own
+check passing). Beyond the spare cells, one layout setting changed at the
+top against 1.1: its repair before routing bounds every net's capacitance
+at 120 fF, because the whole sign-off run of the first 1.2 trial found a
+scan enable net of 133 flops over the slew limit that the layout's own slew
+repair had not seen (run R19).
+
+9.4 Runs
 --------
 
 The runs that set or checked the figures of this document are recorded in

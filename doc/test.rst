@@ -299,7 +299,9 @@ Chains hold at most 500 flops on one clock. No chain ends on the first stage
 (``meta_q``) of a two-flop synchronizer, and no chain's last flop drives a
 port. The partition has 12 chains with 4,546 flops, and the top has 20 chains
 with 8,421 flops of its own, so the flat design has 116 chains and 44,789
-flops.
+flops. The spare flops of release 1.2 (``DFFHQNx1``, 32 in each partition
+and 56 at the top, named ``spare_*_flop_*``) are not scan cells and stay off
+the chains; their D input is tied low and their output is open.
 
 The partition's chains are listed below. Chain ``c`` of partition ``p`` is
 reached at the top through ``scan_in[12p+c]`` and ``scan_out[12p+c]``.

@@ -156,3 +156,39 @@ named in the first column.
      - 0
      - 0
      - -
+   * - r17_spare_cells.rst
+     - 0109cd6
+     - trial layouts of 1.2 with spare cells, both levels routed
+     - +1.9 partition, +125.0 top in the router's timer (flat +22.1)
+     - 0
+     - +10.2 partition (flat +10.5)
+     - 0 partition, top 570 edges over adjusted capacity, free tracks
+     - 0
+     - 4,278 and 6,595 cells
+   * - r18_rtl_equivalence.rst
+     - 074fbe1
+     - routed levels against their RTL, trial layouts of R17
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r19_release_1_2.rst
+     - 184c71a
+     - both levels of 1.2 signed off, release bars, clean checkout
+     - +1.9 partition, +144.2 top (flat +22.1)
+     - 0
+     - +10.2 partition, +10.2 top (flat +10.4)
+     - 0 partition, top 554 edges over adjusted capacity, free tracks
+     - 0
+     - 4,278 and 6,595 cells
+   * - r20_handoff_1_2.rst
+     - 184c71a
+     - hand-off views of R19, compared with flat timing at SS, TT and FF
+     - +22.1 (flat), 16 view figures over the 3 ps tolerance (up to +3.6)
+     - 0
+     - +10.4 (flat), views within 3 ps
+     - 0
+     - 0
+     - -

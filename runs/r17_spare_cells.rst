@@ -1,6 +1,6 @@
-===========================================
+============================================
 R17: Spare cell groups at both levels, trial
-===========================================
+============================================
 
 Trial builds of release 1.2 at commits c7397a7 (the source with the block
 length check) and 0109cd6 (the spare cell stage), laid out from the RTL to

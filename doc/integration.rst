@@ -24,8 +24,8 @@ chains are those of 1.0 and 1.1, while placement, clock trees, netlists,
 parasitics, GDS and timing views are new. Both levels hold groups of spare
 cells for metal-only changes (Complex Vector Engine Specification, section
 5.8), which have no ports and take no part in the views' arcs. None of the
-views is kept in the repository. ``MANIFEST`` gives the SHA-256 sum and contents of every file,
-and ``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c``
+views is kept in the repository. ``MANIFEST`` gives the SHA-256 sum and
+contents of every file, and ``SHA256SUMS`` holds the same sums in the form that ``sha256sum -c``
 reads. The modes are ``func``, ``bist``, ``shift`` and ``capture``, where
 capture runs on the shift clocks with ``scan_en`` held at 0, and the
 corners are SS, TT and FF.

@@ -949,8 +949,9 @@ Frozen                        unchanged       ports, pins, outline, placement,
 Release 1.2 is the base for metal-only changes. Both levels are laid out
 again from the RTL frozen at c7397a7, with the released floorplan: outline,
 partition places, pins, power grid and clock structure are those of 1.0.
-The only layout change is the spare cell stage (section 5.8), which runs
-after global placement at both levels. The RTL and the layout scripts of
+The layout changes are the spare cell stage (section 5.8), which runs
+after global placement at both levels, and the top's capacitance bound
+given below. The RTL and the layout scripts of
 1.2 freeze at its release, as those of 1.0 did, so that a metal-only change
 starts from the 1.2 routed databases that they rebuild. Such a change is a
 release of its own, with a sign-off configuration whose frozen table starts
@@ -958,8 +959,9 @@ from the 1.2 layout and holds M1 and the base layers (section 5.8).
 
 Run R19 rebuilt and signed off both levels of 1.2 from a clean checkout of
 commit 184c71a with the release bars (SIGNOFF PASS at both levels, every own
-check passing). Beyond the spare cells, one layout setting changed at the
-top against 1.1: its repair before routing bounds every net's capacitance
+check of ``make signoff`` passing); the comparison of its hand-off views
+with flat timing (run R20) fails and is listed as open. Beyond the spare
+cells, one layout setting changed at the top against 1.1: its repair before routing bounds every net's capacitance
 at 120 fF, because the whole sign-off run of the first 1.2 trial found a
 scan enable net of 133 flops over the slew limit that the layout's own slew
 repair had not seen (run R19).

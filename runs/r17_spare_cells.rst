@@ -54,8 +54,8 @@ The floorplan and scan rules check (``make floorplan-rules-lane_pair``,
 The partition's sign-off run on the trial layout passed every check with
 setup +1.9 ps and hold +10.2 ps at FF. Its worst setup path runs from the
 exchange input ``pm_in_b[46]`` to ``u_acs_array.shadow_third[1][0]``
-through two hold buffers of about 73 ps together, which the post-route
-repair added for the FF corner on the same path. Release 1.1's partition
+through two hold buffers of about 73 ps together, which hold repair added
+for the FF corner on the same path. Release 1.1's partition
 had +12.2 ps on another path. The own checks on the trial (flat timing in
 every mode, clock skew and insertion, SLVT share, idle power, scan
 simulation of every chain at three levels, the four-state reset check and

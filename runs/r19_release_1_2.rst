@@ -9,7 +9,7 @@ c7397a7), laid them out to GDS with the spare cell stage, ran the sign-off
 command whole with the release bars on ``lane_pair`` and on
 ``vector_engine``, and then ran every own check. The release bars compared
 each run's figures with runs/signoff.csv, whose rows were recorded from the
-trial layouts of run R17 at 184c71a's parent commits.
+trial layouts of run R17 (commit 0109cd6) and committed at 184c71a.
 
 Both runs gave SIGNOFF PASS, and every own step passed (``SIGNOFF STEPS
 PASSED``). The excerpts of the two runs are in r19_lane_pair_signoff.txt
@@ -64,14 +64,12 @@ is an estimate because the macros' views are typical only.
 The partition's setup margin fell from +12.2 to +1.9 ps. Its worst path runs
 from the exchange input ``pm_in_b[46]`` to
 ``u_acs_array.shadow_third[1][0]``, through two hold buffers of about 73 ps
-together that the post-route repair added for the FF corner on the same
-path. Why the new placement left this path with less room was not
+together that hold repair added for the FF corner on the same path. Why the new placement left this path with less room was not
 analysed further. The margin is above the bar, and was not mended in this
 release. The top holds 2,005 functional cells more than the 1.1 top, which
 kept the 1.0 placement; they came with the new placement and its repair,
 and were not broken down further. Its setup margin grew with the new
-placement, and its scan enable fan-out now
-stays within the capacitance bound of the repair before routing (section
+placement, and its scan enable fan-out now stays within the capacitance bound of the repair before routing (section
 below). The top's global route left 554 gcell edges over the adjusted
 capacity, each with free tracks, and detailed routing ended with no
 violation at both levels; the partition's global route had no overflow.

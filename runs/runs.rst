@@ -158,10 +158,11 @@ named in the first column.
      - -
    * - r17_spare_cells.rst
      - 0109cd6
-     - trial layouts of 1.2 with spare cells, both levels routed
-     - +1.9 partition, +125.0 top in the router's timer (flat +22.1)
+     - trial layouts of 1.2 with spare cells; partition signed off, top
+       sign-off failed electrical (slew on one scan enable net)
+     - +1.9 partition, +145.4 top (flat +22.1)
      - 0
-     - +10.2 partition (flat +10.5)
+     - +10.2 partition, +10.3 top (flat +10.5)
      - 0 partition, top 570 edges over adjusted capacity, free tracks
      - 0
      - 4,278 and 6,595 cells

@@ -170,8 +170,37 @@ changes no path metric, survivor word, register, accumulator or correlator.
 The operations after it run in order as if it had never been issued, and
 this holds for a VITERBI that follows it at once.
 
-A DESPREAD continuation whose ``sf`` differs from its stream's gives undefined
-results in both releases and must not be issued.
+A DESPREAD with ``clear`` clear continues a stream (Specification, section
+2.5). Releases 1.2 and earlier leave a continuation whose ``sf`` differs from
+its stream's undefined, and it must not be issued to them. From release 1.3
+the engine rejects a continuation in two cases. The first is an ``sf`` that
+differs from that of the stream it would continue. The second is a
+continuation with no DESPREAD with ``clear`` set accepted since the last core
+reset. The stream that a continuation would continue is that of the last
+DESPREAD with ``clear`` set accepted before it, whether or not that operation
+has started or finished, so the decision never depends on how far earlier
+operations have run.
+
+A rejected continuation is accepted and ignored like an illegal opcode and
+sets ``STATUS.illegal_op``. It changes no register, accumulator, correlator
+sum, hold register, chip index, symbol count or stream setting. The
+operations after it run as if it had never been issued, and a continuation
+that follows it is judged against the same stream.
+
+What closes or keeps the stream is listed below.
+
+=====================  ====================================================
+Event                  Stream of later continuations
+=====================  ====================================================
+Core reset             Closed. Continuations are rejected until a DESPREAD
+                       with ``clear`` set is accepted.
+Ring reset alone       Kept, with its ``sf``, codes, chip index and sums.
+Memory test            Kept, with its ``sf``, codes, chip index and sums
+                       (section 5).
+CORRD                  Kept. The symbol closes, and the chip index and
+                       symbol count go on.
+Rejected continuation  Kept as it was.
+=====================  ====================================================
 
 4 Configuration ring
 ====================
@@ -232,9 +261,10 @@ The STATUS bits have these meanings:
 * ``bist_done`` is set when the test started last has finished, and cleared
   by the next start.
 * ``bist_fail`` is set when any bit of ``BIST_FAILMAP`` is set.
-* ``illegal_op`` is sticky. It is set by an illegal opcode, and from release
-  1.1 by a VITERBI rejected for its block length (section 3). It is cleared
-  by ``CONTROL.clear_illegal`` or a core reset.
+* ``illegal_op`` is sticky. It is set by an illegal opcode, from release
+  1.1 by a VITERBI rejected for its block length, and from release 1.3 by a
+  rejected DESPREAD continuation (section 3). It is cleared by
+  ``CONTROL.clear_illegal`` or a core reset.
 * ``core_ready`` is set when the core shadows have been loaded since the last
   core reset.
 * ``cfg_synced`` is set when no configuration transfer is pending or in
@@ -522,9 +552,23 @@ order may be seen and both are correct.
 | or running                         |                                            |
 +------------------------------------+--------------------------------------------+
 | ``clear_illegal`` and an illegal   | Free. The bit may end set or clear.        |
-| opcode, or a VITERBI rejected for  |                                            |
-| its block length, in the same      |                                            |
+| opcode, a VITERBI rejected for its |                                            |
+| block length, or a rejected        |                                            |
+| DESPREAD continuation, in the same |                                            |
 | cycle                              |                                            |
++------------------------------------+--------------------------------------------+
+| DESPREAD continuation, and the     | Judged against the restart's ``sf`` from   |
+| restart before it still waiting or | the restart's acceptance on (release 1.3). |
+| running                            |                                            |
++------------------------------------+--------------------------------------------+
+| DESPREAD continuation after a      | Judged against the stream that the         |
+| rejected continuation              | rejected one would have continued.         |
++------------------------------------+--------------------------------------------+
+| Core reset during a DESPREAD       | The stream is closed, and a continuation   |
+| stream                             | accepted after the reset is rejected.      |
++------------------------------------+--------------------------------------------+
+| Ring reset or memory test during a | The stream is kept, and a continuation     |
+| DESPREAD stream                    | after either goes on with it.              |
 +------------------------------------+--------------------------------------------+
 | Core reset during traffic or a     | Accepted operations, undelivered beats and |
 | test                               | the test are dropped (section 2.4).        |

@@ -186,8 +186,10 @@ count and the sums, and takes the code registers as they are at its issue. A
 DESPREAD with ``clear`` clear continues the stream of the previous DESPREAD
 with its codes, chip index, symbol count and partial sums, and writes with the
 ``vd`` and ``shift`` of the restarting operation. Its own ``vd`` and ``shift``
-are ignored, and its ``sf`` must equal that of the stream. A stream may end an
-operation in the middle of a symbol.
+are ignored, and its ``sf`` must equal that of the stream. From release 1.3
+a continuation with another ``sf``, or with no restart accepted since the
+core reset, is rejected like an illegal opcode (Interface Specification,
+section 3). A stream may end an operation in the middle of a symbol.
 
 CORRD closes the current symbol, which may be partial. The sums move into the
 hold registers and are written to ``v[vd]`` to ``v[vd+N-1]`` with the
@@ -635,6 +637,14 @@ segment at the spare's input pin and routing the pin to its new net. Each
 spare pin, the open QN and the tie outputs included, is reached from M2
 through V1 like any other cell pin. The change is routed as an ECO on the
 routed database, and sign-off's frozen table holds the base layers.
+
+A spare flop has no reset pin. Every register of the design takes the core
+reset synchronously, on a clock edge while the reset is high, and the spare
+flops sit on the free-running leaves of ``clk``, so a register built from a
+spare flop is reset the same way: its D input is forced low while the core
+reset is high, by an AND-OR gate of the change that takes the reset as one
+input. A register that is read only while another, reset one says it holds
+a value needs no reset of its own.
 
 6 Budgets
 =========

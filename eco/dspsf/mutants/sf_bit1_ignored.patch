@@ -1,0 +1,13 @@
+Mutant of the despread stream check: only bit 0 of sf compared
+
+--- a/rtl/ve_sequencer.sv
++++ b/rtl/ve_sequencer.sv
+@@ -178,7 +178,7 @@
+   logic       head_sf_bad;
+ 
+   assign head_sf_bad = !head_data[OPF_CLEAR] &&
+-                       (!open_valid_q || head_data[OPF_SF +: 2] != open_sf_q);
++                       (!open_valid_q || head_data[OPF_SF] != open_sf_q[0]);
+ 
+   always_comb begin
+     head_illegal = 1'b0;

@@ -207,6 +207,7 @@ include reports.mk
 include proofs.mk
 include equivalence.mk
 include tests.mk
+include eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

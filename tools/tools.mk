@@ -217,3 +217,10 @@ define reset_xcheck
 	@grep '^XCHECK' $(dir $@)reset_xcheck.log
 	@touch $@
 endef
+
+# Netlist run: file list, log. Cells run without their timing, as in the scan simulation,
+# and a run past an hour fails.
+XCHECK_THREADS := 2
+
+reset_xcheck_gates = timeout 3600 $(SIM) sim -f $(1) --top reset_xcheck_tb --seed 1 -nospecify \
+  --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) > $(2) 2>&1

@@ -11,6 +11,7 @@ module reset_xcheck_tb;
   localparam real CLK_PERIOD_NS  = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int  RESET_CYCLES   = 16;
+  localparam int  RING_RESET     = 6;
   localparam int  SETTLE_CYCLES  = 400;
   localparam int  WATCH_CYCLES   = 2000;
 
@@ -96,8 +97,13 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // Both resets are held for six ring clock cycles, above the four-cycle minimum of each pin.
+  // A shorter ring reset leaves the core end of the ring handshake unknown at gate level.
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
+    fork
+      repeat (RESET_CYCLES) @(posedge clk);
+      repeat (RING_RESET) @(posedge ring_clk);
+    join
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
 

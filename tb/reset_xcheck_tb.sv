@@ -14,6 +14,9 @@ module reset_xcheck_tb;
   localparam int  RING_RESET     = 6;
   localparam int  SETTLE_CYCLES  = 400;
   localparam int  WATCH_CYCLES   = 2000;
+  localparam int  STATUS_FRAMES  = 24;
+
+  localparam logic [31:0] ST_ILLEGAL = 32'h08;
 
   logic                     clk = 1'b0;
   logic                     ring_clk = 1'b0;
@@ -97,6 +100,135 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // Outputs watched while the ring and the operation link are driven
+  string watch_phase = "";
+
+  always @(negedge clk) begin
+    if (watch_phase != "") begin
+      check_outputs(watch_phase);
+    end
+  end
+
+  // Registers of the change
+`ifdef XCHECK_PROBES
+  reset_xcheck_probes probes ();
+
+  task automatic check_probes(string phase);
+    string values = "";
+    for (int i = 0; i < probes.COUNT; i++) begin
+      values = {values, $sformatf(" %s=%b", probes.NAMES[i], probes.value[i])};
+      if (probes.RESET[i] && $isunknown(probes.value[i])) begin
+        errors++;
+        $display("XCHECK unknown %s %s at %0t", probes.NAMES[i], phase, $time);
+      end
+    end
+    $display("XCHECK probes %s:%s", phase, values);
+  endtask
+`else
+  task automatic check_probes(string phase);
+  endtask
+`endif
+
+  // STATUS read through the ring, the engine being node 0
+  task automatic read_status(output logic [31:0] status);
+    logic [7:0] frame [6];
+    logic [7:0] returned [6];
+    int         count;
+    frame = '{8'h80, RR_STATUS, 8'h00, 8'h00, 8'h00, 8'h00};
+    count = 0;
+    fork
+      begin
+        foreach (frame[i]) begin
+          @(negedge ring_clk);
+          ring_in = frame[i];
+        end
+        @(negedge ring_clk);
+        ring_in = 8'h00;
+      end
+      begin
+        repeat (40) begin
+          @(negedge ring_clk);
+          if (count > 0 || ring_out[7] === 1'b1) begin
+            returned[count] = ring_out;
+            count++;
+          end
+          if (count == 6) begin
+            break;
+          end
+        end
+      end
+    join
+    status = 'x;
+    if (count < 6) begin
+      errors++;
+      $display("XCHECK STATUS frame never came back at %0t", $time);
+    end
+    else if (returned[0] !== 8'hBF || returned[1] !== RR_STATUS) begin
+      errors++;
+      $display("XCHECK STATUS frame came back as %h %h at %0t", returned[0], returned[1], $time);
+    end
+    else begin
+      status = {returned[5], returned[4], returned[3], returned[2]};
+    end
+  endtask
+
+  // One DESPREAD continuation (clear low), which no restart precedes
+  task automatic send_continuation();
+    logic [95:0] word;
+    bit          taken;
+    int          waited;
+    word = '0;
+    word[OPF_OPCODE +: 6] = OP_DESPREAD;
+    word[OPF_CLEAR]       = 1'b0;
+    word[OPF_SF +: 2]     = 2'd1;
+    @(negedge clk);
+    op_valid = 1'b1;
+    op_data  = word;
+    taken    = 1'b0;
+    waited   = 0;
+    while (!taken && waited < 1000) begin
+      taken = op_ready === 1'b1;
+      @(negedge clk);
+      waited++;
+    end
+    op_valid = 1'b0;
+    op_data  = '0;
+    if (!taken) begin
+      errors++;
+      $display("XCHECK continuation not accepted within %0d cycles", waited);
+    end
+  endtask
+
+  // The continuation must set the sticky illegal_op bit
+  task automatic check_rejected();
+    logic [31:0] status;
+    bit          risen;
+    read_status(status);
+    if ($isunknown(status) || (status & ST_ILLEGAL) != 0) begin
+      errors++;
+      $display("XCHECK STATUS before the continuation reads %b", status);
+    end
+    send_continuation();
+    risen = 1'b0;
+    for (int frame = 0; frame < STATUS_FRAMES && !risen; frame++) begin
+      read_status(status);
+      if ($isunknown(status)) begin
+        errors++;
+        $display("XCHECK unknown STATUS %b after the continuation", status);
+        return;
+      end
+      risen = (status & ST_ILLEGAL) != 0;
+    end
+    if (risen) begin
+      $display("XCHECK illegal_op set by the continuation (STATUS %h)", status);
+    end
+    else begin
+      errors++;
+      $display("XCHECK illegal_op did not rise after the continuation (STATUS %h after %0d reads)",
+               status, STATUS_FRAMES);
+    end
+  endtask
+
   // Both resets are held for six ring clock cycles, above the four-cycle minimum of each pin.
   // A shorter ring reset leaves the core end of the ring handshake unknown at gate level.
   initial begin
@@ -108,6 +240,7 @@ module reset_xcheck_tb;
     ring_rst_n = 1'b1;
 
     repeat (SETTLE_CYCLES) @(negedge clk);
+    check_probes("after power-on reset");
     repeat (WATCH_CYCLES) begin
       @(negedge clk);
       check_outputs("after power-on reset");
@@ -115,6 +248,13 @@ module reset_xcheck_tb;
     if (op_ready !== 1'b1) begin
       errors++;
       $display("XCHECK op_ready did not rise after reset");
+    end
+
+    if ($test$plusargs("continuation")) begin
+      watch_phase = "around a continuation";
+      check_rejected();
+      watch_phase = "";
+      check_probes("after the continuation");
     end
 
     rst_n = 1'b0;
@@ -125,6 +265,7 @@ module reset_xcheck_tb;
     end
     rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(negedge clk);
+    check_probes("after core reset");
     repeat (WATCH_CYCLES / 4) begin
       @(negedge clk);
       check_outputs("after core reset");
@@ -135,7 +276,7 @@ module reset_xcheck_tb;
     end
     else begin
       $display("XCHECK FAIL (%0d errors)", errors);
-      $error("control outputs unknown or open after reset");
+      $error("four-state reset check failed");
     end
     $finish;
   end

@@ -583,3 +583,111 @@ bench on the synthesized and routed netlists, coverage, and the sign-off
 command's own mutants of the patched RTL. Its draw of 30 and 20 mutants did
 not fall on the new comparison, whose mutants are those of
 ``make vlen-mutants``.
+
+6 Four-state reset check
+========================
+
+6.1 Checks
+----------
+
+The four-state reset check (``tb/reset_xcheck_tb.sv``) starts the engine with
+every register unknown. Both resets are held for six ring clock cycles, and
+the core reset alone is applied later for 20 core cycles, so each stays above
+the minimum of four cycles of its own clock (Specification, section 4.2). The
+check fails when ``op_ready``, ``smp_ready``, ``res_valid`` or ``ring_out`` is
+unknown in the 2,000 cycles after the power-on reset or the 500 cycles after
+the core reset, each counted from 400 cycles after the reset ends, when a link
+is open during the core reset, or when ``op_ready`` has not risen.
+
+Release 1.3 adds two parts to the check, which its own runs enable. They are
+listed below.
+
+=====================  ==================================================================
+Part                   Content
+=====================  ==================================================================
+Register probes        After each reset, and after the continuation, every register of
+                       the change is read. A register that the core reset defines
+                       (``open_valid_q``) must be known. ``open_sf_q`` has no reset and
+                       is only reported, because the sequencer reads it only while a
+                       stream is open.
+Continuation           After the power-on check one DESPREAD with ``clear`` at 0 and
+                       ``sf`` at 1 is sent, with no restart before it. ``STATUS`` is read
+                       through the ring once before it, where ``illegal_op`` must read 0,
+                       and up to 24 times after it, until ``illegal_op`` reads 1. Every
+                       bit of each ``STATUS`` read must be known, and the control outputs
+                       are checked in every cycle from the first read to the last.
+=====================  ==================================================================
+
+The runs are listed below. The netlist runs take the routed ``lane_pair``
+netlist in all eight places, the macro models of the testbench and the kit's
+cell models without timing, as the scan simulation does.
+
+=======================================  ==========================================  =====================================
+Target                                   Design                                      Probes
+=======================================  ==========================================  =====================================
+``reset-xcheck``                         1.2 RTL, no continuation                    none
+``eco-dspsf-reset-xcheck-rtl``           RTL with ``eco/dspsf/rtl.patch``            ``u_sequencer.open_valid_q``,
+                                                                                     ``open_sf_q[0]`` and ``[1]``
+``eco-dspsf-reset-xcheck``               routed top of the ECO                       ``QN`` of every used spare flop
+``eco-dspsf-reset-xcheck-fail-test``     copy of that top without the open flag's    as above
+                                         reset gating
+=======================================  ==========================================  =====================================
+
+The used spare flops are the ``cell`` records of
+``reports/spare_pins.txt`` whose master is ``DFFHQNx1``. The function words
+of each must name exactly one register of the change (``open_valid_q`` or
+``open_sf_q``), which sets whether the flop must be known after reset. A list
+without a used flop, or a flop that names no register, fails the check. The
+registers and their reset are set in ``eco_xcheck.mk``.
+
+The fail test builds its copy with ``tests/xcheck/spare_xcheck.py``. For each
+used flop whose register has a reset, the script follows the ``D`` pin through
+buffers and inverters to the first gate. It finds the one input of that gate
+that ``u_core_reset_sync.sync_q`` drives through buffers and inverters and
+ties it to the level at which it no longer decides the output (0 on the
+``B`` input of an AOI21). A gate without exactly one such input stops the
+test. The check must then reach its verdict and fail.
+
+6.2 Results
+-----------
+
+The results are listed below. Time is the wall time of the make target, with
+two simulator threads on the netlists. The ECO's routed top did not yet exist
+for these runs. The netlist target was therefore also run on the routed 1.2
+top and on the patched top as synthesized, with the list and netlist given
+as make variables. The 1.2 top listed three unused spare flops with the
+register names, and the synthesized top listed its own three registers.
+
+================================================  ===================================================  ======
+Run                                               Result                                               Time
+================================================  ===================================================  ======
+``reset-xcheck``                                  pass, 2,500 samples                                  0.8 s
+``eco-dspsf-reset-xcheck-rtl``                    pass, 2,673 samples, ``illegal_op`` set (STATUS      1.7 s
+                                                  0x38), ``open_valid_q`` 0
+Patched RTL check on the 1.2 RTL, by hand         fail, ``illegal_op`` did not rise (STATUS 0x30       0.5 s
+                                                  after 24 reads)
+``eco-dspsf-reset-xcheck`` on the routed 1.2 top  fail, ``illegal_op`` did not rise (STATUS 0x30       11 s
+                                                  after 24 reads), no unknown output
+``eco-dspsf-reset-xcheck`` on the synthesized     pass, 2,673 samples, ``illegal_op`` set (STATUS      7 s
+patched top                                       0x38), ``open_valid_q`` known
+``eco-dspsf-reset-xcheck-fail-test`` on the       fail as it should, ``open_valid_q`` unknown after    13 s
+synthesized patched top                           every reset, ``res_valid`` and ``ring_out``
+                                                  unknown around the continuation, STATUS bit 3
+                                                  unknown, 124 errors
+``eco-dspsf-reset-xcheck`` on the ECO's top       not run
+================================================  ===================================================  ======
+
+The routed 1.2 top accepts the continuation as a DESPREAD, as release 1.2
+does, so its failure on ``illegal_op`` is the expected one. The synthesized
+top shows that the patched logic clears its open flag and rejects the
+continuation at gate level, although ``open_sf_q`` stays unknown.
+
+The first netlist runs held both resets for 16 core cycles, less than two
+ring clock cycles. The RTL passed, but on the routed 1.2 top the core end of
+the ring handshake was still unknown when the core reset ended, so
+``cfg_valid_q`` and with it ``op_ready`` stayed unknown for the whole run. The
+reset now meets the minimum of section 6.1, and the 1.2 top then shows no
+unknown output.
+
+Not run: the check on the ECO's routed top and its fail test, and any check
+with timing.

@@ -58,17 +58,20 @@ class Register:
         self.reset = match.group(3) == "reset"
 
 
-def read_spares(path):
-    """Used spare flops of the list, as (instance, master, function words)."""
+def read_spares(path, netlist=None):
+    """Used spare flops of the list, as (instance, master, function words). With a netlist,
+    every listed pin of a used flop must be on its listed net there."""
     if not os.path.isfile(path):
         fail(f"no spare list {path}")
     flops = []
+    pins = []
     with open(path) as source:
         for number, line in enumerate(source, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "pin" and len(words) == 4:
+                pins.append((plain_name(words[1]), words[2], plain_name(words[3])))
                 continue
             if words[0] == "cell" and len(words) >= 4:
                 if words[2].startswith(SPARE_FLOP):
@@ -77,6 +80,13 @@ def read_spares(path):
             fail(f"{path}:{number}: not a pin or cell record: {line.strip()}")
     if not flops:
         fail(f"{path}: no spare flop is used")
+
+    used = {instance for instance, _, _ in flops}
+    for instance, pin, net in pins:
+        if netlist is not None and instance in used:
+            connected = netlist.instances.get(instance, (None, {}))[1].get(pin)
+            if connected != net:
+                fail(f"{path}: {instance} pin {pin} is listed on {net}, the netlist has {connected}")
     return flops
 
 
@@ -89,7 +99,7 @@ def classify(flops, registers):
         kinds = {register.reset for register in named}
         if len(kinds) != 1:
             fail(f"spare flop {instance} ({function}) names {len(named)} registers of the change, "
-                 f"not one kind of {', '.join(register.leaf for register in registers)}")
+                 f"not one kind of {', '.join(sorted({register.leaf for register in registers}))}")
         result.append((instance, master, named[0]))
     return result
 
@@ -161,7 +171,7 @@ def netlist_step(arguments):
     registers = [Register(text) for text in arguments.register]
     top = Netlist(arguments.netlist)
     partition = Netlist(arguments.partition_netlist)
-    flops = classify(read_spares(arguments.spares), registers)
+    flops = classify(read_spares(arguments.spares, top), registers)
 
     probes = []
     for instance, master, register in flops:
@@ -225,10 +235,10 @@ def master_kind(cell):
 
 def fault_step(arguments):
     registers = [Register(text) for text in arguments.register]
-    flops = [entry for entry in classify(read_spares(arguments.spares), registers) if entry[2].reset]
+    netlist = Netlist(arguments.netlist)
+    flops = [entry for entry in classify(read_spares(arguments.spares, netlist), registers) if entry[2].reset]
     if not flops:
         fail("no used spare flop holds a register with reset")
-    netlist = Netlist(arguments.netlist)
     driven = drivers(netlist)
     text = open(arguments.netlist).read()
 

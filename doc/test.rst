@@ -652,11 +652,13 @@ test. The check must then reach its verdict and fail.
 -----------
 
 The results are listed below. Time is the wall time of the make target, with
-two simulator threads on the netlists. The ECO's routed top did not yet exist
-for these runs. The netlist target was therefore also run on the routed 1.2
-top and on the patched top as synthesized, with the list and netlist given
-as make variables. The 1.2 top listed three unused spare flops with the
-register names, and the synthesized top listed its own three registers.
+two simulator threads on the netlists. The ECO's routed top came from an
+early run of the ECO stage (netlist MD5 ``e9c31037c90cbb623e17308ae5967936``),
+and the check must run again on the top that is released. Before it existed,
+the netlist target was run on the routed 1.2 top and on the patched top as
+synthesized, with the list and netlist given as make variables. The 1.2 top
+listed three unused spare flops with the register names, and the synthesized
+top listed its own three registers.
 
 ================================================  ===================================================  ======
 Run                                               Result                                               Time
@@ -666,7 +668,7 @@ Run                                               Result                        
                                                   0x38), ``open_valid_q`` 0
 Patched RTL check on the 1.2 RTL, by hand         fail, ``illegal_op`` did not rise (STATUS 0x30       0.5 s
                                                   after 24 reads)
-``eco-dspsf-reset-xcheck`` on the routed 1.2 top  fail, ``illegal_op`` did not rise (STATUS 0x30       11 s
+``eco-dspsf-reset-xcheck`` on the routed 1.2 top  fail, ``illegal_op`` did not rise (STATUS 0x30       13 s
                                                   after 24 reads), no unknown output
 ``eco-dspsf-reset-xcheck`` on the synthesized     pass, 2,673 samples, ``illegal_op`` set (STATUS      7 s
 patched top                                       0x38), ``open_valid_q`` known
@@ -674,13 +676,21 @@ patched top                                       0x38), ``open_valid_q`` known
 synthesized patched top                           every reset, ``res_valid`` and ``ring_out``
                                                   unknown around the continuation, STATUS bit 3
                                                   unknown, 124 errors
-``eco-dspsf-reset-xcheck`` on the ECO's top       not run
+``eco-dspsf-reset-xcheck``                        pass, 2,673 samples, ``illegal_op`` set (STATUS      10 s
+                                                  0x38), ``open_valid_q`` flop known, both
+                                                  ``open_sf_q`` flops unknown
+``eco-dspsf-reset-xcheck-fail-test``              fail as it should, ``B`` of ``spare_0_4_aoi21_1``    17 s
+                                                  tied to 0, ``open_valid_q`` flop unknown after
+                                                  every reset, ``res_valid`` and ``ring_out``
+                                                  unknown around the continuation, STATUS bit 3
+                                                  unknown, 124 errors
 ================================================  ===================================================  ======
 
 The routed 1.2 top accepts the continuation as a DESPREAD, as release 1.2
-does, so its failure on ``illegal_op`` is the expected one. The synthesized
-top shows that the patched logic clears its open flag and rejects the
-continuation at gate level, although ``open_sf_q`` stays unknown.
+does, so its failure on ``illegal_op`` is the expected one. On the ECO's top
+and on the synthesized top the open flag is cleared by the core reset, and
+the continuation is rejected with every output known, although the
+``open_sf_q`` flops stay unknown until the first restart.
 
 The first netlist runs held both resets for 16 core cycles, less than two
 ring clock cycles. The RTL passed, but on the routed 1.2 top the core end of
@@ -689,5 +699,5 @@ the ring handshake was still unknown when the core reset ended, so
 reset now meets the minimum of section 6.1, and the 1.2 top then shows no
 unknown output.
 
-Not run: the check on the ECO's routed top and its fail test, and any check
-with timing.
+Not run: any check with timing, and a continuation after a restart or after
+the core reset alone.

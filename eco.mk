@@ -194,3 +194,80 @@ eco-dspsf-mutants-fail-test: $(ECO_DSPSF_SRC)/applied
 	  echo "eco-dspsf-mutants-fail-test: the runner passed a mutant that was not caught"; exit 1; fi
 	@grep -m1 'not caught' $(ECO_DSPSF_MUTANT_FAULT)/make.log
 	@echo "eco-dspsf-mutants-fail-test: failed as it should"
+
+# ----------------------------------------------------------------------------
+# Layout of the change
+# ----------------------------------------------------------------------------
+
+ECO_VE := $(BUILD)/vector_engine_eco_dspsf
+
+include eco_xcheck.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched top
+# ----------------------------------------------------------------------------
+
+ECO_DSPSF_SYNTH_SOURCES := $(ECO_DSPSF_BUILD)/sources.f
+ECO_DSPSF_NETLIST       := $(ECO_DSPSF_BUILD)/synth/vector_engine.v
+
+$(ECO_DSPSF_SYNTH_SOURCES): $(VE_FLOW)/sources.f $(ECO_DSPSF_SRC)/applied
+	mkdir -p $(dir $@)
+	sed 's#\(^\|-y \)rtl#\1$(ECO_DSPSF_SRC)/rtl#' $< > $@
+
+# The partition stays a black box, as in the 1.2 synthesis. The netlist serves the
+# equivalence checks only; the layout is the routed 1.2 top with the change in metal.
+$(ECO_DSPSF_NETLIST): $(ECO_DSPSF_SYNTH_SOURCES) $(VE_SDC) $(SYNTH_SCRIPT) $(ECO_DSPSF_RTL)
+	$(call synthesize,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(VE_SDC),lane_pair)
+
+.PHONY: eco-dspsf-synth
+eco-dspsf-synth: $(ECO_DSPSF_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the changed layout
+# ----------------------------------------------------------------------------
+
+ECO_EQUIVALENCE     := $(ECO_DSPSF_BUILD)/equivalence
+ECO_FINAL_NETLIST   := $(ECO_VE)/final/vector_engine.v
+ECO_SPARE_PINS      := $(ECO_VE)/reports/spare_pins.txt
+ECO_RTL_EQUIV_VARS  := EQUIV_BUILD=$(ECO_DSPSF_BUILD)/rtl_equivalence EQUIV_TOP_NETLIST=$(ECO_FINAL_NETLIST) \
+                       EQUIV_TOP_SOURCES=$(ECO_DSPSF_SYNTH_SOURCES) EQUIV_TOP_SYNTH=$(ECO_DSPSF_NETLIST)
+
+# Against the patched synthesis, with the partitions boxed
+$(ECO_EQUIVALENCE)/netlist/proof/passed: $(ECO_FINAL_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	$(call netlist_equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_DSPSF_NETLIST),$(ECO_FINAL_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
+
+# Fault in the change itself: the first spare XOR or XNOR that the change uses takes the
+# other function, which inverts one bit of the sf comparison
+ECO_FAULT_NETLIST := $(ECO_EQUIVALENCE)/fault/vector_engine.v
+
+$(ECO_FAULT_NETLIST): $(ECO_FINAL_NETLIST) $(ECO_SPARE_PINS)
+	@mkdir -p $(dir $@)
+	@cell=$$(awk '$$1 == "cell" && $$3 ~ /^X(N)?OR2/ { print $$2 " " $$3; exit }' $(ECO_SPARE_PINS)); \
+	test -n "$$cell" || { echo "$@: the change uses no spare XOR or XNOR"; exit 1; }; \
+	set -- $$cell; \
+	case $$2 in XOR2*) other=$$(echo $$2 | sed 's/^XOR2/XNOR2/');; *) other=$$(echo $$2 | sed 's/^XNOR2/XOR2/');; esac; \
+	sed "s/^\( *\)$$2 $$1 /\1$$other $$1 /" $< > $@; \
+	test "$$(diff $< $@ | grep -c '^>')" -eq 1 || { echo "$@: the copy differs in more than one cell"; exit 1; }; \
+	echo "$@: spare $$1 made $$other"
+
+$(ECO_EQUIVALENCE)/netlist_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	$(call netlist_equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_DSPSF_NETLIST),$(ECO_FAULT_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
+
+.PHONY: eco-dspsf-equivalence eco-dspsf-equivalence-fail-test eco-dspsf-rtl-equivalence eco-dspsf-rtl-equivalence-fail-test
+
+eco-dspsf-equivalence: $(ECO_EQUIVALENCE)/netlist/proof/passed
+
+eco-dspsf-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	@rm -rf $(ECO_EQUIVALENCE)/netlist_fault/proof
+	$(call expect_difference,$(ECO_EQUIVALENCE)/netlist_fault)
+
+# Against the patched RTL, with the partitions boxed on both sides, as the 1.2 top is proved
+eco-dspsf-rtl-equivalence: $(ECO_FINAL_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	$(MAKE) --no-print-directory top-rtl-equivalence $(ECO_RTL_EQUIV_VARS)
+
+$(ECO_EQUIVALENCE)/rtl_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	$(call equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_FAULT_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
+
+eco-dspsf-rtl-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	@rm -rf $(ECO_EQUIVALENCE)/rtl_fault/proof
+	$(call expect_difference,$(ECO_EQUIVALENCE)/rtl_fault)

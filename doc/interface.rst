@@ -314,7 +314,9 @@ m    Macro
 ``BIST_CYCLES`` counts the core cycles from the start pulse in the core
 domain to the end of the test, the drain included. The
 contents of all macros are undefined after a test. Path metrics,
-accumulators, correlator sums, ring registers and core shadows are unchanged.
+accumulators, correlator sums, hold registers, ring registers, core shadows
+and the DESPREAD stream (its ``sf``, codes, chip index and symbol count) are
+unchanged.
 A core reset aborts a running test, and a ring reset does not.
 
 6 Test ports

@@ -4,36 +4,86 @@
 # ----------------------------------------------------------------------------
 
 BUILD      ?= build
-CI_THREADS ?= 4
+CI_CORES   ?= 4
 CI_OUT     := $(BUILD)/signoff
-SIGNOFF    := signoff run -j $(CI_THREADS)
+CI_RESULTS := $(BUILD)/ci
+SIGNOFF    := signoff run -j $(CI_CORES)
 
-.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-layout-vector_engine \
-        ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
-        floorplan-rules-vector_engine floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed power-sources
+.PHONY: ci ci-design-vector_engine ci-design-lane_pair ci-layout-lane_pair ci-equivalence-lane_pair \
+        ci-layout-vector_engine ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair \
+        floorplan-rules-test floorplan-rules-vector_engine floorplan-rules-lane_pair-routed \
+        floorplan-rules-vector_engine-routed power-sources
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+# Three lanes run side by side, the steps of each in turn at the lane's core count
+CI_SOURCE_CORES    := 8
+CI_PARTITION_CORES := 3
+CI_LAYOUT_CORES    := 4
+
+CI_SOURCE_LANE    := ci-design-vector_engine
+CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants eco-dspsf-mutants ci-equivalence-lane_pair \
+                     ci-early-lane_pair floorplan-rules-lane_pair floorplan-rules-test
+CI_LAYOUT_LANE    := ci-layout-lane_pair ci-layout-vector_engine ci-early-vector_engine \
+                     floorplan-rules-vector_engine
+
+CI_STEPS := $(CI_SOURCE_LANE) $(CI_PARTITION_LANE) $(CI_LAYOUT_LANE)
+
+# Steps that read a database that an earlier step built. They do not run when that step
+# failed, because the other lane would otherwise rebuild the same files alongside it.
+CI_NEEDS_ci-equivalence-lane_pair      := ci-layout-lane_pair
+CI_NEEDS_ci-early-lane_pair            := ci-layout-lane_pair
+CI_NEEDS_floorplan-rules-lane_pair     := ci-layout-lane_pair
+CI_NEEDS_floorplan-rules-test          := ci-layout-lane_pair
+CI_NEEDS_ci-early-vector_engine        := ci-layout-vector_engine
+CI_NEEDS_floorplan-rules-vector_engine := ci-layout-vector_engine
+
+# Simulations at once
+CI_VARS_vlen-mutants := VLEN_MUTANT_JOBS=$(CI_PARTITION_CORES)
+
+# Each step gets its lane's cores and waits for the step before it and for what it needs
+define ci_lane
+$(eval ci_before :=)
+$(foreach step,$(2), \
+  $(eval CI_CORES_$(step) := $(1)) \
+  $(eval $(CI_RESULTS)/$(step).verdict: $(ci_before) $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_NEEDS_$(step)))) \
+  $(eval ci_before := $(CI_RESULTS)/$(step).verdict))
+endef
+
+$(call ci_lane,$(CI_SOURCE_CORES),$(CI_SOURCE_LANE))
+$(call ci_lane,$(CI_PARTITION_CORES),$(CI_PARTITION_LANE))
+$(call ci_lane,$(CI_LAYOUT_CORES),$(CI_LAYOUT_LANE))
 
 # ----------------------------------------------------------------------------
 # Entry
 # ----------------------------------------------------------------------------
 
-# Every step runs even after a failure, so that one landing shows all of them
-CI_STEPS := ci-design-vector_engine ci-design-lane_pair vlen-mutants \
-            ci-layout-lane_pair ci-layout-vector_engine \
-            ci-early-lane_pair ci-early-vector_engine floorplan-rules-lane_pair floorplan-rules-test \
-            floorplan-rules-vector_engine
+# A step's own make runs without the job server, so that it keeps to its lane's cores
+$(CI_RESULTS)/%.verdict:
+	@start=$$(date +%s); log=$(CI_RESULTS)/$*.log; \
+	failed=$$(for step in $(CI_NEEDS_$*); do \
+	  grep -qsx "ci: $$step passed in [0-9]* s" $(CI_RESULTS)/$$step.verdict || echo $$step; done); \
+	echo "ci: $* started on $(CI_CORES_$*) cores"; \
+	if [ -n "$$failed" ]; then echo "ci: $* not run, because $$failed failed" > $$log; verdict=FAILED; \
+	elif MAKEFLAGS= $(MAKE) --no-print-directory THREADS=$(CI_CORES_$*) CI_CORES=$(CI_CORES_$*) $(CI_VARS_$*) $* \
+	  > $$log 2>&1; then verdict=passed; \
+	else verdict=FAILED; fi; \
+	echo "ci: $* $$verdict in $$(( $$(date +%s) - start )) s" | tee $@
 
+# Every step runs even after a failure, so that one landing shows all of them. A step
+# without a verdict line fails too.
 ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/failed
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@-MAKEFLAGS= $(MAKE) --no-print-directory -k -j3 $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_STEPS))
 	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step; then verdict=passed; \
-	  else verdict=FAILED; echo $$step >> $(BUILD)/ci/failed; fi; \
-	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done
-	@if [ -s $(BUILD)/ci/failed ]; then echo "CI FAIL: $$(tr '\n' ' ' < $(BUILD)/ci/failed)"; exit 1; fi
-	@echo "CI PASS"
+	  echo "ci: ---------------- $$step"; cat $(CI_RESULTS)/$$step.log || true; done
+	@failed=; for step in $(CI_STEPS); do \
+	  cat $(CI_RESULTS)/$$step.verdict 2>/dev/null || echo "ci: $$step has no verdict"; \
+	  grep -qsx "ci: $$step passed in [0-9]* s" $(CI_RESULTS)/$$step.verdict || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the sources
@@ -41,7 +91,7 @@ ci:
 
 # Mutants draw over every module of the design, the partition's included; coverage holds from the RTL freeze on
 ci-design-vector_engine:
-	signoff run -j 8 signoff/vector_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_vector_engine
+	$(SIGNOFF) signoff/vector_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_vector_engine
 
 ci-design-lane_pair:
 	$(SIGNOFF) signoff/lane_pair.toml --only lock,design,bench --out $(CI_OUT)/ci_lane_pair
@@ -53,8 +103,9 @@ ci-design-lane_pair:
 LP_PLACED_DEF := $(BUILD)/lane_pair/5_spare_cells.def
 VE_PLACED_DEF := $(BUILD)/vector_engine/5_spare_cells.def
 
-# The partition's run ends with the equivalence check of its stitched netlist
-ci-layout-lane_pair: ci-flow
+ci-layout-lane_pair: lane_pair-spare-cells
+
+ci-equivalence-lane_pair: lane_pair-equivalence
 
 ci-layout-vector_engine: $(BUILD)/vector_engine/5_spare_cells.odb
 

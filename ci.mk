@@ -76,7 +76,7 @@ $(CI_RESULTS)/%.verdict:
 # without a verdict line fails too.
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@-MAKEFLAGS= $(MAKE) --no-print-directory -k -j3 $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_STEPS))
+	@-MAKEFLAGS= $(MAKE) --no-print-directory -s -k -j3 $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_STEPS))
 	@for step in $(CI_STEPS); do \
 	  echo "ci: ---------------- $$step"; cat $(CI_RESULTS)/$$step.log || true; done
 	@failed=; for step in $(CI_STEPS); do \

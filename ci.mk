@@ -60,15 +60,19 @@ $(call ci_lane,$(CI_LAYOUT_CORES),$(CI_LAYOUT_LANE))
 # Entry
 # ----------------------------------------------------------------------------
 
-# A step's own make runs without the job server, so that it keeps to its lane's cores
+# The makes of the lanes and steps run without the job server, so that each step keeps
+# to its lane's cores, and take the variables of the command line. Named through a
+# variable, they only print in a dry run.
+CI_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory $(MAKEOVERRIDES)
+
 $(CI_RESULTS)/%.verdict:
 	@start=$$(date +%s); log=$(CI_RESULTS)/$*.log; \
 	failed=$$(for step in $(CI_NEEDS_$*); do \
 	  grep -qsx "ci: $$step passed in [0-9]* s" $(CI_RESULTS)/$$step.verdict || echo $$step; done); \
 	echo "ci: $* started on $(CI_CORES_$*) cores"; \
 	if [ -n "$$failed" ]; then echo "ci: $* not run, because $$failed failed" > $$log; verdict=FAILED; \
-	elif MAKEFLAGS= $(MAKE) --no-print-directory THREADS=$(CI_CORES_$*) CI_CORES=$(CI_CORES_$*) $(CI_VARS_$*) $* \
-	  > $$log 2>&1; then verdict=passed; \
+	elif $(CI_MAKE) THREADS=$(CI_CORES_$*) CI_CORES=$(CI_CORES_$*) $(CI_VARS_$*) $* > $$log 2>&1; then \
+	  verdict=passed; \
 	else verdict=FAILED; fi; \
 	echo "ci: $* $$verdict in $$(( $$(date +%s) - start )) s" | tee $@
 
@@ -76,7 +80,7 @@ $(CI_RESULTS)/%.verdict:
 # without a verdict line fails too.
 ci:
 	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
-	@-MAKEFLAGS= $(MAKE) --no-print-directory -s -k -j3 $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_STEPS))
+	@-$(CI_MAKE) -s -k -j3 $(patsubst %,$(CI_RESULTS)/%.verdict,$(CI_STEPS))
 	@for step in $(CI_STEPS); do \
 	  echo "ci: ---------------- $$step"; cat $(CI_RESULTS)/$$step.log || true; done
 	@failed=; for step in $(CI_STEPS); do \

@@ -42,6 +42,7 @@ CI_NEEDS_floorplan-rules-vector_engine := ci-layout-vector_engine
 
 # Simulations at once
 CI_VARS_vlen-mutants := VLEN_MUTANT_JOBS=$(CI_PARTITION_CORES)
+CI_VARS_eco-dspsf-mutants := ECO_DSPSF_MUTANT_JOBS=$(CI_PARTITION_CORES)
 
 # Each step gets its lane's cores and waits for the step before it and for what it needs
 define ci_lane

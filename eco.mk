@@ -199,8 +199,7 @@ eco-dspsf-mutants-fail-test: $(ECO_DSPSF_SRC)/applied
 # Layout of the change
 # ----------------------------------------------------------------------------
 
-ECO_VE := $(BUILD)/vector_engine_eco_dspsf
-
+include $(VE_FLOW)/spare_eco.mk
 include eco_xcheck.mk
 
 # ----------------------------------------------------------------------------
@@ -258,7 +257,7 @@ $(ECO_EQUIVALENCE)/netlist_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_
 eco-dspsf-equivalence: $(ECO_EQUIVALENCE)/netlist/proof/passed
 
 eco-dspsf-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
-	@rm -rf $(ECO_EQUIVALENCE)/netlist_fault/proof
+	@rm -rf $(ECO_EQUIVALENCE)/netlist_fault && mkdir -p $(ECO_EQUIVALENCE)/netlist_fault
 	$(call expect_difference,$(ECO_EQUIVALENCE)/netlist_fault)
 
 # Against the patched RTL, with the partitions boxed on both sides, as the 1.2 top is proved
@@ -269,5 +268,41 @@ $(ECO_EQUIVALENCE)/rtl_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETL
 	$(call equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_FAULT_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
 
 eco-dspsf-rtl-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
-	@rm -rf $(ECO_EQUIVALENCE)/rtl_fault/proof
+	@rm -rf $(ECO_EQUIVALENCE)/rtl_fault && mkdir -p $(ECO_EQUIVALENCE)/rtl_fault
 	$(call expect_difference,$(ECO_EQUIVALENCE)/rtl_fault)
+
+# ----------------------------------------------------------------------------
+# Own checks on the changed design
+# ----------------------------------------------------------------------------
+
+# The workload's activity comes from the 1.2 RTL. Its run is the same in 1.3, because every
+# continuation that it issues follows a restart of its own sf, and the bench's workload
+# run gives the same cycle counts on both.
+ECO_DSPSF_TARGET_VARS := TARGETS_BUILD=$(ECO_DSPSF_BUILD)/targets \
+                         TARGETS_STAGE="1.3 top after the metal-only change, both levels routed" \
+                         VE_TARGET_NETLIST=$(ECO_VE)/final/vector_engine.v \
+                         VE_TARGET_SPEF_SS=$(ECO_VE)/final/vector_engine.spef
+
+.PHONY: eco-dspsf-targets eco-dspsf-targets-fail-tests eco-dspsf-scan-simulation eco-dspsf-worst-paths \
+        signoff-vector_engine_eco_dspsf
+
+eco-dspsf-targets: eco-dspsf-final
+	$(MAKE) --no-print-directory targets $(ECO_DSPSF_TARGET_VARS)
+
+eco-dspsf-targets-fail-tests: eco-dspsf-final
+	$(MAKE) --no-print-directory targets-fail-tests $(ECO_DSPSF_TARGET_VARS)
+
+# Every chain of the changed top alone and of the flat engine, captures against the 1.3 RTL
+eco-dspsf-scan-simulation: eco-dspsf-final $(ECO_DSPSF_SRC)/applied
+	$(MAKE) --no-print-directory scan-simulation SCAN_BUILD=$(ECO_DSPSF_BUILD)/dft SCAN_TOP=$(ECO_VE) \
+	  SCAN_DESIGN=$(ECO_DSPSF)/design.json SCAN_RTL="$(ECO_DSPSF_RTL)"
+
+eco-dspsf-worst-paths: eco-dspsf-final
+	$(MAKE) --no-print-directory worst-paths WORST_BUILD=$(ECO_DSPSF_BUILD)/worst_paths $(ECO_DSPSF_TARGET_VARS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the changed top
+# ----------------------------------------------------------------------------
+
+signoff-vector_engine_eco_dspsf: eco-dspsf-final $(ECO_DSPSF_NETLIST)
+	$(SIGNOFF_FULL) signoff/vector_engine_eco_dspsf.toml --out $(BUILD)/signoff/vector_engine_eco_dspsf

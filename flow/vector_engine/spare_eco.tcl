@@ -53,7 +53,7 @@ proc recorded_sums {file base} {
   close $handle
   set sums {}
   foreach line $lines {
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
     if {![regexp {^([0-9a-f]{32}) [ *](\S+)$} $line -> sum path]} {
       error "spare eco: $file: unreadable line \"$line\""
     }

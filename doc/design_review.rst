@@ -188,3 +188,102 @@ The findings are listed below.
        notes state this requirement.
      - Sign-off clocks check (registers on port paths near their mean
        arrival), passed at both levels in R12
+
+2 Release 1.3 change
+====================
+
+The DESPREAD stream check of release 1.3 (Interface Specification, section
+3) and its metal-only ECO on the routed 1.2 top were reviewed in the same way
+before the change was drawn, by working cases through the plan, the patches
+and the ECO stage. Rows T1 to T4 were found when the change was planned, and
+rows T5 to T8 when the patch and the stage were read. The last column names
+the run that covers each finding; runs R21 to R23 are those of release 1.3.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 7 27 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A view fix rebuilds a different base
+     - The partition's view scripts (``flow/lane_pair/views.tcl`` and
+       ``scripts/view_port_arcs.tcl``) feed the 1.2 top's stages from the
+       clock tree on. A fix of the hand-off views in them rebuilds another
+       top, whose spare cells and nets no longer match the change drawn on
+       the released one.
+     - high
+     - The hand-off fix stays in a script that only the hand-off reads. The
+       ECO stage stops when the top it opens does not match the recorded
+       DEF sum.
+     - Recorded sums (run R21), the stage's sum check and its fail test
+       ``eco-dspsf-base-fail-test`` in the release run R23
+   * - T2
+     - No recorded sum of the 1.2 base
+     - R19 recorded no DEF sums, so a rebuild that differs in one wire would
+       go unseen under the change.
+     - high
+     - Both levels rebuilt twice from clean checkouts of 184c71a at 8
+       threads, with the sums in ``eco/dspsf/base.md5``.
+     - Run R21: both rebuilds gave the same DEFs and databases
+   * - T3
+     - The spare tie rule fails on every used spare
+     - The floorplan and scan rules require each spare input on its tie and
+       each output open, so every spare that the change joins fails them.
+     - medium
+     - The ECO stage writes the list of the spare pins it connects, and the
+       rules on the 1.3 top require exactly those pins to be joined and
+       every other spare to stay tied and open.
+     - ``eco-dspsf-floorplan-rules`` and its bad-input test (a connected
+       spare that is not on the list), run R23
+   * - T4
+     - The four-state check would pass a register without reset
+     - The check ran on the RTL only and sent no operation, so a spare flop
+       that the core reset never clears would leave every output known.
+     - high
+     - The check also runs on the routed 1.3 top, probes the used spare
+       flops and sends one continuation after the reset.
+     - ``eco-dspsf-reset-xcheck`` and its fail test (the open flag's reset
+       gating removed), run R23
+   * - T5
+     - The stream is taken one cycle after the restart's acceptance
+     - The open flag and the stream's ``sf`` load while the restart is the
+       current operation, so a continuation accepted in the cycle after the
+       restart would be judged against the old stream.
+     - medium
+     - None needed: a DESPREAD takes two cycles for each register step, so
+       no operation can be accepted before both registers have loaded.
+     - Bench run ``test=sfcheck`` (continuations directly behind their
+       restart, without link gaps) and the equivalence of the routed top
+       with the patched RTL, run R23
+   * - T6
+     - The stream's ``sf`` register has no reset
+     - A spare flop powers up unknown, and an unknown ``sf`` read while the
+       stream is closed would make the decision unknown.
+     - low
+     - The decision reads the ``sf`` register only while the open flag,
+       which the core reset clears, is set.
+     - ``eco-dspsf-reset-xcheck`` with the continuation after reset, run R23
+   * - T7
+     - Rejection by the opcode decode changes other opcodes
+     - The change turns a rejected continuation into an illegal opcode by
+       forcing a high opcode bit at the decode, and that bit is also forced
+       for 0x0C and other opcodes with bit 3 set and bits 1 and 0 clear.
+     - low
+     - Every such opcode is illegal already, so its outcome is unchanged.
+     - Equivalence of the routed top with the patched synthesis and RTL, run
+       R23
+   * - T8
+     - New paths through spare cells
+     - The spares lie up to 33 um from the decode, and the head of the
+       operation queue feeds the acceptance of the next operation.
+     - medium
+     - Spares picked by distance and by the slack of the nets they join, and
+       no repair, so the margin left is reported as it is.
+     - Sign-off of the 1.3 top and flat timing at SS and FF, run R23

@@ -1027,7 +1027,6 @@ if {[llength $held_changed] > 0} {
 write_db $build/12_fill.odb
 
 set handle [open $build/reports/spare_pins.txt w]
-puts $handle "# spare_pins.txt, written by flow/vector_engine/spare_eco.tcl"
 foreach record $cell_records {
   lassign $record inst master function
   puts $handle [format "cell %-28s %-22s %s" $inst $master $function]

@@ -9,7 +9,8 @@ ECO_DSPSF_STAGE    := $(VE_FLOW)/spare_eco.tcl
 ECO_DSPSF_ENV      := $(VE_BACK_ENV) VE_BUILD=$(ECO_VE) ECO_BASE=$(VE_BUILD) ECO_BASE_SUMS=$(ECO_DSPSF_SUMS)
 ECO_DSPSF_BASE     := $(VE_BUILD)/12_fill.odb $(VE_BUILD)/final/vector_engine.def $(VE_BUILD)/final/vector_engine.spef
 
-.PHONY: eco-dspsf-layout eco-dspsf-final eco-dspsf-base-fail-test eco-dspsf-layers-fail-test
+.PHONY: eco-dspsf-layout eco-dspsf-final eco-dspsf-base-fail-test eco-dspsf-layers-fail-test \
+        eco-dspsf-logic-fail-test
 
 # ----------------------------------------------------------------------------
 # Change on the routed top
@@ -97,4 +98,14 @@ eco-dspsf-layers-fail-test: $(ECO_DSPSF_STAGE) $(ECO_DSPSF_SUMS) $(ECO_DSPSF_BAS
 	  echo "$@: the stage passed a change on a held layer"; exit 1; fi
 	@grep -m1 'held layers changed' $(ECO_DSPSF_FAULT)/layers/stage.log || \
 	  { echo "$@: the stage failed for another reason"; tail -5 $(ECO_DSPSF_FAULT)/layers/stage.log; exit 1; }
+	@echo "$@: failed as it should"
+
+# An XOR in place of the XNOR that compares sf bit 1 must fail the check of the new logic
+eco-dspsf-logic-fail-test: $(ECO_DSPSF_STAGE) $(ECO_DSPSF_SUMS) $(ECO_DSPSF_BASE)
+	@rm -rf $(ECO_DSPSF_FAULT)/logic && mkdir -p $(ECO_DSPSF_FAULT)/logic
+	@if $(ECO_DSPSF_ENV) VE_BUILD=$(ECO_DSPSF_FAULT)/logic ECO_SF1_COMPARE="XOR2x1_*" \
+	    $(PNR) $(PNR_FLAGS) $< > $(ECO_DSPSF_FAULT)/logic/stage.log 2>&1; then \
+	  echo "$@: the stage passed a wrong sf compare"; exit 1; fi
+	@grep -m1 'does not give its function' $(ECO_DSPSF_FAULT)/logic/stage.log || \
+	  { echo "$@: the stage failed for another reason"; tail -5 $(ECO_DSPSF_FAULT)/logic/stage.log; exit 1; }
 	@echo "$@: failed as it should"

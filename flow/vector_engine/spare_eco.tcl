@@ -630,6 +630,10 @@ if {[llength $sf1_nets] > 0} {
   set sf1_signal [nearest_net $sf1_nets $differ_gate]
 }
 set sf1_compare_master [expr {[llength $sf1_nets] > 0 && ![lindex $sf1_signal 1] ? "XOR2x1_*" : "XNOR2x1_*"}]
+# A compare gate of the other polarity can be forced from the environment to see the logic check fail
+if {[info exists ::env(ECO_SF1_COMPARE)]} {
+  set sf1_compare_master $::env(ECO_SF1_COMPARE)
+}
 set sf1_compare [take_spare $sf1_compare_master [list [spare_anchor $differ_gate]] "sf bit 1 matched"]
 
 # Head sf bit 1: NOR of two OAI22 halves gives its complement

@@ -16,8 +16,8 @@ ECO_DSPSF_BASE     := $(VE_BUILD)/12_fill.odb $(VE_BUILD)/final/vector_engine.de
 # Change on the routed top
 # ----------------------------------------------------------------------------
 
-# The stage opens the released database and its parasitics, and stops unless both match
-# the recorded sums
+# The stage opens the released database with its parasitics, and stops unless the released
+# DEF and the DEF written again from the opened database match the recorded sum
 $(ECO_VE)/12_fill.odb: $(ECO_DSPSF_STAGE) $(VE_CORNERS) $(ECO_DSPSF_SUMS) $(ECO_DSPSF_BASE)
 	$(call layout_stage,$<,$(ECO_DSPSF_ENV))
 

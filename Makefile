@@ -292,6 +292,8 @@ HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP)/5_scan_stitch.chains
 HANDOFF_FLAT       ?= $(TARGETS_BUILD)/flat
 HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
 LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
+LP_MODEL           := $(HANDOFF_VIEWS)/lane_pair_model
+LP_PORT_ARCS       := $(HANDOFF_VIEWS)/lane_pair_port_arcs
 LP_RESOLVED        := $(HANDOFF_VIEWS)/lane_pair_resolved
 VE_HANDOFF_VIEW    := $(HANDOFF_VIEWS)/vector_engine
 HANDOFF_MODES      := func bist shift capture
@@ -301,17 +303,47 @@ HANDOFF_PAIRS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-# Partition: the abstract with the functional view at SS, and the constraints of each mode
-# with its view at SS
-$(LP_HANDOFF)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) \
-                               $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
-	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_HANDOFF) LP_VIEW_MODE=$(call view_mode,$*) \
+# Partition: the abstract with the functional model at SS, and the constraints of each mode
+# with its model at SS. The layout's view script writes each model, as it does for the layout.
+$(LP_MODEL)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) \
+                             $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
+	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_MODEL) LP_VIEW_MODE=$(call view_mode,$*) \
 	  LP_CORNER=$(call view_corner,$*))
 
-$(LP_HANDOFF)/lane_pair.lef: $(LP_HANDOFF)/lane_pair_func_SS.lib ;
+$(LP_MODEL)/lane_pair.lef: $(LP_MODEL)/lane_pair_func_SS.lib ;
 
-$(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc): $(LP_HANDOFF)/lane_pair_%.sdc: \
-    $(LP_HANDOFF)/lane_pair_%_SS.lib ;
+$(foreach mode,$(HANDOFF_MODES),$(LP_MODEL)/lane_pair_$(mode).sdc): $(LP_MODEL)/lane_pair_%.sdc: \
+    $(LP_MODEL)/lane_pair_%_SS.lib ;
+
+$(LP_HANDOFF)/lane_pair.lef $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc): \
+    $(LP_HANDOFF)/%: $(LP_MODEL)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# A model drives the top's net from its pin, with the partition's output wire folded into
+# its arc, and so reads the top's first cells early on long nets. Every net that a partition
+# output drives is timed in the top, flat and with the model, and the hand-off view's
+# clock-to-output tables are moved by the worst difference, up for setup and down for hold.
+HANDOFF_TOP_TIMING := $(HANDOFF_TOP_FINAL)/vector_engine.v $(HANDOFF_TOP_FINAL)/vector_engine.spef
+port_arcs_env       = PORT_ARCS_MODE=$(call view_mode,$(1)) PORT_ARCS_CORNER=$(call view_corner,$(1)) \
+                      PORT_ARCS_SDC=$(VE_SDC) PORT_ARCS_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/vector_engine.v \
+                      PORT_ARCS_TOP_SPEF=$(HANDOFF_TOP_FINAL)/vector_engine.spef PORT_ARCS_OUT=$@
+
+$(LP_PORT_ARCS)/flat_%.arrivals: scripts/handoff_port_arcs.tcl $(VE_SDC) $(HANDOFF_TOP_TIMING) \
+                                 $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef
+	$(call layout_stage,$<,$(call port_arcs_env,$*) PORT_ARCS_KIND=flat \
+	  PORT_ARCS_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v PORT_ARCS_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef)
+
+$(LP_PORT_ARCS)/view_%.arrivals: scripts/handoff_port_arcs.tcl $(VE_SDC) $(HANDOFF_TOP_TIMING) $(LP_MODEL)/lane_pair_%.lib
+	$(call layout_stage,$<,$(call port_arcs_env,$*) PORT_ARCS_KIND=view PORT_ARCS_PARTITION_LIB=$(LP_MODEL)/lane_pair_$*.lib)
+
+$(LP_HANDOFF)/lane_pair_%.lib: scripts/handoff_port_arcs.py $(LP_MODEL)/lane_pair_%.lib \
+                               $(LP_PORT_ARCS)/flat_%.arrivals $(LP_PORT_ARCS)/view_%.arrivals
+	$(call content_step,$(PYTHON) $< --view $(LP_MODEL)/lane_pair_$*.lib --flat-arrivals $(LP_PORT_ARCS)/flat_$*.arrivals \
+	  --view-arrivals $(LP_PORT_ARCS)/view_$*.arrivals --mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@)
+
+.SECONDARY: $(foreach pair,$(HANDOFF_PAIRS),$(LP_MODEL)/lane_pair_$(pair).lib $(LP_PORT_ARCS)/flat_$(pair).arrivals \
+              $(LP_PORT_ARCS)/view_$(pair).arrivals)
 
 # The view script resolves the constraints at SS alone and stays as released, so each mode
 # and corner is resolved again in a session of its own

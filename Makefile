@@ -482,7 +482,8 @@ handoff-compare: $(COMPARE)/comparison.rst
 # Each check fails on a bad input
 .PHONY: handoff-fail-tests
 handoff-fail-tests: FAIL_BUILD := $(COMPARE)/fail_tests
-handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUMMARIES) $(LP_RESOLVED_SDC)
+handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUMMARIES) $(LP_RESOLVED_SDC) \
+                    $(LP_MODEL)/lane_pair_func_SS.lib $(LP_PORT_ARCS)/flat_func_SS.arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals
 	$(call expect_failure,abstract_pin_edge,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
 	  --pin-edges north --closed M1-M6 --supply-layer M6,FAIL)
 	$(call expect_failure,abstract_open_layer,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
@@ -524,4 +525,16 @@ handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUM
 	$(call expect_failure,compare_flat_summary,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
 	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --flat-summaries $(FAIL_BUILD)/summaries \
 	  --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,flat func FF hold)
+	@sed '0,/^arrival /s/^\(arrival .*\) [0-9.]*$$/\1 12.x/' $(LP_PORT_ARCS)/flat_func_SS.arrivals > $(FAIL_BUILD)/flat_func_SS.arrivals
+	$(call expect_failure,port_arcs_unreadable,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
+	  --flat-arrivals $(FAIL_BUILD)/flat_func_SS.arrivals --view-arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals \
+	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,cannot be read)
+	@sed '0,/^arrival /{/^arrival /d}' $(LP_PORT_ARCS)/view_func_SS.arrivals > $(FAIL_BUILD)/view_func_SS.arrivals
+	$(call expect_failure,port_arcs_missing,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
+	  --flat-arrivals $(LP_PORT_ARCS)/flat_func_SS.arrivals --view-arrivals $(FAIL_BUILD)/view_func_SS.arrivals \
+	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,missing from one session)
+	@sed '/^untimed /d' $(LP_PORT_ARCS)/flat_func_SS.arrivals > $(FAIL_BUILD)/flat_func_SS.arrivals
+	$(call expect_failure,port_arcs_unfinished,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
+	  --flat-arrivals $(FAIL_BUILD)/flat_func_SS.arrivals --view-arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals \
+	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,did not finish)
 	@echo "handoff fail tests: every check failed on its bad input"

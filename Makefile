@@ -266,7 +266,8 @@ SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-te
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
                  vlen-mutants lane_pair-rtl-equivalence lane_pair-rtl-equivalence-fail-test \
-                 top-rtl-equivalence top-rtl-equivalence-fail-test
+                 top-rtl-equivalence top-rtl-equivalence-fail-test \
+                 $(ECO_DSPSF_SIGNOFF_STEPS)
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

@@ -229,7 +229,7 @@ ECO_EQUIVALENCE     := $(ECO_DSPSF_BUILD)/equivalence
 ECO_FINAL_NETLIST   := $(ECO_VE)/final/vector_engine.v
 ECO_SPARE_PINS      := $(ECO_VE)/reports/spare_pins.txt
 ECO_RTL_EQUIV_VARS  := EQUIV_BUILD=$(ECO_DSPSF_BUILD)/rtl_equivalence EQUIV_TOP_NETLIST=$(ECO_FINAL_NETLIST) \
-                       EQUIV_TOP_SOURCES=$(ECO_DSPSF_SYNTH_SOURCES) EQUIV_TOP_SYNTH=$(ECO_DSPSF_NETLIST)
+                       EQUIV_TOP_SOURCES=$(ECO_DSPSF_SYNTH_SOURCES) EQUIV_TOP_SYNTH=$(VE_NETLIST)
 
 # Against the patched synthesis, with the partitions boxed
 $(ECO_EQUIVALENCE)/netlist/proof/passed: $(ECO_FINAL_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
@@ -252,7 +252,8 @@ $(ECO_FAULT_NETLIST): $(ECO_FINAL_NETLIST) $(ECO_SPARE_PINS)
 $(ECO_EQUIVALENCE)/netlist_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
 	$(call netlist_equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_DSPSF_NETLIST),$(ECO_FAULT_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
 
-.PHONY: eco-dspsf-equivalence eco-dspsf-equivalence-fail-test eco-dspsf-rtl-equivalence eco-dspsf-rtl-equivalence-fail-test
+.PHONY: eco-dspsf-equivalence eco-dspsf-equivalence-fail-test eco-dspsf-rtl-equivalence eco-dspsf-rtl-equivalence-fail-test \
+        eco-dspsf-synth-rtl-equivalence
 
 eco-dspsf-equivalence: $(ECO_EQUIVALENCE)/netlist/proof/passed
 
@@ -260,12 +261,13 @@ eco-dspsf-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO
 	@rm -rf $(ECO_EQUIVALENCE)/netlist_fault && mkdir -p $(ECO_EQUIVALENCE)/netlist_fault
 	$(call expect_difference,$(ECO_EQUIVALENCE)/netlist_fault)
 
-# Against the patched RTL, with the partitions boxed on both sides, as the 1.2 top is proved
+# Against the patched RTL, with the partitions boxed on both sides, as the 1.2 top is proved.
+# The changed layout keeps the registers of the 1.2 synthesis, so its stages guide the search.
 eco-dspsf-rtl-equivalence: $(ECO_FINAL_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
 	$(MAKE) --no-print-directory top-rtl-equivalence $(ECO_RTL_EQUIV_VARS)
 
 $(ECO_EQUIVALENCE)/rtl_fault/proof/passed: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
-	$(call equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_FAULT_NETLIST),$(ECO_DSPSF_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
+	$(call equivalence,vector_engine,$(ECO_DSPSF_SYNTH_SOURCES),$(ECO_FAULT_NETLIST),$(VE_BUILD)/synth/stages,lane_pair,ring_clk,rst_n ring_rst_n)
 
 eco-dspsf-rtl-equivalence-fail-test: $(ECO_FAULT_NETLIST) $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
 	@rm -rf $(ECO_EQUIVALENCE)/rtl_fault && mkdir -p $(ECO_EQUIVALENCE)/rtl_fault
@@ -306,3 +308,48 @@ eco-dspsf-worst-paths: eco-dspsf-final
 
 signoff-vector_engine_eco_dspsf: eco-dspsf-final $(ECO_DSPSF_NETLIST)
 	$(SIGNOFF_FULL) signoff/vector_engine_eco_dspsf.toml --out $(BUILD)/signoff/vector_engine_eco_dspsf
+
+# ----------------------------------------------------------------------------
+# Hand-off of the changed top
+# ----------------------------------------------------------------------------
+
+# The partition's views are those of 1.2, made again in a folder of the change's own.
+# Flat timing of the comparison is held to the change's own targets run.
+ECO_DSPSF_HANDOFF_VARS := HANDOFF=$(BUILD)/handoff_eco_dspsf HANDOFF_VIEWS=$(BUILD)/handoff_views_eco_dspsf \
+                          HANDOFF_TOP=$(ECO_VE) TARGETS_BUILD=$(ECO_DSPSF_BUILD)/targets \
+                          COMPARE=$(BUILD)/handoff_compare_eco_dspsf
+
+.PHONY: eco-dspsf-handoff eco-dspsf-handoff-compare eco-dspsf-handoff-fail-tests
+
+eco-dspsf-handoff: eco-dspsf-final
+	$(MAKE) --no-print-directory handoff $(ECO_DSPSF_HANDOFF_VARS)
+
+eco-dspsf-handoff-compare: eco-dspsf-final
+	$(MAKE) --no-print-directory handoff-compare $(ECO_DSPSF_HANDOFF_VARS)
+
+eco-dspsf-handoff-fail-tests: eco-dspsf-final
+	$(MAKE) --no-print-directory handoff-fail-tests $(ECO_DSPSF_HANDOFF_VARS)
+
+# The patched synthesis against the patched RTL: with the proof against the synthesis above,
+# a second route from the changed layout to the RTL
+eco-dspsf-synth-rtl-equivalence: $(ECO_DSPSF_NETLIST) $(ECO_DSPSF_SYNTH_SOURCES)
+	$(MAKE) --no-print-directory top-rtl-equivalence EQUIV_BUILD=$(ECO_DSPSF_BUILD)/synth_rtl_equivalence \
+	  EQUIV_TOP_NETLIST=$(ECO_DSPSF_NETLIST) EQUIV_TOP_SOURCES=$(ECO_DSPSF_SYNTH_SOURCES) EQUIV_TOP_SYNTH=$(ECO_DSPSF_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Steps of make signoff
+# ----------------------------------------------------------------------------
+
+# The 1.3 top after the 1.2 levels, then every own check of the change
+ECO_DSPSF_SIGNOFF_STEPS := eco-dspsf-base-fail-test eco-dspsf-layers-fail-test eco-dspsf-logic-fail-test \
+                           signoff-vector_engine_eco_dspsf \
+                           eco-dspsf-equivalence eco-dspsf-equivalence-fail-test \
+                           eco-dspsf-rtl-equivalence eco-dspsf-rtl-equivalence-fail-test \
+                           eco-dspsf-synth-rtl-equivalence \
+                           eco-dspsf-model-test eco-dspsf-cases-check eco-dspsf-cases-fail-test \
+                           eco-dspsf-bench-fail-test eco-dspsf-mutants eco-dspsf-mutants-fail-test \
+                           eco-dspsf-targets eco-dspsf-targets-fail-tests eco-dspsf-scan-simulation \
+                           eco-dspsf-reset-xcheck-rtl eco-dspsf-reset-xcheck eco-dspsf-reset-xcheck-fail-test \
+                           eco-dspsf-floorplan-rules eco-dspsf-floorplan-rules-test \
+                           eco-dspsf-gds-compare eco-dspsf-gds-compare-fail-test \
+                           eco-dspsf-worst-paths

@@ -976,7 +976,45 @@ at 120 fF, because the whole sign-off run of the first 1.2 trial found a
 scan enable net of 133 flops over the slew limit that the layout's own slew
 repair had not seen (run R19).
 
-9.4 Runs
+9.4 Release 1.3
+---------------
+
+Release 1.3 rejects a DESPREAD continuation of a closed stream or of
+another ``sf`` (Interface Specification, section 3) and is made as a
+metal-only change on the routed 1.2 top, from its spare cells. The
+partition stays the routed 1.2 block. The RTL, model and testbench changes
+are the patches of ``eco/dspsf/``, which make applies to a copy, so the head
+still rebuilds the 1.2 databases from the 1.2 sources and scripts. Both
+levels' final DEFs and databases were rebuilt twice from clean checkouts of
+184c71a with the same MD5 sums, which ``eco/dspsf/base.md5`` records, and
+the change's stage stops on a top that does not match them.
+
+The stage (``flow/vector_engine/spare_eco.tcl``) opens the routed top and
+finds every net it needs by function, not by name: it drives the registers
+of the operation queue, the sequencer and the reset synchronizer with random
+patterns and evaluates the gates from their Liberty functions. The queue
+has no head register, and the opcode's two high bits reach the decode only
+as one net that says both are zero. The change cuts that net's three loads
+and drives them from a new net that is also low on a rejected continuation,
+so the decode takes the continuation for an illegal opcode. The reject
+needs opcode bit 3 set and bits 1 and 0 clear, and every other opcode of that
+form is illegal already. The head's ``sf`` bit 1 has no net of its own and is
+rebuilt from the queue entries.
+
+The stage picks each spare by its distance to the pins it will drive and
+read, weighted by the setup slack of the nets it joins, cuts the ties that
+it needs, routes the changed nets in V1 and M2 to M7 and checks the four new
+functions against the patched RTL's. It adds, removes, moves and resizes no
+cell. Its spare pin list (``reports/spare_pins.txt``) names every joined pin
+and what each used spare now does, and the floorplan and scan rules and the
+four-state check read it.
+
+The new registers are three spare flops. The open flag takes the core reset
+through an AOI21 in front of its D input (section 5.8), and the two ``sf``
+flops take no reset, because the decision reads them only while the flag
+is set. The flops stay off the scan chains until the next base release.
+
+9.5 Runs
 --------
 
 The runs that set or checked the figures of this document are recorded in

@@ -259,7 +259,7 @@ signoff-lane_pair: lane_pair-final lane_pair-views lane_pair-ir-drop
 signoff-vector_engine: vector_engine-final
 	$(SIGNOFF_FULL) signoff/vector_engine.toml --out $(BUILD)/signoff/vector_engine
 
-# Every level rebuilt, both whole runs, then the own checks; every step runs
+# Every level rebuilt, every whole run and every own check; each step runs after a failure too
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
                  scan-simulation reset-xcheck reset-xcheck-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
@@ -269,13 +269,33 @@ SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-te
                  top-rtl-equivalence top-rtl-equivalence-fail-test \
                  $(ECO_DSPSF_SIGNOFF_STEPS)
 
+# Layouts, views and sources that every later step reads are made first. The whole sign-off
+# runs then go one after another, and the own checks run beside them at fewer threads.
+SIGNOFF_BUILDS        := lane_pair-final lane_pair-views lane_pair-ir-drop vector_engine-final \
+                         eco-dspsf-source eco-dspsf-synth eco-dspsf-final
+SIGNOFF_RUNS          := signoff-lane_pair signoff-vector_engine signoff-vector_engine_eco_dspsf
+SIGNOFF_CHECKS        := $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
+SIGNOFF_CHECK_THREADS := 6
+
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/failed_steps
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_BUILDS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(BUILD)/signoff/failed_steps; \
 	done
+	@lane() { \
+	  for step in $$2; do \
+	    start=$$(date +%s); echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory THREADS=$$1 $$step; then verdict=passed; \
+	    else verdict=FAILED; echo $$step >> $(BUILD)/signoff/failed_steps; fi; \
+	    echo "signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	}; \
+	lane $(THREADS) "$(SIGNOFF_RUNS)" > $(BUILD)/signoff/runs.log 2>&1 & \
+	lane $(SIGNOFF_CHECK_THREADS) "$(SIGNOFF_CHECKS)" > $(BUILD)/signoff/checks.log 2>&1 & \
+	wait; \
+	cat $(BUILD)/signoff/runs.log $(BUILD)/signoff/checks.log
 	@if [ -s $(BUILD)/signoff/failed_steps ]; then \
 	  echo "SIGNOFF STEPS FAILED: $$(tr '\n' ' ' < $(BUILD)/signoff/failed_steps)"; exit 1; fi
 	@echo "SIGNOFF STEPS PASSED"

@@ -50,3 +50,30 @@ vector_engine,setup_slack_ns,0.145422
 vector_engine,synth_cells,35594
 vector_engine,timed_endpoints,62787
 vector_engine,wire_length_um,855255
+vector_engine_eco_dspsf,bench_bist_cycles,2679
+vector_engine_eco_dspsf,bench_bist_idle_cycles,2573
+vector_engine_eco_dspsf,bench_bist_traffic_cycles,4138
+vector_engine_eco_dspsf,bench_busy_end_ns,5685.4
+vector_engine_eco_dspsf,bench_busy_start_ns,2643.1
+vector_engine_eco_dspsf,bench_cmac_per_cycle,16
+vector_engine_eco_dspsf,bench_correlations_per_cycle,144
+vector_engine_eco_dspsf,bench_correlators_per_lane,9
+vector_engine_eco_dspsf,bench_cycles,37541
+vector_engine_eco_dspsf,bench_idle_end_ns,40679.6
+vector_engine_eco_dspsf,bench_idle_start_ns,37151.6
+vector_engine_eco_dspsf,bench_k7_steps_per_cycle,1
+vector_engine_eco_dspsf,bench_k9_steps_per_cycle,0.25
+vector_engine_eco_dspsf,cell_area_um2,6595.34
+vector_engine_eco_dspsf,core_area_um2,30069.2
+vector_engine_eco_dspsf,correlator_rate,1
+vector_engine_eco_dspsf,die_area_um2,122708
+vector_engine_eco_dspsf,excepted_endpoints,1284
+vector_engine_eco_dspsf,exceptions,12
+vector_engine_eco_dspsf,hold_slack_ns,0.010694
+vector_engine_eco_dspsf,max_delays_ns,11.176
+vector_engine_eco_dspsf,period_ns,1.176
+vector_engine_eco_dspsf,power_mw,9.2767
+vector_engine_eco_dspsf,setup_slack_ns,0.057634
+vector_engine_eco_dspsf,synth_cells,35637
+vector_engine_eco_dspsf,timed_endpoints,62796
+vector_engine_eco_dspsf,wire_length_um,855569

@@ -576,7 +576,32 @@ def box_centre(box):
     return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
 
 
-def check_spares(rules, design, boxes, classes, terminals, report):
+# Spare pins that a metal-only change connected, and the spares it used
+def read_connected_spares(path):
+    pins = {}
+    cells = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path} line {number}"
+            if words[0] == "pin" and len(words) == 4:
+                key = (words[1].replace("\\", ""), words[2])
+                if key in pins:
+                    raise InputError(f"{where}: {key[0]} {key[1]} is listed twice")
+                pins[key] = words[3].replace("\\", "")
+            elif words[0] == "cell" and len(words) >= 4:
+                name = words[1].replace("\\", "")
+                if name in cells:
+                    raise InputError(f"{where}: cell {name} is listed twice")
+                cells[name] = (words[2], " ".join(words[3:]))
+            else:
+                raise InputError(f"{where}: neither a pin nor a cell record: {line.strip()}")
+    return {"pins": pins, "cells": cells}
+
+
+def check_spares(rules, design, boxes, classes, terminals, report, connected=None):
     spares = rules.get("spares")
     if not spares:
         report.rule("spares", False, "no spare cell rules for this level")
@@ -588,18 +613,24 @@ def check_spares(rules, design, boxes, classes, terminals, report):
         return next((kind for kind, entry in mix.items() if fnmatch.fnmatchcase(master, entry["master"])), None)
 
     groups, strays, functional = spare_groups(spares, design, classes)
+    spare_names = {name for cells in groups.values() for name, _ in cells}
+    used = set(connected["cells"]) & spare_names if connected else set()
 
     # Count
     total = sum(len(cells) for cells in groups.values()) + len(strays)
-    percent = 100.0 * total / len(functional) if functional else 0.0
+    unused = total - len(used)
+    percent = 100.0 * unused / (len(functional) + len(used)) if functional else 0.0
     low, high = spares["percent"]
-    report.rule("spares.count", total > 0 and low <= percent <= high,
-                f"{total} cells in {len(groups)} groups, {percent:.2f}% of {len(functional):,} functional cells, "
+    report.rule("spares.count", unused > 0 and low <= percent <= high,
+                (f"{unused} unused cells ({len(used)} in use)" if connected else f"{total} cells") +
+                f" in {len(groups)} groups, {percent:.2f}% of {len(functional) + len(used):,} functional cells, "
                 f"allowed {low} to {high}%")
 
-    # Mix
+    # Mix, with the cells in use still counted toward their group's place
     totals = collections.Counter()
+    in_use = collections.Counter()
     complete = []
+    placed = []
     faults = [f"{name} has no group" for name in strays]
     for group, cells in sorted(groups.items()):
         found = collections.Counter()
@@ -613,40 +644,75 @@ def check_spares(rules, design, boxes, classes, terminals, report):
                 problems.append(f"{name} is not placed")
             else:
                 found[kind] += 1
+                if name in used:
+                    in_use[kind] += 1
+                else:
+                    totals[kind] += 1
         problems += [f"{found[kind]} {kind}, expected {entry['count']}"
                      for kind, entry in mix.items() if found[kind] != entry["count"]]
-        totals.update(found)
         if problems:
             faults.append(f"{group}: {', '.join(problems[:3])}")
-        else:
+            continue
+        placed.append(group)
+        if not any(name in used for name, _ in cells):
             complete.append(group)
-    report.rule("spares.mix", bool(groups) and not faults,
-                f"{len(complete)} of {len(groups)} groups complete" +
-                (f", {'; '.join(faults[:3])}" if faults else "") +
-                "; per kind " + ", ".join(f"{kind} {totals[kind]}" for kind in mix))
+    detail = f"{len(complete)} of {len(groups)} groups complete"
+    if connected:
+        detail += f" and unused, {len(placed) - len(complete)} with cells in use"
+    detail += (f", {'; '.join(faults[:3])}" if faults else "") + \
+        f"; {'unused ' if connected else ''}per kind " + ", ".join(f"{kind} {totals[kind]}" for kind in mix)
+    if connected:
+        detail += "; in use " + (", ".join(f"{kind} {count}" for kind, count in sorted(in_use.items())) or "none")
+    report.rule("spares.mix", bool(groups) and not faults, detail)
 
-    # Distance to the nearest complete group
-    limit = spares["max_distance_um"]
-    centres = []
-    for group in complete:
+    # Distance from every functional cell to the nearest group
+    def centre_of(group):
         points = [box_centre(boxes[name]) for name, _ in groups[group]]
-        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
-    worst, worst_cell = 0.0, None
+        return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
+    limit = spares["max_distance_um"]
+    centres = {group: centre_of(group) for group in placed}
     unplaced = [name for name in functional if name not in boxes]
-    if centres:
-        for name in functional:
-            if name not in boxes:
-                continue
-            x, y = box_centre(boxes[name])
-            distance = min(abs(x - gx) + abs(y - gy) for gx, gy in centres)
+    reached = [name for name in functional if name in boxes] + sorted(used & set(boxes))
+    nearest = []
+    for name in reached:
+        x, y = box_centre(boxes[name])
+        nearest.append((name, sorted((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres.items())))
+
+    def reach(groups_held):
+        worst, worst_cell = 0.0, None
+        for name, order in nearest:
+            distance = next((d for d, group in order if group in groups_held), None)
+            if distance is None:
+                return None, None
             if distance > worst:
                 worst, worst_cell = distance, name
-    detail = f"largest distance {worst:.2f} um (cell {worst_cell}) against {limit} um, to {len(centres)} complete groups"
-    report.rule("spares.distance", bool(centres) and not unplaced and worst <= limit,
-                (detail if centres else "no complete group to measure from") +
-                (f", {len(unplaced)} cells unplaced" if unplaced else ""))
+        return worst, worst_cell
 
-    # Ties, open outputs and clocks
+    # A metal-only change moves no cell, so on the changed design the grid is still judged
+    # with the cells in use, and the reach of the unused spares is reported beside it
+    worst, worst_cell = reach(set(centres))
+    if centres:
+        detail = (f"largest distance {worst:.2f} um (cell {worst_cell}) against {limit} um, to {len(centres)} "
+                  f"complete groups" + (", cells in use included" if connected else ""))
+    else:
+        detail = "no complete group to measure from"
+    report.rule("spares.distance", bool(centres) and not unplaced and worst <= limit,
+                detail + (f", {len(unplaced)} cells unplaced" if unplaced else ""))
+    if connected and centres:
+        unused_worst, unused_cell = reach(set(complete))
+        kinds = []
+        for kind in mix:
+            holding = {group for group in placed
+                       if any(k == kind and name not in used for name, k in groups[group])}
+            kind_worst, _ = reach(holding)
+            kinds.append(f"{kind} {kind_worst:.1f}" if kind_worst is not None else f"{kind} none left")
+        unused_detail = (f"{unused_worst:.2f} um (cell {unused_cell}) to {len(complete)} complete unused groups"
+                         if unused_worst is not None else "no complete unused group")
+        print(f"note spares.reach: largest distance {unused_detail}; to the nearest group with an unused spare "
+              f"of each kind, in um: {', '.join(kinds)}; not judged, since a metal-only change places no spare")
+
+    # Listed pins on their listed nets
     net_of = net_maps(design)[0]
     nets = design["nets"]
     tie_kinds = set(spares["tie_kinds"])
@@ -663,6 +729,46 @@ def check_spares(rules, design, boxes, classes, terminals, report):
     def is_tie(inst):
         return inst != "PIN" and classes.get(components[inst][0], "").startswith("CORE TIE")
 
+    listed = connected["pins"] if connected else {}
+    if connected:
+        wrong = []
+        for name, (master, function) in sorted(connected["cells"].items()):
+            if name not in spare_names:
+                wrong.append(f"{name} is not a spare of the design")
+            elif components[name][0] != master:
+                wrong.append(f"{name} is a {components[name][0]}, listed as {master}")
+            elif not any((name, pin) in listed for pin in pins_of(name, "OUTPUT")):
+                wrong.append(f"{name} has no connected output")
+        on_net = 0
+        for (name, pin), net in sorted(listed.items()):
+            if name not in connected["cells"]:
+                wrong.append(f"{name} {pin} has no cell record")
+                continue
+            if name not in spare_names:
+                continue
+            if pin not in pins_of(name, "INPUT") + pins_of(name, "OUTPUT"):
+                wrong.append(f"{name} has no signal pin {pin}")
+                continue
+            if pin == clock_pin:
+                wrong.append(f"{name} {pin} is listed, but a spare flop keeps its clock leaf")
+                continue
+            found = net_of.get((name, pin))
+            if found is None:
+                wrong.append(f"{name} {pin} is open, listed on {net}")
+            elif found != net:
+                tied = any(is_tie(inst) for inst, _ in nets[found])
+                wrong.append(f"{name} {pin} is on {found}" + (", its tie," if tied else "") + f" listed on {net}")
+            elif any(is_tie(inst) for inst, _ in nets[found]):
+                wrong.append(f"{name} {pin} is listed on the tie net {net}")
+            elif len(nets[found]) < 2:
+                wrong.append(f"{name} {pin} is alone on {net}")
+            else:
+                on_net += 1
+        report.rule("spares.connected", bool(listed) and not wrong,
+                    f"{on_net} of {len(listed)} listed pins of {len(connected['cells'])} spares on their listed nets" +
+                    (f"; {len(wrong)} faults, e.g. {'; '.join(wrong[:3])}" if wrong else ""))
+
+    # Ties, open outputs and clocks of every pin not listed
     tied = opened = clocked = 0
     misses = []
     clock_misses = []
@@ -682,17 +788,23 @@ def check_spares(rules, design, boxes, classes, terminals, report):
                         clocked += 1
                     else:
                         clock_misses.append(f"{name} {pin} from {root}")
+                elif (name, pin) in listed:
+                    continue
                 elif net is not None and ties & set(nets[net]):
                     tied += 1
                 else:
-                    misses.append(f"{name} {pin} on {net}, not on a tie of {group}")
+                    misses.append(f"{name} {pin} on {net}, not on a tie of {group}" +
+                                  (", and not listed" if connected else ""))
             for pin in pins_of(name, "OUTPUT"):
                 net = net_of.get((name, pin))
+                if (name, pin) in listed:
+                    continue
                 if net is not None and len(nets[net]) > 1:
                     opened += 1
-                    misses.append(f"{name} {pin} drives {net}")
+                    misses.append(f"{name} {pin} drives {net}" + (", not listed" if connected else ""))
     report.rule("spares.ties", tied > 0 and not misses,
                 f"{tied} inputs on their own group's ties, {opened} outputs connected" +
+                (f" outside the {len(listed)} listed pins" if connected else "") +
                 (f"; {'; '.join(misses[:3])}" if misses else ""))
     report.rule("spares.clock", clocked > 0 and not clock_misses,
                 f"{clocked} spare clock pins reach {spares['clock_port']}" +
@@ -712,6 +824,10 @@ def main():
                         help="the cells are not legalized yet, so keep-outs are judged by the rows alone")
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: the utilization rule, which holds at placement, is only reported")
+    parser.add_argument("--connected-spares", metavar="LIST",
+                        help="spare pins that a metal-only change connected ('pin INSTANCE PIN NET' and "
+                             "'cell INSTANCE MASTER FUNCTION' lines): those pins must be on their nets, and the "
+                             "count, mix and reach are of the unused spares")
     args = parser.parse_args()
     try:
         with open(args.rules, "rb") as handle:
@@ -722,6 +838,7 @@ def main():
         design["legal"] = not args.global_placement
         design["routed"] = args.routed
         boxes = component_boxes(design, sizes)
+        connected = read_connected_spares(args.connected_spares) if args.connected_spares else None
         report = Report()
         check_outline(rules, design, report)
         check_utilization(rules, design, sizes, classes, report)
@@ -731,7 +848,7 @@ def main():
         check_pins(rules, design, report)
         check_settings(rules, args.settings, report)
         check_chains(rules, design, report)
-        check_spares(rules, design, boxes, classes, terminals, report)
+        check_spares(rules, design, boxes, classes, terminals, report, connected)
     except (InputError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL input: {error}")
         return 2

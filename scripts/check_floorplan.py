@@ -764,9 +764,12 @@ def check_spares(rules, design, boxes, classes, terminals, report, connected=Non
                 wrong.append(f"{name} {pin} is alone on {net}")
             else:
                 on_net += 1
-        report.rule("spares.connected", bool(listed) and not wrong,
+        if not listed:
+            wrong.append("the list holds no pin")
+        report.rule("spares.connected", not wrong,
                     f"{on_net} of {len(listed)} listed pins of {len(connected['cells'])} spares on their listed nets" +
-                    (f"; {len(wrong)} faults, e.g. {'; '.join(wrong[:3])}" if wrong else ""))
+                    (f"; {len(wrong)} {'fault' if len(wrong) == 1 else 'faults'}, e.g. {'; '.join(wrong[:3])}"
+                     if wrong else ""))
 
     # Ties, open outputs and clocks of every pin not listed
     tied = opened = clocked = 0

@@ -201,6 +201,7 @@ eco-dspsf-mutants-fail-test: $(ECO_DSPSF_SRC)/applied
 
 include $(VE_FLOW)/spare_eco.mk
 include eco_xcheck.mk
+include eco_checks.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched top

@@ -262,7 +262,8 @@ def unchanged_cases(original, spares, args):
     listed = list_text(cells, pins)
     other_net = spares.functional_load(skip=1)[2]
     print(f"groups {len(spares.groups)}, removed {lost_group}, kind {args.spare_kind} from {first}, "
-          f"{loose_cell} {loose_pin} onto the tie of {second}, flop {spare_flop}, {buffer} put into {pins[(buffer, buffer_input)]}")
+          f"{loose_cell} {loose_pin} onto the tie of {second}, flop {spare_flop}, "
+          f"{buffer} put into {pins[(buffer, buffer_input)]}")
 
     return [
         ("clean copy", lambda: original, 0, "FLOORPLAN PASS", None, None),

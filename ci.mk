@@ -141,7 +141,7 @@ floorplan-rules-lane_pair: $(BUILD)/lane_pair/5_spare_cells.odb
 	python3 scripts/check_floorplan.py $(LP_RULES_ARGS) --def $(LP_PLACED_DEF)
 
 floorplan-rules-test: $(BUILD)/lane_pair/5_spare_cells.odb
-	python3 tests/test_check_floorplan.py $(LP_RULES_ARGS) --def $(LP_PLACED_DEF)
+	python3 tests/test_check_floorplan.py $(LP_RULES_ARGS) --def $(LP_PLACED_DEF) --jobs $(CI_CORES)
 
 floorplan-rules-vector_engine: $(BUILD)/vector_engine/5_spare_cells.odb
 	python3 scripts/check_floorplan.py --rules $(FLOORPLAN_RULES) --level vector_engine \

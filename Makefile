@@ -312,6 +312,7 @@ HANDOFF_TOP        ?= $(VE_BUILD)
 HANDOFF_TOP_CHAINS ?= $(HANDOFF_TOP)/5_scan_stitch.chains
 HANDOFF_FLAT       ?= $(TARGETS_BUILD)/flat
 HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
+HANDOFF_MASK_CHANGES ?=
 LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
 LP_MODEL           := $(HANDOFF_VIEWS)/lane_pair_model
 LP_PORT_ARCS       := $(HANDOFF_VIEWS)/lane_pair_port_arcs
@@ -432,13 +433,15 @@ HANDOFF_COPIES := $(LP_HANDOFF)/lane_pair.lef:lane_pair.lef \
 HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair))))
 
 # The flat netlist is the partition's module ahead of the top's, which instantiates it
-$(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(HANDOFF_SOURCES) \
+$(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(HANDOFF_SOURCES) $(HANDOFF_MASK_CHANGES) \
                      $(HANDOFF_VIEWS)/abstract_checks.txt $(HANDOFF_VIEWS)/budget_table.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	@for pair in $(HANDOFF_COPIES); do cp $${pair%%:*} $(HANDOFF)/$${pair##*:}; done
 	cat $(LP_BUILD)/final/lane_pair.v $(HANDOFF_TOP_FINAL)/vector_engine.v > $(HANDOFF)/vector_engine_flat.v
-	$(PYTHON) $< --folder $(HANDOFF) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	$(if $(HANDOFF_MASK_CHANGES),cp $(HANDOFF_MASK_CHANGES) $(HANDOFF)/mask_changes.txt)
+	$(PYTHON) $< --folder $(HANDOFF) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  $(if $(HANDOFF_MASK_CHANGES),--mask-changes)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST

@@ -318,11 +318,13 @@ signoff-vector_engine_eco_dspsf: eco-dspsf-final $(ECO_DSPSF_NETLIST)
 # Flat timing of the comparison is held to the change's own targets run.
 ECO_DSPSF_HANDOFF_VARS := HANDOFF=$(BUILD)/handoff_eco_dspsf HANDOFF_VIEWS=$(BUILD)/handoff_views_eco_dspsf \
                           HANDOFF_TOP=$(ECO_VE) TARGETS_BUILD=$(ECO_DSPSF_BUILD)/targets \
-                          COMPARE=$(BUILD)/handoff_compare_eco_dspsf
+                          COMPARE=$(BUILD)/handoff_compare_eco_dspsf \
+                          HANDOFF_MASK_CHANGES=$(ECO_VE)/reports/gds_layers.txt
 
 .PHONY: eco-dspsf-handoff eco-dspsf-handoff-compare eco-dspsf-handoff-fail-tests
 
-eco-dspsf-handoff: eco-dspsf-final
+# The folder holds the layer comparison with 1.2, which names the masks that change
+eco-dspsf-handoff: eco-dspsf-final eco-dspsf-gds-compare
 	$(MAKE) --no-print-directory handoff $(ECO_DSPSF_HANDOFF_VARS)
 
 eco-dspsf-handoff-compare: eco-dspsf-final

@@ -17,7 +17,7 @@ MODE_NAMES = {
 }
 
 
-def expected_files(modes, corners):
+def expected_files(modes, corners, masks):
     """Every file of the folder with its one-line description."""
     files = {
         "lane_pair.lef": "partition abstract: pins on the south edge, M1 to M6 closed, VDD and VSS on the M6 straps",
@@ -48,6 +48,8 @@ def expected_files(modes, corners):
             files[f"vector_engine_{mode}_{corner}.lib"] = \
                 f"top timing view, {MODE_NAMES[mode]}, {corner}, port checks raised to the timer's, " \
                 "resets to their delay bound"
+    if masks:
+        files["mask_changes.txt"] = "layers of the flat stream that differ from the base release's, each allowed"
     return files
 
 
@@ -64,9 +66,11 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--modes", nargs="+", required=True, choices=sorted(MODE_NAMES))
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--mask-changes", action="store_true",
+                        help="a metal-only release: the folder holds the layer comparison with its base")
     args = parser.parse_args()
 
-    files = expected_files(args.modes, args.corners)
+    files = expected_files(args.modes, args.corners, args.mask_changes)
     present = set(os.listdir(args.folder)) - {"MANIFEST", "SHA256SUMS"}
     missing = sorted(set(files) - present)
     unknown = sorted(present - set(files))

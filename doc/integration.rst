@@ -16,8 +16,11 @@ the BIST and Scan Port Description.
 2 Hand-off views
 ================
 
-``make handoff`` writes every view of release 1.2 from the routed databases
-of both levels and collects them in ``build/handoff/``. Release 1.2 lays both
+``make eco-dspsf-handoff`` writes every view of release 1.3 from the routed
+databases of both levels and collects them in ``build/handoff_eco_dspsf/``,
+and ``make handoff`` does the same for release 1.2 in ``build/handoff/``.
+Release 1.3 is the 1.2 layout with a change in the top's metal layers alone
+(section 2.5), so its partition files equal those of 1.2. Release 1.2 lays both
 levels out again from the source with the block length check of 1.1, on the
 released floorplan, so the outlines, pins, ports, supply straps and scan
 chains are those of 1.0 and 1.1, while placement, clock trees, netlists,
@@ -90,6 +93,18 @@ The partition's clock-to-output tables are held to the timer in the same way
 at 10 fF. The top's are kept as the model wrote them, because in a shell
 they read within 3 ps of the flat design.
 
+A partition's view also folds the partition's own output wire into each
+clock-to-output arc and drives the top's wire from the pin, where the flat
+design drives both as one net. On the long exchange nets the top then read
+the far-end slew 6 to 8 ps low and its first cell up to 5.7 ps early. Each
+partition output is therefore timed on all eight instances, flat and with
+the view, at the first cell past the pin (a top cell at its output, a
+receiving partition at its first cell), and its clock-to-output tables are
+moved by the worst difference, late tables up and early tables down. One
+offset serves each port, so the other instances read up to about 5 ps
+pessimistic on those arcs. The hand-off alone makes this step; the layout's
+own partition views do not have it.
+
 ``rst_n`` and ``ring_rst_n`` enter two-flop synchronizers and are bounded by
 a path delay of one core period that ignores clock latency. The model checks
 them against the clock with the engine's tree inside, which would credit
@@ -148,6 +163,18 @@ timing that ``make targets`` gives on the same databases, which must have
 run first. That flat timing covers SS and FF alone, so the flat sessions at
 TT have no such cross-check. The figures of the last comparison are recorded
 in the run record Accuracy of the Hand-off Views.
+
+2.5 Masks of release 1.3
+------------------------
+
+Release 1.3 changes the top's metal layers alone. The partition's stream and
+every layer of it, the base layers, M1, V7, M8, V8 and M9 of the top, its
+pins and its outline are those of 1.2, and the change's wiring lies on V1
+and M2 to M7. ``mask_changes.txt`` in the hand-off folder gives the layer
+comparison of the two flat streams, which ``make eco-dspsf-gds-compare``
+writes and which fails on a change outside those layers. The layers that
+differ are V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, twelve masks
+(run R23).
 
 3 Outline and abutment
 ======================

@@ -1014,6 +1014,25 @@ through an AOI21 in front of its D input (section 5.8), and the two ``sf``
 flops take no reset, because the decision reads them only while the flag
 is set. The flops stay off the scan chains until the next base release.
 
+Two findings on the 1.2 layouts are left for the next base release,
+because either fix changes the layouts under the change. The partition's
+setup margin of +1.9 ps comes from the exchange inputs' hold budget. Their
+minimum input delay is 0 ps from the mean register arrival, while the ACS
+registers that capture them are clocked one buffer late, about 30 ps after
+the mean at FF, so each exchange input needs about 46 ps inside the
+partition. Hold repair pads the shortest select paths, and three of its
+buffers sit on nets that the worst add-compare-select path shares, 113 ps
+of its 417 ps from pin to register. In the flat design no exchange input
+changes earlier than 49 ps after its partition's mean register arrival at
+FF, so the next base release takes a minimum input delay of 40 ps on
+``pm_in_a`` and ``pm_in_b`` (section 6.2 and the partition's sign-off port
+budgets change with it). The layout's own partition views fold the
+partition's output wire into each clock-to-output arc and drive the top's
+wire from the pin, as the hand-off views did before their fix (run R24),
+so the top's layout reads exchange setup up to 3.6 ps and hold up to 2.6 ps
+optimistic. The next base release holds those arcs to the flat top as the
+hand-off does.
+
 9.5 Runs
 --------
 

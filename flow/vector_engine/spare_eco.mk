@@ -68,12 +68,12 @@ eco-dspsf-final: $(ECO_VE)/reports/final.rpt $(ECO_VE)/final/vector_engine.gds $
 
 ECO_DSPSF_FAULT := $(ECO_VE)/fault
 
-# Two bad bases must stop the stage before any change: a recorded DEF sum that differs in one
-# digit, and a database that is not the one whose DEF was recorded (the route before fill,
-# beside the released DEF and parasitics)
+# Two bad bases must stop the stage before any change: a recorded sum that differs in its
+# first digit (on the first line that is not a comment), and a database that is not the one
+# whose DEF was recorded (the route before fill, beside the released DEF and parasitics)
 eco-dspsf-base-fail-test: $(ECO_DSPSF_STAGE) $(ECO_DSPSF_SUMS) $(ECO_DSPSF_BASE) $(VE_BUILD)/11_eco.odb
 	@rm -rf $(ECO_DSPSF_FAULT)/base && mkdir -p $(ECO_DSPSF_FAULT)/base/sums $(ECO_DSPSF_FAULT)/base/database/final
-	@awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(ECO_DSPSF_SUMS) \
+	@awk '!done && !/^#/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } { print }' $(ECO_DSPSF_SUMS) \
 	  > $(ECO_DSPSF_FAULT)/base/sums/base.md5
 	@! cmp -s $(ECO_DSPSF_SUMS) $(ECO_DSPSF_FAULT)/base/sums/base.md5 || \
 	  { echo "$@: the sums were not changed"; exit 1; }

@@ -652,11 +652,12 @@ test. The check must then reach its verdict and fail.
 -----------
 
 The results are listed below. Time is the wall time of the make target, with
-two simulator threads on the netlists. The ECO's routed top came from an
-early run of the ECO stage (netlist MD5 ``e9c31037c90cbb623e17308ae5967936``),
-and the check must run again on the top that is released. Before it existed,
-the netlist target was run on the routed 1.2 top and on the patched top as
-synthesized, with the list and netlist given as make variables. The 1.2 top
+two simulator threads on the netlists. The ECO's routed top (netlist MD5
+``e9c31037c90cbb623e17308ae5967936``) is the one that release 1.3 ships:
+the release run R23 rebuilt it with the same sum and gave the same results
+in its steps. Before it existed, the netlist target was run on the routed
+1.2 top and on the patched top as synthesized, with the list and netlist
+given as make variables. The 1.2 top
 listed three unused spare flops with the register names, and the synthesized
 top listed its own three registers.
 

@@ -222,8 +222,9 @@ The findings are listed below.
      - The hand-off fix stays in a script that only the hand-off reads. The
        ECO stage stops when the top it opens does not match the recorded
        DEF sum.
-     - Recorded sums (run R21), the stage's sum check and its fail test
-       ``eco-dspsf-base-fail-test`` in the release run R23
+     - Recorded sums (run R21) and the stage's sum check in the release run
+       R23; its fail test ``eco-dspsf-base-fail-test`` failed in R23 on its
+       own bad input and passed once mended, in the same build
    * - T2
      - No recorded sum of the 1.2 base
      - R19 recorded no DEF sums, so a rebuild that differs in one wire would
@@ -261,7 +262,8 @@ The findings are listed below.
        no operation can be accepted before both registers have loaded.
      - Bench run ``test=sfcheck`` (continuations directly behind their
        restart, without link gaps) and the equivalence of the routed top
-       with the patched RTL, run R23
+       with the patched synthesis, and of that with the patched RTL, run
+       R23
    * - T6
      - The stream's ``sf`` register has no reset
      - A spare flop powers up unknown, and an unknown ``sf`` read while the
@@ -277,8 +279,8 @@ The findings are listed below.
        for 0x0C and other opcodes with bit 3 set and bits 1 and 0 clear.
      - low
      - Every such opcode is illegal already, so its outcome is unchanged.
-     - Equivalence of the routed top with the patched synthesis and RTL, run
-       R23
+     - Equivalence of the routed top with the patched synthesis, and of
+       that with the patched RTL, run R23
    * - T8
      - New paths through spare cells
      - The spares lie up to 33 um from the decode, and the head of the

@@ -72,7 +72,7 @@ vector_engine_eco_dspsf,exceptions,12
 vector_engine_eco_dspsf,hold_slack_ns,0.010694
 vector_engine_eco_dspsf,max_delays_ns,11.176
 vector_engine_eco_dspsf,period_ns,1.176
-vector_engine_eco_dspsf,power_mw,9.2767
+vector_engine_eco_dspsf,power_mw,125.225
 vector_engine_eco_dspsf,setup_slack_ns,0.057634
 vector_engine_eco_dspsf,synth_cells,35637
 vector_engine_eco_dspsf,timed_endpoints,62796

@@ -193,3 +193,43 @@ named in the first column.
      - 0
      - 0
      - -
+   * - r21_base_sums_1_2.rst
+     - 184c71a
+     - both 1.2 levels rebuilt twice from clean checkouts to GDS, sums equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,278 and 6,595 cells
+   * - r22_spare_eco.rst
+     - 1baf5af
+     - 1.3 change drawn from spares on the routed 1.2 top, working build;
+       frozen table first failed on M1 (V1 via landings)
+     - +43.3 top, layout tool's timer; +57.6 sign-off
+     - 0
+     - +10.9 top; +10.7 sign-off
+     - -
+     - 0
+     - 6,595 cells (top, unchanged)
+   * - r23_release_1_3.rst
+     - d415880
+     - 1.2 levels signed off, release bars, clean checkout; 1.3 change 30
+       checks passed, record failed on a power figure recorded in a
+       working build; a fail test's input and the direct RTL proof failed
+     - +1.9 partition, +144.2 1.2 top, +57.6 1.3 top (flat +22.1)
+     - 0
+     - +10.2 partition, +10.2 1.2 top, +10.7 1.3 top (flat +10.9)
+     - 0 partition, top 554 edges over adjusted capacity, free tracks
+     - 0
+     - 4,278 and 6,595 cells
+   * - r24_handoff_1_3.rst
+     - e844a0b
+     - hand-off views of 1.2 and 1.3 on the R23 layouts, with the views'
+       output arcs held to the flat top
+     - +22.1 (flat), views within 3 ps (partition's up to +1.1)
+     - 0
+     - +10.4 (1.2) and +10.9 (1.3) flat, views within 3 ps
+     - 0
+     - 0
+     - -

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 R24: Hand-off views of release 1.3, and their accuracy
-=====================================================
+======================================================
 
 ``make eco-dspsf-handoff``, ``make eco-dspsf-handoff-compare`` and
 ``make eco-dspsf-handoff-fail-tests`` built and compared the 1.3 views, and

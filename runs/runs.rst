@@ -233,3 +233,13 @@ named in the first column.
      - 0
      - 0
      - -
+   * - r25_eco_release_bars.rst
+     - e62ae02
+     - 1.3 configuration whole again with the release bars on the R23
+       layouts, power figure recorded again: SIGNOFF PASS
+     - +57.6 1.3 top
+     - 0
+     - +10.7 1.3 top
+     - -
+     - 0
+     - 6,595 cells (top)

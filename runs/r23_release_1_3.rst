@@ -36,12 +36,14 @@ The recorded power of the 1.3 configuration was wrong, not the design. It
 came from the ``--record`` run of R22 in the working build, where the
 partition had no whole sign-off run of its own, so sign-off counted the
 top's cells alone (9.28 mW). In the release run it counted each partition
-by its own run, as for the 1.2 top (125.22 mW against 125.22 mW for 1.2).
+by its own run, as for the 1.2 top, and read the 1.2 top's 125.22 mW.
 Every other recorded figure agreed, frozen, goals, levels, drc, lvs, slack
 and the rest passed, and the goals held: no cell added, removed, resized or
 moved, 56 nets rerouted. After the release run the power figure was
 recorded again in the release build (``signoff run --only power --record``),
-and runs/signoff.csv holds that figure.
+and runs/signoff.csv holds that figure. The configuration's whole run with
+the release bars then passed on the same layouts (run R25,
+r25_eco_release_bars.rst).
 
 Three steps failed, so the run ended with ``SIGNOFF STEPS FAILED:
 eco-dspsf-base-fail-test eco-dspsf-rtl-equivalence
@@ -144,7 +146,7 @@ from pin to register: ``hold6289`` on the input net and ``hold6292`` on the
 select output, placed by the repair after the clock tree, and ``hold9261``
 at the register, placed by the post-route repair, which also resized
 ``hold6289`` from BUFx2 to BUFx4 (26.9 to 39.7 ps). The record of R19 named
-two buffers of about 73 ps; it counted two of the three.
+two buffers of about 73 ps, two of the three.
 
 .. table:: The path by stage (the layout tool's timer, then sign-off)
 
@@ -178,8 +180,8 @@ the plan's cell budget, 211 of them in the exchange-input cones, and
 broadcast input and limits the partition next (+11.0 ps).
 
 The hand-off views of both releases are run R24
-(r24_handoff_1_3.rst), and the CI run of the release's head is given in the
-README.
+(r24_handoff_1_3.rst). The README gives the CI run, from a clean clone of
+88193c1.
 
 Not checked
 ===========

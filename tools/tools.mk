@@ -125,40 +125,6 @@ define equivalence
 	@touch $@
 endef
 
-# Equivalence of a layout netlist with a synthesized one: top, file list, golden netlist,
-# candidate netlist, synthesis stages, then black boxes, clocks beyond clk and resets (active
-# low). Registers are free, so that a register built from a spare flop meets the one that
-# synthesis named; both sides start from the reset.
-define netlist_equivalence
-	@rm -rf $(dir $@) && mkdir -p $(dir $@)inputs
-	@$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -f $(2) \
-	  $(foreach box,$(6),--blackbox $(box)) -o $(dir $@)reference.v > $(dir $@)reference.log 2>&1
-	@cp $(dir $@)reference.v.boxes $(dir $@)inputs/boxes.v
-	@$(call without_scan_out,$(3),$(dir $@)inputs/golden.v)
-	@$(call without_scan_out,$(4),$(dir $@)inputs/netlist.v)
-	@hints=$$(realpath $(5)); cd $$(realpath $(dir $@)) && { \
-	  echo "input_paths:"; \
-	  echo "  - ['inputs/golden.v', 'inputs/boxes.v']"; \
-	  echo "  - ['inputs/netlist.v', 'inputs/boxes.v']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(LIBERTY_LIST)]"; \
-	  echo "mode: replace"; \
-	  echo "coarse_cells: false"; \
-	  echo "clock: ['clk'$(foreach clock,$(7),$(comma) '$(clock)')]"; \
-	  $(if $(7),echo "control_rule: off";) \
-	  $(if $(8),echo "reset: {$(subst |,$(space),$(subst $(space),$(comma)$(space),$(foreach reset,$(8),$(reset):|0)))}"; echo "reset_cycles: 4";) \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_IGNORED_CELLS)))]"; \
-	  echo "hints: ['$$hints']"; \
-	  echo "budget_wall_s: 1200"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: report.json"; \
-	} > job.yaml && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
-	@tail -3 $(dir $@)equivalence.log
-	@touch $@
-endef
-
 # True where the job in a folder ended in a difference, not in a refusal or no answer
 equivalence_differs = grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)equivalence.log
 
@@ -217,10 +183,3 @@ define reset_xcheck
 	@grep '^XCHECK' $(dir $@)reset_xcheck.log
 	@touch $@
 endef
-
-# Netlist run: file list, log. Cells run without their timing, as in the scan simulation,
-# and a run past an hour fails.
-XCHECK_THREADS := 2
-
-reset_xcheck_gates = timeout 3600 $(SIM) sim -f $(1) --top reset_xcheck_tb --seed 1 -nospecify \
-  --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) > $(2) 2>&1

@@ -207,7 +207,6 @@ include reports.mk
 include proofs.mk
 include equivalence.mk
 include tests.mk
-include eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -265,15 +264,14 @@ SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-te
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
-                 vlen-mutants lane_pair-rtl-equivalence lane_pair-rtl-equivalence-fail-test \
-                 top-rtl-equivalence top-rtl-equivalence-fail-test \
-                 $(ECO_DSPSF_SIGNOFF_STEPS)
+                 vlen-mutants dspsf-mutants dspsf-mutants-fail-test cases-check cases-check-fail-test \
+                 lane_pair-rtl-equivalence lane_pair-rtl-equivalence-fail-test \
+                 top-rtl-equivalence top-rtl-equivalence-fail-test
 
 # Layouts, views and sources that every later step reads are made first. The whole sign-off
 # runs then go one after another, and the own checks run beside them at fewer threads.
-SIGNOFF_BUILDS        := lane_pair-final lane_pair-views lane_pair-ir-drop vector_engine-final \
-                         eco-dspsf-source eco-dspsf-synth eco-dspsf-final
-SIGNOFF_RUNS          := signoff-lane_pair signoff-vector_engine signoff-vector_engine_eco_dspsf
+SIGNOFF_BUILDS        := lane_pair-final lane_pair-views lane_pair-ir-drop vector_engine-final
+SIGNOFF_RUNS          := signoff-lane_pair signoff-vector_engine
 SIGNOFF_CHECKS        := $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS))
 SIGNOFF_CHECK_THREADS := 6
 

@@ -24,7 +24,7 @@ CI_PARTITION_CORES := 3
 CI_LAYOUT_CORES    := 4
 
 CI_SOURCE_LANE    := ci-design-vector_engine
-CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants eco-dspsf-mutants ci-equivalence-lane_pair \
+CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants dspsf-mutants cases-check ci-equivalence-lane_pair \
                      ci-early-lane_pair floorplan-rules-lane_pair floorplan-rules-test
 CI_LAYOUT_LANE    := ci-layout-lane_pair ci-layout-vector_engine ci-early-vector_engine \
                      floorplan-rules-vector_engine
@@ -42,7 +42,7 @@ CI_NEEDS_floorplan-rules-vector_engine := ci-layout-vector_engine
 
 # Simulations at once
 CI_VARS_vlen-mutants := VLEN_MUTANT_JOBS=$(CI_PARTITION_CORES)
-CI_VARS_eco-dspsf-mutants := ECO_DSPSF_MUTANT_JOBS=$(CI_PARTITION_CORES)
+CI_VARS_dspsf-mutants := DSPSF_MUTANT_JOBS=$(CI_PARTITION_CORES)
 
 # Each step gets its lane's cores and waits for the step before it and for what it needs
 define ci_lane

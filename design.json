@@ -67,10 +67,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic,despread,vlenrange",
+      "+test=basic,despread,vlenrange,sfcheck",
       "+test=basic +seed=2 +stall=70",
-      "+test=basic +seed=6 +stall=0",
-      "+test=despread,vlenrange +seed=3 +stall=60",
+      "+test=basic,sfcheck +seed=6 +stall=0",
+      "+test=despread,vlenrange,sfcheck +seed=3 +stall=60",
       "+test=k7",
       "+test=k9",
       "+test=cfgswitch",

@@ -48,12 +48,19 @@ class Case:
         self.config = []
         self.switch = []
         self.marks = []
+        self.events = {}
+        self.next_va = None
 
     def op(self, opcode, **values):
         self.operations.append(vm.encode_op(opcode, **values))
 
     def mark(self):
         self.marks.append(len(self.operations))
+
+    # An action on the engine after the last operation so far: a ring write
+    # as (address, data), or a function of the engine
+    def after(self, action):
+        self.events.setdefault(len(self.operations) - 1, []).append(action)
 
     def configure(self, address, data, switch=False):
         (self.switch if switch else self.config).append((address, data))
@@ -82,11 +89,36 @@ class Case:
         self.op(vm.OP_VITERBI, k9=int(k9), rate13=int(rate13), vlen=length, vd=vd, va=vd + 1,
                 vb=vd + 2, length=64, acc=0, shift=9, clear=1, conj=1)
 
+    # Fields that DESPREAD ignores are filled, bits 45 to 75 included, and a
+    # continuation carries its own vd and shift, which it must not use
+    def despread(self, va, sf, length, clear, vd=None, shift=None):
+        rng = self.random
+        word = vm.encode_op(vm.OP_DESPREAD, va=va, sf=sf, length=length, clear=int(clear),
+                            vd=rng.randrange(vm.VREGS) if vd is None else vd,
+                            shift=rng.randrange(64) if shift is None else shift,
+                            vb=rng.randrange(vm.VREGS), acc=rng.randrange(4), conj=rng.getrandbits(1))
+        self.operations.append(word | rng.getrandbits(31) << 45)
+
+    def legal_despread(self, va, sf, length, clear, vd=None, shift=None):
+        self.despread(va, sf, length, clear, vd, shift)
+        self.next_va = va + length
+
+    # A continuation that must be rejected, reading loaded registers for long
+    # enough to close a symbol if it ran. It never starts at the register that
+    # the stream reads next, whose chips would give the same results.
+    def rejected_despread(self, sf, sources=48):
+        rng = self.random
+        length = rng.randrange(sources // 3, sources // 2 + 1)
+        va = rng.choice([va for va in range(sources - length) if va != self.next_va])
+        self.despread(va, sf, length, clear=False)
+
     def expected(self):
         engine = vm.VectorEngine(self.correlators)
         for address, data in self.config:
             engine.ring_write(address, data)
-        switches = {self.marks[1]: self.switch} if self.switch else None
+        switches = {index: list(actions) for index, actions in self.events.items()}
+        if self.switch:
+            switches.setdefault(self.marks[1], []).extend(self.switch)
         return engine.run(self.operations, self.samples, switches)
 
     def cycles(self):
@@ -550,6 +582,136 @@ def build_vlenrange(case):
     case.store(16, size)
 
 
+# Register steps of one symbol for each sf code
+def symbol_steps(sf):
+    return vm.SPREADING_FACTORS[sf] // 32
+
+
+def despread_setup(case):
+    rng = case.random
+    codes = random_codes(rng, case.correlators)
+    x_init = rng.getrandbits(18) | 1
+    y_init = rng.getrandbits(18)
+    configure_codes(case, codes, x_init, y_init)
+    return codes, x_init, y_init
+
+
+def chip_data(case, codes, x_init, y_init, registers):
+    chips = spread_chips(case.random, codes, x_init, y_init, registers * 32, 256, 5, 6)
+    return chip_registers(chips)
+
+
+def build_sfcheck(case):
+    size = case.correlators
+    codes, x_init, y_init = despread_setup(case)
+    case.load(0, chip_data(case, codes, x_init, y_init, 48))
+    case.mark()
+
+    # No restart since the core reset
+    for sf in (0, 3, 1, 2):
+        case.rejected_despread(sf)
+
+    # Continuations right behind their restart and behind rejected ones, which
+    # differ from the stream in bit 0, in bit 1 and in both bits
+    case.legal_despread(va=0, vd=64, shift=3, clear=True, sf=1, length=3)
+    case.legal_despread(va=3, clear=False, sf=1, length=2)
+    for sf in (0, 3, 2):
+        case.rejected_despread(sf)
+    case.legal_despread(va=5, clear=False, sf=1, length=5)
+    case.store(64, size)
+    case.legal_despread(va=10, clear=False, sf=1, length=6)
+    case.store(64 + size, size)
+
+    # Right behind a restart of another sf, for every open sf and every other sf
+    previous = 1
+    destination = 64 + 2 * size
+    for sf in (0, 3, 2):
+        case.legal_despread(va=16, vd=destination, shift=2, clear=True, sf=sf, length=1)
+        case.rejected_despread(previous)
+        for other in range(4):
+            if other not in (sf, previous):
+                case.rejected_despread(other)
+        case.legal_despread(va=17, clear=False, sf=sf, length=symbol_steps(sf) - 1)
+        case.store(destination, size)
+        previous = sf
+        destination += size
+
+    # A restart right behind a restart
+    case.legal_despread(va=0, vd=destination, shift=1, clear=True, sf=1, length=1)
+    case.legal_despread(va=1, vd=destination, shift=4, clear=True, sf=0, length=1)
+    case.rejected_despread(1)
+    case.legal_despread(va=2, clear=False, sf=0, length=3)
+    case.store(destination, size)
+
+    # Other operations inside a stream, and a partial symbol closed right
+    # behind a rejected continuation
+    case.legal_despread(va=4, vd=64, shift=2, clear=True, sf=2, length=2)
+    case.rejected_despread(3)
+    case.op(0x0C, vd=40, va=1, vb=2, length=64)
+    case.legal_despread(va=6, clear=False, sf=2, length=3)
+    case.rejected_despread(0)
+    case.op(vm.OP_CORRD, vd=118, shift=1)
+    case.store(118, size)
+
+    # Rejected continuations in an open stream, which the testbench sends at
+    # steps of one cycle across a CONTROL.clear_illegal write
+    case.legal_despread(va=0, vd=64, shift=3, clear=True, sf=2, length=1)
+    case.mark()
+    for index in range(20):
+        case.rejected_despread((1, 3, 0)[index % 3])
+    case.legal_despread(va=1, clear=False, sf=2, length=symbol_steps(2) - 1)
+    case.store(64, size)
+
+
+def build_sfreset(case):
+    size = case.correlators
+    codes, x_init, y_init = despread_setup(case)
+    case.load(0, chip_data(case, codes, x_init, y_init, 48))
+
+    # Ring reset in mid-stream. The continuation keeps the codes of its restart,
+    # and later restarts take the reset values.
+    case.legal_despread(va=0, vd=64, shift=2, clear=True, sf=1, length=3)
+    case.after(vm.VectorEngine.ring_reset)
+    case.mark()
+    case.legal_despread(va=3, clear=False, sf=1, length=2 * symbol_steps(1) - 3)
+    case.store(64, 2 * size)
+
+    # Memory test in mid-stream. Registers are undefined after it and are loaded
+    # again, while the sums and the stream go on.
+    case.legal_despread(va=16, vd=84, shift=3, clear=True, sf=2, length=5)
+    case.legal_despread(va=21, clear=False, sf=2, length=4)
+    case.after((vm.RR_CONTROL, 1))
+    case.mark()
+    case.rejected_despread(0)
+    case.load(0, chip_data(case, codes, x_init, y_init, 16))
+    case.next_va = 0
+    case.rejected_despread(3, sources=16)
+    case.legal_despread(va=0, clear=False, sf=2, length=symbol_steps(2) - 9)
+    case.store(84, size)
+
+    # Core reset in mid-stream, during a restart of sf 3
+    case.mark()
+    case.legal_despread(va=0, vd=96, shift=1, clear=True, sf=3, length=16)
+
+
+def build_sfafter(case):
+    size = case.correlators
+    codes, x_init, y_init = despread_setup(case)
+
+    # Continuations with the sf of the stream cut by the reset and with sf 0
+    case.rejected_despread(3)
+    case.rejected_despread(0)
+    case.load(0, chip_data(case, codes, x_init, y_init, 16))
+    for sf in (1, 2, 3):
+        case.rejected_despread(sf, sources=16)
+    case.legal_despread(va=0, vd=64, shift=2, clear=True, sf=0, length=2)
+    case.legal_despread(va=2, clear=False, sf=0, length=2 * symbol_steps(0) - 2)
+    case.store(64, 2 * size)
+
+    # The stream stays open with sf 3 for the reset that follows
+    case.legal_despread(va=8, vd=96, shift=1, clear=True, sf=3, length=3)
+
+
 def build_work_cmac(case, operations):
     rng = case.random
     case.load(0, [random_register(rng) for _ in range(vm.VREGS)])
@@ -636,6 +798,9 @@ CASES = {
     "hazards":     (122, build_hazards),
     "vitmix":      (123, build_vitmix),
     "vlenrange":   (124, build_vlenrange),
+    "sfcheck":     (125, build_sfcheck),
+    "sfreset":     (126, build_sfreset),
+    "sfafter":     (127, build_sfafter),
 }
 
 
@@ -651,21 +816,27 @@ def build(name, correlators):
 HEADER = "// Generated by model/gen_cases.py from the reference model. Do not edit by hand.\n"
 
 
-def hex_lines(values, digits):
-    return HEADER + "".join(f"{value:0{digits}x}\n" for value in [len(values), *values])
+def header_of(name):
+    return HEADER
+
+
+def hex_lines(values, digits, header=HEADER):
+    return header + "".join(f"{value:0{digits}x}\n" for value in [len(values), *values])
 
 
 def case_files(case):
+    header = header_of(case.name)
     config = [(address << 32) | data for address, data in case.config]
     files = {
-        "ops":  hex_lines(case.operations, OPS_DIGITS),
-        "smp":  hex_lines(case.samples, BEAT_DIGITS),
-        "res":  hex_lines(case.expected(), BEAT_DIGITS),
-        "cfg":  hex_lines(config, CONFIG_DIGITS),
-        "mark": hex_lines(case.marks, MARK_DIGITS),
+        "ops":  hex_lines(case.operations, OPS_DIGITS, header),
+        "smp":  hex_lines(case.samples, BEAT_DIGITS, header),
+        "res":  hex_lines(case.expected(), BEAT_DIGITS, header),
+        "cfg":  hex_lines(config, CONFIG_DIGITS, header),
+        "mark": hex_lines(case.marks, MARK_DIGITS, header),
     }
     if case.switch:
-        files["cfg2"] = hex_lines([(address << 32) | data for address, data in case.switch], CONFIG_DIGITS)
+        files["cfg2"] = hex_lines([(address << 32) | data for address, data in case.switch], CONFIG_DIGITS,
+                                  header)
     return files
 
 

@@ -526,6 +526,173 @@ class BlockLengthTest(unittest.TestCase):
             self.assertEqual(int(lines[0], 16), len(lines) - 1, kind)
 
 
+# ---- Despread stream check --------------------------------------------------
+
+def stream_state(engine):
+    stream = engine.stream
+    if stream is None:
+        return None
+    return (stream.scrambling.x, stream.scrambling.y, list(stream.codes), stream.base, stream.shift,
+            stream.spreading, stream.chip, stream.chips_in_symbol, stream.symbol)
+
+
+def full_state(engine):
+    return (list(engine.registers), [list(lane) for lane in engine.accumulators],
+            [[list(total) for total in lane] for lane in engine.sums], stream_state(engine))
+
+
+def despread(va, sf, length, clear, **fields):
+    return (vm.OP_DESPREAD, dict(va=va, sf=sf, length=length, clear=int(clear), **fields))
+
+
+# Index and open sf of every continuation in a case, with the stream closed at its start
+def continuations(case, events=()):
+    found = []
+    open_sf = None
+    for index, word in enumerate(case.operations):
+        operation = vm.Operation(word)
+        if operation.opcode == vm.OP_DESPREAD:
+            if operation.clear:
+                open_sf = operation.sf
+            else:
+                found.append((index, operation.sf, open_sf))
+    return found
+
+
+def with_sf(word, sf):
+    low, width = vm.FIELDS["sf"]
+    return word & ~(((1 << width) - 1) << low) | sf << low
+
+
+class StreamSpreadingTest(unittest.TestCase):
+    codes = ((0, 0), (0, 1), (1, 0), (0, 2))
+
+    def open_engine(self, sf):
+        engine = despread_engine(4, self.codes, 3, 40)
+        run_ops(engine, [despread(0, sf, 3, True, vd=100, shift=2)])
+        return engine
+
+    def test_other_sf_is_rejected(self):
+        for stream_sf in range(4):
+            for sf in range(4):
+                engine = self.open_engine(stream_sf)
+                state = full_state(engine)
+                results = run_ops(engine, [despread(3, sf, 36, False, vd=0, shift=9, acc=1, conj=1)])
+                self.assertEqual(results, [])
+                if sf == stream_sf:
+                    self.assertNotEqual(full_state(engine), state, (stream_sf, sf))
+                    self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0, (stream_sf, sf))
+                else:
+                    self.assertEqual(full_state(engine), state, (stream_sf, sf))
+                    self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8, (stream_sf, sf))
+
+    def test_no_stream_after_core_reset(self):
+        engine = despread_engine(4, self.codes, 3, 8)
+        for sf in range(4):
+            run_ops(engine, [despread(0, sf, 2, False)])
+            self.assertIsNone(engine.stream)
+            self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8)
+        engine = self.open_engine(1)
+        engine.core_reset()
+        engine.registers[0] = despread_engine(4, self.codes, 3, 1).registers[0]
+        run_ops(engine, [despread(0, 1, 1, False)])
+        self.assertIsNone(engine.stream)
+        self.assertEqual(engine.ring_read(vm.RR_STATUS) & 0x8, 0x8)
+
+    def test_rejected_continuation_leaves_stream(self):
+        single = despread_engine(4, self.codes, 5, 16)
+        run_ops(single, [despread(0, 1, 16, True, vd=64)])
+        split = despread_engine(4, self.codes, 5, 16)
+        run_ops(split, [despread(0, 1, 3, True, vd=64), despread(3, 0, 13, False, vd=80), despread(3, 3, 13, False),
+                        despread(3, 2, 1, False), despread(3, 1, 13, False, vd=90)])
+        self.assertEqual(DespreadTest.results(self, single, 64, 8), DespreadTest.results(self, split, 64, 8))
+        self.assertEqual(split.ring_read(vm.RR_STATUS) & 0x8, 0x8)
+
+    def test_stream_kept_by_memory_test_and_ring_reset(self):
+        single = despread_engine(4, self.codes, 5, 16)
+        run_ops(single, [despread(0, 1, 16, True, vd=64)])
+        registers = list(single.registers[:16])
+        for action in ("bist", "ring_reset"):
+            split = despread_engine(4, self.codes, 5, 16)
+            run_ops(split, [despread(0, 1, 5, True, vd=64)])
+            if action == "bist":
+                split.ring_write(vm.RR_CONTROL, 1)
+                self.assertIsNone(split.registers[5])
+                split.registers[:16] = registers
+            else:
+                split.ring_reset()
+                self.assertEqual(split.ring.codes, [0] * 4)
+            run_ops(split, [despread(5, 1, 11, False)])
+            self.assertEqual(DespreadTest.results(self, single, 64, 8), DespreadTest.results(self, split, 64, 8),
+                             action)
+            self.assertEqual(split.ring_read(vm.RR_STATUS) & 0x8, 0, action)
+
+    def test_sf_cases(self):
+        for name in ("sfcheck", "sfreset", "sfafter"):
+            case = gen_cases.build(name, 9)
+            expected = case.expected()
+            found = continuations(case)
+            rejected = {index for index, sf, open_sf in found if sf != open_sf}
+
+            # Each rejected op and illegal opcode removed, or each rejected op
+            # run as a continuation of its stream, which must show in the results
+            # or read an undefined register
+            rejected |= {index for index, word in enumerate(case.operations)
+                         if vm.Operation(word).opcode > vm.OP_FENCE}
+            legal = [word for index, word in enumerate(case.operations) if index not in rejected]
+            shift = {index: sum(1 for other in rejected if other <= index) for index in case.events}
+            events = {index - shift[index]: actions for index, actions in case.events.items()}
+            engine = vm.VectorEngine(9)
+            for address, data in case.config:
+                engine.ring_write(address, data)
+            self.assertEqual(engine.run(legal, case.samples, events), expected, name)
+            self.assertFalse(engine.illegal_op, name)
+            for index, sf, open_sf in found:
+                if sf != open_sf and open_sf is not None:
+                    case.operations[index] = with_sf(case.operations[index], open_sf)
+                    try:
+                        self.assertNotEqual(case.expected(), expected, (name, index))
+                    except vm.UndefinedRegister:
+                        pass
+                    case.operations[index] = with_sf(case.operations[index], sf)
+
+            files = gen_cases.case_files(case)
+            for kind, text in files.items():
+                header, *lines = text.splitlines()
+                self.assertEqual(header + "\n", gen_cases.HEADER, kind)
+                self.assertEqual(int(lines[0], 16), len(lines) - 1, kind)
+
+        # sfcheck: every other sf right behind a restart of each sf, and a
+        # continuation before any restart for each sf
+        case = gen_cases.build("sfcheck", 9)
+        operations = [vm.Operation(word) for word in case.operations]
+        behind = set()
+        for first, second in zip(operations, operations[1:]):
+            if first.opcode == vm.OP_DESPREAD and first.clear and second.opcode == vm.OP_DESPREAD \
+               and not second.clear:
+                behind.add((first.sf, second.sf))
+        self.assertTrue({(sf, other) for sf in range(4) for other in range(4) if other != sf} <= behind | {
+            (open_sf, sf) for _, sf, open_sf in continuations(case)})
+        self.assertEqual({sf for _, sf, open_sf in continuations(case) if open_sf is None}, {0, 1, 2, 3})
+        self.assertEqual(len(case.marks), 2)
+        sweep = [index for index, sf, open_sf in continuations(case) if index >= case.marks[1] and sf != open_sf]
+        self.assertEqual(sweep, list(range(case.marks[1], case.marks[1] + 20)))
+
+        # sfreset: a continuation after the ring reset, a rejected one after the
+        # memory test, and a restart of sf 3 at the core reset
+        case = gen_cases.build("sfreset", 9)
+        ring_point, bist_point, core_point = case.marks
+        after_ring = vm.Operation(case.operations[ring_point])
+        after_test = vm.Operation(case.operations[bist_point])
+        cut = vm.Operation(case.operations[core_point])
+        self.assertEqual((after_ring.opcode, after_ring.clear), (vm.OP_DESPREAD, 0))
+        self.assertEqual((after_test.opcode, after_test.clear), (vm.OP_DESPREAD, 0))
+        self.assertEqual((cut.opcode, cut.clear, cut.sf, core_point), (vm.OP_DESPREAD, 1, 3, len(case.operations) - 1))
+        self.assertEqual(set(case.events), {ring_point - 1, bist_point - 1})
+        first = vm.Operation(gen_cases.build("sfafter", 9).operations[0])
+        self.assertEqual((first.opcode, first.clear, first.sf), (vm.OP_DESPREAD, 0, 3))
+
+
 # ---- Generator --------------------------------------------------------------
 
 class GeneratorTest(unittest.TestCase):

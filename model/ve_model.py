@@ -557,6 +557,11 @@ class VectorEngine:
         self.illegal_op = False
         self.written = set()
 
+    # A ring reset alone returns the ring registers to their reset values,
+    # and the core, its despread stream included, keeps its state
+    def ring_reset(self):
+        self.ring.reset()
+
     # ring access
     def ring_write(self, address, data):
         if address == RR_CONTROL:
@@ -637,8 +642,11 @@ class VectorEngine:
         results = []
         for index, word in enumerate(words):
             results.extend(self.execute(word, samples))
-            for address, data in (switches or {}).get(index, ()):
-                self.ring_write(address, data)
+            for action in (switches or {}).get(index, ()):
+                if callable(action):
+                    action(self)
+                else:
+                    self.ring_write(*action)
         leftover = list(samples)
         if leftover:
             raise ValueError(f"{len(leftover)} sample beats left unused")
@@ -712,15 +720,19 @@ class VectorEngine:
 
     # despreading
     def _despread(self, operation, samples):
+        spreading = SPREADING_FACTORS[operation.sf]
         if operation.clear:
             codes = [decode_code(value) for value in self.ring.codes]
             scrambling = ScramblingCode(self.ring.scrambling_x, self.ring.scrambling_y)
-            self.stream = DespreadStream(scrambling, codes, operation.vd, operation.shift)
+            self.stream = DespreadStream(scrambling, codes, operation.vd, operation.shift, spreading)
             self.sums = _zero_sums(self.correlators)
-        elif self.stream is None:
-            raise ValueError("DESPREAD with clear=0 has no stream to continue")
+
+        # A continuation with no open stream, or with another sf than its
+        # stream, is rejected like an illegal opcode and changes nothing
+        elif self.stream is None or spreading != self.stream.spreading:
+            self.illegal_op = True
+            return None
         stream = self.stream
-        stream.spreading = SPREADING_FACTORS[operation.sf]
         for step in range(operation.length):
             self._despread_register(stream, self.read(operation.va + step))
             stream.chip += 32

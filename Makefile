@@ -207,6 +207,7 @@ include reports.mk
 include proofs.mk
 include equivalence.mk
 include tests.mk
+include ties.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -241,6 +242,42 @@ reset-xcheck-fail-test: tests/faults/xcheck_level_unreset.patch tb/reset_xcheck_
 $(XCHECK_FAULT)/check/passed:
 	$(call reset_xcheck,$(XCHECK_FILES))
 
+# The DESPREAD stream check's registers: after each reset the open flag must be known, and
+# a continuation sent with no restart since reset must raise illegal_op with every output known
+XCHECK_STREAM           := $(BUILD)/xcheck_stream
+XCHECK_STREAM_SCRIPT    := tests/xcheck/spare_xcheck.py
+XCHECK_STREAM_REGISTERS := u_sequencer.open_valid_q:reset u_sequencer.open_sf_q[0]:none u_sequencer.open_sf_q[1]:none
+
+# Folder of the sources, then the check's folder
+define reset_xcheck_stream
+	@rm -rf $(2) && mkdir -p $(2)
+	python3 $(XCHECK_STREAM_SCRIPT) rtl --rtl $(1) --out $(2) \
+	  $(foreach register,$(XCHECK_STREAM_REGISTERS),--register '$(register)')
+	$(call reset_xcheck,$(2)files.f)
+endef
+
+$(XCHECK_STREAM)/rtl/passed: $(RTL) $(XCHECK_STREAM_SCRIPT) tb/reset_xcheck_tb.sv tb/reset_xcheck_tb.f
+	$(call reset_xcheck_stream,rtl,$(dir $@))
+
+.PHONY: reset-xcheck-stream reset-xcheck-stream-fail-test
+reset-xcheck-stream: $(XCHECK_STREAM)/rtl/passed
+
+# The check must fail on a copy whose open flag has no reset
+reset-xcheck-stream-fail-test: tests/faults/xcheck_open_unreset.patch $(XCHECK_STREAM_SCRIPT)
+	@rm -rf $(XCHECK_STREAM)/fault && mkdir -p $(XCHECK_STREAM)/fault
+	@cp -r rtl $(XCHECK_STREAM)/fault/
+	@patch -s -d $(XCHECK_STREAM)/fault -p1 < tests/faults/xcheck_open_unreset.patch
+	@if $(MAKE) -s --no-print-directory $(XCHECK_STREAM)/fault/check/passed > $(XCHECK_STREAM)/fault/make.log 2>&1; then \
+	  echo "reset-xcheck-stream-fail-test: the check passed on a copy without the open flag's reset"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL' $(XCHECK_STREAM)/fault/make.log; then \
+	  tail -20 $(XCHECK_STREAM)/fault/make.log; echo "reset-xcheck-stream-fail-test: the check did not reach its verdict"; exit 1; \
+	else \
+	  grep -m3 '^XCHECK' $(XCHECK_STREAM)/fault/make.log; echo "reset-xcheck-stream-fail-test: failed as it should"; \
+	fi
+
+$(XCHECK_STREAM)/fault/check/passed:
+	$(call reset_xcheck_stream,$(XCHECK_STREAM)/fault/rtl,$(dir $@))
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -260,7 +297,8 @@ signoff-vector_engine: vector_engine-final
 
 # Every level rebuilt, every whole run and every own check; each step runs after a failure too
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
-                 scan-simulation reset-xcheck reset-xcheck-fail-test \
+                 scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
+                 part-id-ties part-id-ties-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \

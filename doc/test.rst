@@ -599,7 +599,7 @@ unknown in the 2,000 cycles after the power-on reset or the 500 cycles after
 the core reset, each counted from 400 cycles after the reset ends, when a link
 is open during the core reset, or when ``op_ready`` has not risen.
 
-Release 1.3 adds two parts to the check, which its own runs enable. They are
+Release 1.3 added two parts to the check, which the stream runs enable. They are
 listed below.
 
 =====================  ==================================================================
@@ -618,35 +618,27 @@ Continuation           After the power-on check one DESPREAD with ``clear`` at 0
                        are checked in every cycle from the first read to the last.
 =====================  ==================================================================
 
-The runs are listed below. The netlist runs take the routed ``lane_pair``
-netlist in all eight places, the macro models of the testbench and the kit's
-cell models without timing, as the scan simulation does.
+The runs at the head are listed below. Both read the RTL as it stands, whose
+sequencer holds the stream check since release 1.4.
 
-=======================================  ==========================================  =====================================
-Target                                   Design                                      Probes
-=======================================  ==========================================  =====================================
-``reset-xcheck``                         1.2 RTL, no continuation                    none
-``eco-dspsf-reset-xcheck-rtl``           RTL with ``eco/dspsf/rtl.patch``            ``u_sequencer.open_valid_q``,
-                                                                                     ``open_sf_q[0]`` and ``[1]``
-``eco-dspsf-reset-xcheck``               routed top of the ECO                       ``QN`` of every used spare flop
-``eco-dspsf-reset-xcheck-fail-test``     copy of that top without the open flag's    as above
-                                         reset gating
-=======================================  ==========================================  =====================================
+=====================================  ==========================================  =====================================
+Target                                 Design                                      Probes
+=====================================  ==========================================  =====================================
+``reset-xcheck``                       RTL, no continuation                        none
+``reset-xcheck-stream``                RTL, with the continuation                  ``u_sequencer.open_valid_q``,
+                                                                                   ``open_sf_q[0]`` and ``[1]``
+``reset-xcheck-stream-fail-test``      RTL without the open flag's reset           as above
+=====================================  ==========================================  =====================================
 
-The used spare flops are the ``cell`` records of
-``reports/spare_pins.txt`` whose master is ``DFFHQNx1``. The function words
-of each must name exactly one register of the change (``open_valid_q`` or
-``open_sf_q``), which sets whether the flop must be known after reset. A list
-without a used flop, or a flop that names no register, fails the check. The
-registers and their reset are set in ``eco_xcheck.mk``.
+The fail test applies ``tests/faults/xcheck_open_unreset.patch``. On the
+RTL of release 1.4 the stream run passed with 2,673 samples, ``illegal_op``
+set by the continuation (STATUS 0x38) and ``open_valid_q`` at 0 after every
+reset, and the fail test failed as it should, with ``open_valid_q`` unknown
+after the power-on reset and ``illegal_op`` not raised.
 
-The fail test builds its copy with ``tests/xcheck/spare_xcheck.py``. For each
-used flop whose register has a reset, the script follows the ``D`` pin through
-buffers and inverters to the first gate. It finds the one input of that gate
-that ``u_core_reset_sync.sync_q`` drives through buffers and inverters and
-ties it to the level at which it no longer decides the output (0 on the
-``B`` input of an AOI21). A gate without exactly one such input stops the
-test. The check must then reach its verdict and fail.
+Release 1.3 ran the same parts on its routed top, whose change was made
+from spare flops. Those runs are listed in section 6.2 with their results,
+and their targets stand at the release's commit.
 
 6.2 Results
 -----------

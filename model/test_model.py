@@ -370,6 +370,42 @@ class DespreadTest(unittest.TestCase):
         self.assertEqual(self.results(engine, 80, 2), [[(12, 0)] * 16, [(0, -12)] * 16])
         self.assertEqual(engine.stream.symbol, 1)
 
+    # Random samples and codes of several mask bits, so that every result
+    # depends on the chip index at which its chips were taken
+    def test_continuation_after_corrd_keeps_chip_index(self):
+        rng = random.Random(7)
+        codes = [(0, 0), (0x1FF, 1), (0x021, 2), (0x110, 3)]
+        chips = [(rng.randrange(-128, 128), rng.randrange(-128, 128)) for _ in range(24 * 32)]
+        registers = gen_cases.chip_registers(chips)
+
+        def engine_with_samples():
+            engine = vm.VectorEngine(4)
+            for index, (mask, rotation) in enumerate(codes):
+                engine.ring_write(vm.RR_CODE_BASE + index, (rotation << 9) | mask)
+            engine.registers[:24] = registers
+            return engine
+
+        single = engine_with_samples()
+        run_ops(single, [despread(0, 1, 24, True, vd=64)])
+        split = engine_with_samples()
+        run_ops(split, [despread(0, 1, 11, True, vd=64),
+                        (vm.OP_CORRD, {"vd": 100, "shift": 0}),
+                        despread(11, 1, 2, False, vd=0, shift=9),
+                        (vm.OP_STORE, {"va": 100, "length": 4}),
+                        despread(13, 1, 11, False, vd=0, shift=9)])
+
+        # Symbols 0 and 2 are untouched, and symbol 1 is split at the CORRD
+        self.assertEqual(split.registers[64:68], single.registers[64:68])
+        self.assertEqual(split.registers[72:76], single.registers[72:76])
+        for index in range(4):
+            before = self.results(split, 100 + index, 1)[0]
+            after = self.results(split, 68 + index, 1)[0]
+            whole = self.results(single, 68 + index, 1)[0]
+            self.assertNotIn((0, 0), before)
+            self.assertEqual([(first[0] + second[0], first[1] + second[1])
+                              for first, second in zip(before, after)], whole, index)
+        self.assertEqual((split.stream.chip, split.stream.symbol), (24 * 32, 3))
+
 
 # ---- Engine -----------------------------------------------------------------
 
@@ -533,7 +569,7 @@ def stream_state(engine):
     if stream is None:
         return None
     return (stream.scrambling.x, stream.scrambling.y, list(stream.codes), stream.base, stream.shift,
-            stream.spreading, stream.chip, stream.chips_in_symbol, stream.symbol)
+            stream.spreading, stream.chip, stream.symbol)
 
 
 def full_state(engine):

@@ -533,7 +533,6 @@ class DespreadStream:
     shift: int
     spreading: int = 128
     chip: int = 0
-    chips_in_symbol: int = 0
     symbol: int = 0
 
 
@@ -736,11 +735,9 @@ class VectorEngine:
         for step in range(operation.length):
             self._despread_register(stream, self.read(operation.va + step))
             stream.chip += 32
-            stream.chips_in_symbol += 32
-            if stream.chips_in_symbol >= stream.spreading:
+            if stream.chip % stream.spreading == 0:
                 self._close_symbol(stream.base + stream.symbol * self.correlators, stream.shift)
                 stream.symbol += 1
-                stream.chips_in_symbol = 0
 
     def _despread_register(self, stream, register):
         chips = stream.scrambling.take(32)
@@ -769,10 +766,10 @@ class VectorEngine:
             self.write(base + correlator, register)
         self.sums = _zero_sums(self.correlators)
 
+    # A CORRD leaves the chip index and symbol count alone, so the next
+    # symbol still ends a whole number of symbols after the restart
     def _corrd(self, operation, samples):
         self._close_symbol(operation.vd, operation.shift)
-        if self.stream is not None:
-            self.stream.chips_in_symbol = 0
 
     # decoding
     def _viterbi(self, operation, samples):

@@ -515,6 +515,12 @@ order may be seen and both are correct.
 | DESPREAD, then CORRD               | CORRD closes a symbol holding all earlier  |
 |                                    | chips.                                     |
 +------------------------------------+--------------------------------------------+
+| CORRD inside a DESPREAD stream,    | The continuation goes on at the chip index |
+| then a continuation                | after the CORRD. The symbol still ends a   |
+|                                    | multiple of SF chips after the restart and |
+|                                    | keeps its number for its registers, but it |
+|                                    | holds only the chips after the CORRD.      |
++------------------------------------+--------------------------------------------+
 | DESPREAD whose destinations        | The results of that DESPREAD are           |
 | overlap its own sources            | undefined.                                 |
 +------------------------------------+--------------------------------------------+

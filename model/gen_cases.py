@@ -414,6 +414,25 @@ def build_despread(case):
     case.store(72, 2 * size)
     case.store(100, size)
 
+    # Continuations after a CORRD end their symbol where the stream without
+    # the CORRD would, with a store between them
+    case.op(vm.OP_DESPREAD, va=0, vd=64, shift=2, clear=1, sf=spreading[256], length=11)
+    case.op(vm.OP_CORRD, vd=96, shift=1)
+    case.op(vm.OP_DESPREAD, va=11, vd=8, shift=7, clear=0, sf=spreading[256], length=2)
+    case.store(96, size)
+    case.op(vm.OP_DESPREAD, va=13, vd=30, shift=0, clear=0, sf=spreading[256], length=6)
+    case.op(vm.OP_CORRD, vd=110, shift=2)
+    case.store(64, 2 * size)
+    case.store(110, size)
+
+    # A one-step continuation that closes the symbol right behind the CORRD's drain
+    case.op(vm.OP_DESPREAD, va=0, vd=48, shift=3, clear=1, sf=spreading[128], length=3)
+    case.op(vm.OP_CORRD, vd=80, shift=0)
+    case.op(vm.OP_DESPREAD, va=3, vd=20, shift=5, clear=0, sf=spreading[128], length=1)
+    case.op(vm.OP_DESPREAD, va=4, vd=40, shift=1, clear=0, sf=spreading[128], length=4)
+    case.store(48, 2 * size)
+    case.store(80, size)
+
     case.op(vm.OP_DESPREAD, va=0, vd=120, shift=4, clear=1, sf=spreading[512], length=32)
     case.op(vm.OP_DESPREAD, va=16, vd=48, shift=5, clear=1, sf=spreading[1024], length=32)
     case.store(120, 2 * size)

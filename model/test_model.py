@@ -406,6 +406,26 @@ class DespreadTest(unittest.TestCase):
                               for first, second in zip(before, after)], whole, index)
         self.assertEqual((split.stream.chip, split.stream.symbol), (24 * 32, 3))
 
+    # The despread case must close a symbol fewer than SF chips after a CORRD
+    # inside it, where a CORRD that restarted the symbol would give other results
+    def test_despread_case_continues_after_corrd(self):
+        closes = 0
+        chip = spreading = corrd_chip = None
+        for word in gen_cases.build("despread", 9).operations:
+            operation = vm.Operation(word)
+            if operation.opcode == vm.OP_DESPREAD:
+                if operation.clear:
+                    chip, spreading, corrd_chip = 0, vm.SPREADING_FACTORS[operation.sf], None
+                for _ in range(operation.length):
+                    chip += 32
+                    if chip % spreading == 0 and corrd_chip is not None:
+                        if chip - corrd_chip < spreading:
+                            closes += 1
+                        corrd_chip = None
+            elif operation.opcode == vm.OP_CORRD and chip is not None and chip % spreading:
+                corrd_chip = chip
+        self.assertGreaterEqual(closes, 2)
+
 
 # ---- Engine -----------------------------------------------------------------
 

@@ -203,6 +203,7 @@ scan-simulation: $(SCAN_BUILD)/lane_pair/passed $(SCAN_BUILD)/vector_engine/pass
 # ----------------------------------------------------------------------------
 
 include targets.mk
+include breakdown.mk
 include reports.mk
 include proofs.mk
 include equivalence.mk

@@ -22,6 +22,7 @@ BREAKDOWN_POWER_SUMMARY ?= $(POWER_BUILD)/idle.summary
 BREAKDOWN_VE_MODES      := func bist shift
 BREAKDOWN_VE_HOLD_MODE  := func
 BREAKDOWN_GUARD         ?= 10
+HOLD_BUDGETS            ?= scripts/hold_budgets.toml
 
 BREAKDOWN_POWER  := $(BREAKDOWN_BUILD)/power
 BREAKDOWN_TIMING := $(BREAKDOWN_BUILD)/timing
@@ -29,7 +30,7 @@ BREAKDOWN_LEVELS := --partition-netlist $(LP_TARGET_NETLIST) --top-netlist $(VE_
                     --liberty $(SLOW_LIBS)
 BREAKDOWN_PYTHON := scripts/netlist_units.py
 
-.PHONY: breakdown
+.PHONY: breakdown hold-budget breakdown-fail-tests
 
 # ----------------------------------------------------------------------------
 # Sessions of the layout tool
@@ -102,3 +103,54 @@ breakdown: $(BREAKDOWN_STATUS)
 	done; \
 	grep -h 'PASS\|FAIL' $(BREAKDOWN_BUILD)/power.rpt 2> /dev/null | sed 's/^ */breakdown: power sum /'; \
 	if [ $$failed = 0 ]; then echo "BREAKDOWN PASS"; else echo "BREAKDOWN FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Hold budget
+# ----------------------------------------------------------------------------
+
+hold-budget: scripts/hold_budget.py $(HOLD_BUDGETS) $(BREAKDOWN_BUILD)/hold_buffers.status
+	@$(PYTHON) $< --budgets $(HOLD_BUDGETS) --table $(BREAKDOWN_BUILD)/hold_buffers.tsv --stage "$(BREAKDOWN_STAGE)" \
+	  --out $(BREAKDOWN_BUILD)/hold_budget.summary
+
+# ----------------------------------------------------------------------------
+# Each check fails on a bad input
+# ----------------------------------------------------------------------------
+
+BREAKDOWN_FAIL := $(BREAKDOWN_BUILD)/fail_tests
+BREAKDOWN_BUDGET_CHECK = $(PYTHON) scripts/hold_budget.py --stage test --out $(BREAKDOWN_FAIL)/hold_budget.summary
+
+breakdown-fail-tests: FAIL_BUILD := $(BREAKDOWN_FAIL)
+breakdown-fail-tests: $(BREAKDOWN_BUILD)/hold_buffers.status $(BREAKDOWN_POWER)/done
+	@rm -rf $(BREAKDOWN_FAIL) && mkdir -p $(BREAKDOWN_FAIL)/power
+	$(call expect_failure,hold_budget_missing,$(BREAKDOWN_BUDGET_CHECK) --budgets $(BREAKDOWN_FAIL)/missing.toml \
+	  --table $(BREAKDOWN_BUILD)/hold_buffers.tsv,cannot be read)
+	@sed 's/limit = [^,]*,/limit = 100000,/' $(HOLD_BUDGETS) > $(BREAKDOWN_FAIL)/loose.toml
+	@$(BREAKDOWN_BUDGET_CHECK) --budgets $(BREAKDOWN_FAIL)/loose.toml --table $(BREAKDOWN_BUILD)/hold_buffers.tsv \
+	  > $(BREAKDOWN_FAIL)/hold_budget_loose.log 2>&1 || { tail -3 $(BREAKDOWN_FAIL)/hold_budget_loose.log; \
+	  echo "fail test hold_budget_loose: the check failed the good input that the tests change"; exit 1; }
+	@sed '0,/^macro_inputs .*/s//macro_inputs = { limit = 0, reason = "test" }/' $(BREAKDOWN_FAIL)/loose.toml \
+	  > $(BREAKDOWN_FAIL)/tight.toml
+	@{ cat $(BREAKDOWN_BUILD)/hold_buffers.tsv; \
+	  printf 'lane_pair\textra1\textra1\tmacro inputs\tmacro input pin from register\tfunc\t11_eco\n'; } > $(BREAKDOWN_FAIL)/over.tsv
+	$(call expect_failure,hold_budget_over,$(BREAKDOWN_BUDGET_CHECK) --budgets $(BREAKDOWN_FAIL)/tight.toml \
+	  --table $(BREAKDOWN_FAIL)/over.tsv,lane_pair      macro inputs .* FAIL)
+	@{ cat $(BREAKDOWN_BUILD)/hold_buffers.tsv; \
+	  printf 'vector_engine\tstray1\tstray1\tunclassified\tno timed hold path\t-\t11_eco\n'; } > $(BREAKDOWN_FAIL)/stray.tsv
+	$(call expect_failure,hold_budget_unclassified,$(BREAKDOWN_BUDGET_CHECK) --budgets $(BREAKDOWN_FAIL)/loose.toml \
+	  --table $(BREAKDOWN_FAIL)/stray.tsv,1 cells are unclassified)
+	@sed '0,/^exchange_named  = \[\]/s//exchange_named  = [ { cell = "hold1", cause = "" } ]/' \
+	  $(BREAKDOWN_FAIL)/loose.toml > $(BREAKDOWN_FAIL)/no_cause.toml
+	$(call expect_failure,hold_budget_no_cause,$(BREAKDOWN_BUDGET_CHECK) --budgets $(BREAKDOWN_FAIL)/no_cause.toml \
+	  --table $(BREAKDOWN_BUILD)/hold_buffers.tsv,gives no cause)
+	@sed 's/^\(power  *busy  *standard cells  *\)[0-9.]*/\1 1.000/' $(BREAKDOWN_POWER_SUMMARY) > $(BREAKDOWN_FAIL)/idle.summary
+	$(call expect_failure,power_sum_target,$(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_LEVELS) \
+	  --power-dir $(BREAKDOWN_POWER) --summary $(BREAKDOWN_FAIL)/idle.summary --out $(BREAKDOWN_FAIL)/power.rpt,do not add up)
+	@for file in $(BREAKDOWN_POWER)/*; do ln -sf $$(realpath $$file) $(BREAKDOWN_FAIL)/power/; done
+	@rm $(BREAKDOWN_FAIL)/power/idle_instances.json
+	@sed '0,/"name": "/s//"name": "stray_/' $(BREAKDOWN_POWER)/idle_instances.json > $(BREAKDOWN_FAIL)/power/idle_instances.json
+	$(call expect_failure,power_stray_instance,$(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_LEVELS) \
+	  --power-dir $(BREAKDOWN_FAIL)/power --summary $(BREAKDOWN_POWER_SUMMARY) --out $(BREAKDOWN_FAIL)/power.rpt,not in the netlists)
+	$(call expect_failure,slvt_missing_session,$(PYTHON) scripts/slvt_room.py $(BREAKDOWN_LEVELS) \
+	  --partition-cells $(BREAKDOWN_TIMING)/lane_pair/slvt_cells.txt --top-cells $(BREAKDOWN_FAIL)/missing.txt \
+	  --out $(BREAKDOWN_FAIL)/slvt_room.rpt,cannot be read)
+	@echo "breakdown fail tests: every check failed on its bad input"

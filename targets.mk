@@ -151,6 +151,15 @@ targets-fail-tests: $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIS
 	  --partition tests/cases/targets_slvt_partition.v --stage test,FAIL  (test))
 	$(call expect_failure,idle_no_windows,$(PYTHON) scripts/idle_power.py --vcd $(WORKLOAD_VCD) \
 	  --log /dev/null --top $(VE_TARGET_NETLIST) --partition $(LP_TARGET_NETLIST) --out $(FAIL_BUILD),no FIGURE)
+	@rm -rf $(FAIL_BUILD)/power && mkdir -p $(FAIL_BUILD)/power
+	@awk '$$1 == "pin_activity" { $$3 = 4 * $$3 } { print }' $(POWER_BUILD)/busy_activity.tcl > $(FAIL_BUILD)/power/busy_activity.tcl
+	@cp $(FAIL_BUILD)/power/busy_activity.tcl $(FAIL_BUILD)/power/idle_activity.tcl
+	$(call expect_failure,power_limits,POWER_DIR=$(FAIL_BUILD)/power POWER_STAGE=test \
+	  POWER_SUMMARY=$(FAIL_BUILD)/power/idle.summary POWER_TOP_NETLIST=$(VE_TARGET_NETLIST) \
+	  POWER_TOP_SPEF=$(VE_TARGET_SPEF_SS) POWER_PARTITION_NETLIST=$(LP_TARGET_NETLIST) \
+	  POWER_PARTITION_SPEF=$(LP_TARGET_SPEF_SS) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl,busy  standard cells .* limit 99.0 mW  FAIL)
+	@grep -q 'idle  standard cells .* limit 12.3 mW  FAIL' $(FAIL_BUILD)/power_limits.log || \
+	  { echo "fail test power_limits: the idle limit did not fail"; exit 1; }
 	@echo "fail tests: every check failed on its bad input"
 
 # ----------------------------------------------------------------------------

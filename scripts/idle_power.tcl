@@ -8,6 +8,9 @@ set stage     [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "f
 set summary   $::env(POWER_SUMMARY)
 set limit     15.0
 
+# Standard-cell power allowed in each window (mW), spares included
+set cell_limits {busy 99.0 idle 12.3}
+
 foreach name {POWER_TOP_NETLIST POWER_TOP_SPEF POWER_PARTITION_NETLIST POWER_PARTITION_SPEF} {
   if {![file readable $::env($name)]} {
     error "idle power: $::env($name) cannot be read"
@@ -130,6 +133,17 @@ foreach window {busy idle} {
 lappend lines [format "power    idle  spare cells %d included: leakage %.4f mW, total %.4f mW" \
   [llength $spares] [expr {1e3 * [dict get $power idle spare_leakage]}] [expr {1e3 * [dict get $power idle spare_total]}]]
 lappend lines [format "power    idle/full %6.2f %%  limit %.0f %%  %s  (%s)" $ratio $limit $verdict $stage]
+set over {}
+foreach window {busy idle} {
+  set cells_mw [expr {1e3 * [dict get $power $window cells]}]
+  set cells_limit [dict get $cell_limits $window]
+  set cells_verdict [expr {$cells_mw <= $cells_limit ? "PASS" : "FAIL"}]
+  if {$cells_verdict eq "FAIL"} {
+    lappend over [format "%s %.3f mW over %.1f mW" $window $cells_mw $cells_limit]
+  }
+  lappend lines [format "power    %-5s standard cells %8.3f mW  limit %.1f mW  %s  (%s)" \
+    $window $cells_mw $cells_limit $cells_verdict $stage]
+}
 set handle [open $summary w]
 puts $handle [join $lines \n]
 close $handle
@@ -137,4 +151,7 @@ puts [join $lines \n]
 
 if {$verdict eq "FAIL"} {
   error "idle power: idle is [format %.2f $ratio]% of full load, over $limit%"
+}
+if {[llength $over] > 0} {
+  error "idle power: standard cells [join $over {, }]"
 }

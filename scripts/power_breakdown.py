@@ -270,7 +270,8 @@ def main():
     lines.append("The hold and repair rows are the name classes that the layout tool gives its cells, and")
     lines.append("remap* cells are logic gates that its repair remapped. Logic is given to the unit whose")
     lines.append("registers, clock gates or macros it feeds within the fewest cell stages, or failing that to")
-    lines.append("the unit that feeds it, so the split of logic by unit is an estimate. Register rows hold")
+    lines.append("the unit that feeds it, so the split of logic by unit is an estimate. At the top, logic")
+    lines.append("that feeds the partitions' pins first is counted as 'partition pins'. Register rows hold")
     lines.append("the registers' own power, whose internal part is mostly their clock pins.")
     lines.append("")
     lines.append("Name classes of the clock network rows")
@@ -280,8 +281,8 @@ def main():
             rows = sorted({place[1] for place in placed[key].values() if place[0] == section})
             for row in rows:
                 found = name_classes(levels[key], placed[key], section, row)
-                text = ", ".join(f"{name} {count}" for name, count in found.most_common(6))
-                more = "" if len(found) <= 6 else f", and {len(found) - 6} more"
+                text = ", ".join(f"{name} {count}" for name, count in found.most_common(3))
+                more = "" if len(found) <= 3 else f", and {len(found) - 3} more"
                 lines.append(f"  {key:9s} {row[:30]:30s} {text}{more}")
     lines.append("")
 

@@ -225,12 +225,13 @@ def main():
 
     lines = [f"SLVT cells and their room for a slower flavour at SS ({args.stage})", ""]
     lines.append("A cell has room for a flavour when the worst setup slack at each of its output and data")
-    lines.append("pins, over the modes func, bist and shift, exceeds the delay or setup time that the twin")
-    lines.append(f"adds there, times the late derate of {args.derate}, plus a guard of {args.guard:.0f} ps. Both flavours'")
-    lines.append("tables are read at the cell's own input slews and its output net's whole capacitance. Clock")
-    lines.append("network cells are not judged, because a slower one moves the clock of every register behind")
-    lines.append("it. 'LVT ps' and 'RVT ps' are the median gains. Each cell is judged alone, so the counts do")
-    lines.append("not add up where several cells share a path.")
+    lines.append("pins, over the modes func, bist and shift and read at both corners, which can only lower")
+    lines.append("it, exceeds the delay or setup time that the twin adds there, times the late derate of")
+    lines.append(f"{args.derate}, plus a guard of {args.guard:.0f} ps. Both flavours' tables are read at the cell's own")
+    lines.append("input slews and its output net's whole capacitance. Clock network cells are not judged,")
+    lines.append("because a slower one moves the clock of every register behind it. 'LVT ps' and 'RVT ps'")
+    lines.append("are the median gains. Each cell is judged alone, so the counts do not add up where several")
+    lines.append("cells share a path.")
     lines.append("")
     for design, (level, cells) in sessions.items():
         clock_cells = {name for name, cell in cells.items() if cell["clock"]}

@@ -90,9 +90,8 @@ def classify(level, clock_cells, macros):
     return rows, gates
 
 
-def name_classes(level, rows, section, row):
-    found = Counter(netlist_units.name_class(name) for name, place in rows.items() if place == (section, row))
-    return found
+def name_classes(rows, section, row):
+    return Counter(netlist_units.name_class(name) for name, place in rows.items() if place == (section, row))
 
 
 # ----------------------------------------------------------------------------
@@ -280,7 +279,7 @@ def main():
         for section in ("Clock network", "Other cells"):
             rows = sorted({place[1] for place in placed[key].values() if place[0] == section})
             for row in rows:
-                found = name_classes(levels[key], placed[key], section, row)
+                found = name_classes(placed[key], section, row)
                 text = ", ".join(f"{name} {count}" for name, count in found.most_common(3))
                 more = "" if len(found) <= 3 else f", and {len(found) - 3} more"
                 lines.append(f"  {key:9s} {row[:30]:30s} {text}{more}")

@@ -140,7 +140,7 @@ def judge(cell, cells, derate, guard):
 # Report
 # ----------------------------------------------------------------------------
 
-def level_lines(title, level, cells, verdicts, units):
+def level_lines(title, level, verdicts, units):
     lines = [title, ""]
     header = (f"  {'unit':24s} {'cells':>7s} {'SLVT':>6s} {'share':>6s} {'clock':>6s} {'judged':>6s} "
               f"{'LVT ok':>7s} {'RVT ok':>7s} {'LVT ps':>7s} {'RVT ps':>7s}")
@@ -244,7 +244,7 @@ def main():
         for name, cell in cells.items():
             verdicts[name] = "clock" if cell["clock"] else judge(cell, level.cells, args.derate, args.guard)
         title = "Partition lane_pair (one instance)" if design == "lane_pair" else "Top vector_engine"
-        lines += level_lines(title, level, cells, verdicts, units)
+        lines += level_lines(title, level, verdicts, units)
 
     text = "\n".join(lines)
     try:

@@ -78,3 +78,35 @@ worst-paths-fail-test:
 	$(call expect_failure,worst_foreign_spef,$(MAKE) --no-print-directory worst-paths \
 	  WORST_BUILD=$(FAIL_BUILD)/foreign_spef LP_TARGET_SPEF_SS=$(VE_TARGET_SPEF_SS),warnings in reading)
 	@echo "worst-paths-fail-test: the report failed on every bad SPEF"
+
+# ----------------------------------------------------------------------------
+# Budgets measured flat
+# ----------------------------------------------------------------------------
+
+ARRIVALS_BUILD ?= $(BUILD)/arrivals
+
+.PHONY: earliest-arrivals hold-flat-alone
+
+# Earliest change at each partition input group at FF, after the partition's mean register arrival
+$(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
+    $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
+	@mkdir -p $(dir $@)
+	ARRIVAL_MODE=$* ARRIVAL_CORNER=FF ARRIVAL_REPORT=$@ ARRIVAL_SDC=$(VE_SDC) \
+	  ARRIVAL_TOP_NETLIST=$(VE_TARGET_NETLIST) ARRIVAL_TOP_SPEF=$(VE_TARGET_SPEF_FF) \
+	  ARRIVAL_PARTITION_NETLIST=$(LP_TARGET_NETLIST) ARRIVAL_PARTITION_SPEF=$(LP_TARGET_SPEF_FF) \
+	  $(PNR) $(PNR_FLAGS) $< > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+earliest-arrivals: $(ARRIVALS_BUILD)/func_FF.txt
+	@grep '^group' $<
+
+# The partition's hold endpoints at FF, alone with its own constraints and flat in all eight places
+$(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \
+    $(VE_TARGET_SPEF_FF) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
+	@mkdir -p $(dir $@)
+	HOLD_KIND=$* HOLD_CORNER=FF HOLD_OUT=$@ HOLD_SDC=$(if $(filter flat,$*),$(VE_SDC),$(LP_SDC)) \
+	  HOLD_TOP_NETLIST=$(VE_TARGET_NETLIST) HOLD_TOP_SPEF=$(VE_TARGET_SPEF_FF) \
+	  HOLD_PARTITION_NETLIST=$(LP_TARGET_NETLIST) HOLD_PARTITION_SPEF=$(LP_TARGET_SPEF_FF) \
+	  $(PNR) $(PNR_FLAGS) $< > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+hold-flat-alone: $(ARRIVALS_BUILD)/hold_alone.txt $(ARRIVALS_BUILD)/hold_flat.txt
+	$(PYTHON) scripts/hold_flat_alone.py --alone $(ARRIVALS_BUILD)/hold_alone.txt --flat $(ARRIVALS_BUILD)/hold_flat.txt

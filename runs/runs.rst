@@ -243,3 +243,13 @@ named in the first column.
      - -
      - 0
      - 6,595 cells (top)
+   * - r26_baseline_1_4.rst
+     - 7fac390
+     - baseline of release 1.4, both levels routed; power, hold buffers and
+       SLVT cells by class, earliest input changes flat
+     - +22.1 flat
+     - 0
+     - +10.1 flat
+     - -
+     - 0
+     - 28,322 and 43,721 cells

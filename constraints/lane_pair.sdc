@@ -97,24 +97,42 @@ set output_delay       [expr {$cycle - $setup_uncertainty - $source_budget}]
 set exchange_source_budget      160
 set exchange_destination_budget 460
 
-# Trellis state exchange: the receiving partition keeps 460 ps for add, compare, select and setup
+# Trellis state exchange: the receiving partition keeps 460 ps for add, compare, select and setup.
+# No exchange input changes earlier than 49 ps after the mean register arrival at FF, in the
+# flat design, so the hold budget takes 40 ps of it.
+set exchange_hold_budget 40
 set exchange_inputs [get_ports {pm_in_a[*] pm_in_b[*]}]
 set_input_delay {*}$outside -max [expr {$cycle - $setup_uncertainty - $exchange_destination_budget}] $exchange_inputs
-set_input_delay {*}$outside -min 0 $exchange_inputs
+set_input_delay {*}$outside -min $exchange_hold_budget $exchange_inputs
 
 # Trellis state exchange: the sending partition keeps 160 ps for clock to output and slice select
 set_output_delay {*}$outside -max [expr {$cycle - $setup_uncertainty - $exchange_source_budget}] [get_ports {pm_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {pm_out[*]}]
 
-# Issue bundle and broadcasts: a top register and the widest spine crossing, flopped on arrival
-set broadcast_inputs [get_ports {ctl_* wb_data[*] chip_* bm_data[*] sv_rd_en sv_addr[*] reset}]
+# Issue bundle and broadcasts: a top register and the widest spine crossing, flopped on arrival.
+# Each hold budget lies 8 to 14 ps below the earliest change that the flat design shows at
+# FF for each group.
+set issue_hold_budget     35
+set broadcast_hold_budget 15
+set reset_hold_budget     30
+set issue_inputs     [get_ports {ctl_* wb_data[*]}]
+set broadcast_inputs [get_ports {chip_* bm_data[*] sv_rd_en sv_addr[*]}]
+set_input_delay {*}$outside -max [expr {$source_budget + $top_wire_budget}] $issue_inputs
+set_input_delay {*}$outside -min $issue_hold_budget $issue_inputs
 set_input_delay {*}$outside -max [expr {$source_budget + $top_wire_budget}] $broadcast_inputs
-set_input_delay {*}$outside -min 0 $broadcast_inputs
+set_input_delay {*}$outside -min $broadcast_hold_budget $broadcast_inputs
+set_input_delay {*}$outside -max [expr {$source_budget + $top_wire_budget}] [get_ports reset]
+set_input_delay {*}$outside -min $reset_hold_budget [get_ports reset]
+
+# The partition number is tied to a constant at each instance (make part-id-ties checks the
+# routed top), so no path starts there
+set_false_path -from [get_ports {ctl_part_id[*]}]
 
 # BIST bus: registered at the top and broadcast like the issue bundle
+set bist_hold_budget 50
 set bist_inputs [get_ports {bist_en bist_rf_* bist_ram_* bist_data bist_clear}]
 set_input_delay {*}$outside -max [expr {$source_budget + $top_wire_budget}] $bist_inputs
-set_input_delay {*}$outside -min 0 $bist_inputs
+set_input_delay {*}$outside -min $bist_hold_budget $bist_inputs
 
 # Operands, survivor words and BIST status: registered here, so the same 150 ps as the exchange
 set register_outputs [get_ports {opr_data[*] sv_data[*] bist_fail[*]}]

@@ -44,6 +44,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains are stitched after global placement"
 
+# The partition's own setup margin, kept for the wire and view errors of the top
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
 # Power and drop, from the top's bench with the partition in place
 [power]
 mode     = "func"
@@ -61,7 +66,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 # State exchange in: 460 ps kept for add, compare, select and setup
 [[timing.port]]
 name      = "pm_in_*"
-input_ns  = [0.0, 0.681]
+input_ns  = [0.040, 0.681]
 driver    = "BUFx4_ASAP7_75t_R"
 
 # State exchange out: 160 ps kept for clock to output and slice select
@@ -94,37 +99,37 @@ load_ff   = 10
 # Broadcast inputs from top registers across the spine: 450 ps
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.035, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "wb_data*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.035, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "chip_*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.015, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "bm_data*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.015, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "sv_*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.015, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "bist_*"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.050, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "reset"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.030, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -109,6 +109,29 @@ proc stitch_scan_chains {pattern in_port out_port max_length first_stage args} {
   return $chain_count
 }
 
+# Flops of a half stripe in walking order. The flops of each clock net stay together, so
+# that a chain crosses between gated branches of the tree once per net and not at every
+# hop, where the branches' skew would call for hold buffers. The nets follow one another
+# by their mean y, and the flops of a net by their own.
+proc scan_gate_order {flops direction} {
+  set nets {}
+  foreach flop $flops {
+    set net [[[lindex $flop 2] findITerm CLK] getNet]
+    dict lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set ranked {}
+  dict for {name members} $nets {
+    set sum 0.0
+    foreach flop $members { set sum [expr {$sum + [lindex $flop 1]}] }
+    lappend ranked [list [expr {$sum / [llength $members]}] $name]
+  }
+  set order {}
+  foreach entry [lsort -real $direction -index 0 [lsort -index 1 $ranked]] {
+    lappend order {*}[lsort -real $direction -index 1 [dict get $nets [lindex $entry 1]]]
+  }
+  return $order
+}
+
 # Stitches the flops of one clock into the chains of the given port indexes
 proc scan_stitch_group {block flops indexes in_port out_port max_length first_stage clock} {
   set chain_count [llength $indexes]
@@ -138,8 +161,8 @@ proc scan_stitch_group {block flops indexes in_port out_port max_length first_st
     }
 
     set half [expr {[llength $stripe] / 2}]
-    set west [lsort -real -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set east [lsort -real -decreasing -index 1 [lrange $stripe $half end]]
+    set west [scan_gate_order [lrange $stripe 0 [expr {$half - 1}]] -increasing]
+    set east [scan_gate_order [lrange $stripe $half end] -decreasing]
     set order [lmap flop [concat $west $east] { lindex $flop 2 }]
 
     # The last flop drives the port, so it must neither be a synchronizer's first stage nor drive a port already

@@ -173,10 +173,11 @@ set route_seed          1
 # ----------------------------------------------------------------------------
 
 # The router's timer reads the exchange ports a few ps below sign-off (pm_out about
-# 20 ps), and hold on the global-route estimate about 3 ps above the extracted wires, so
-# both margins aim past the 10 ps kept at sign-off
+# 20 ps), so the setup margin aims past the 10 ps kept at sign-off. Hold on the
+# global-route estimate reads about 3 ps above the extracted wires and 1 ps above
+# sign-off, and flat timing reads the partition's own hold paths within 0.1 ps of it.
 set eco_setup_margin    15
-set eco_hold_margin     15
+set eco_hold_margin     5
 set eco_scan_delay_cell BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

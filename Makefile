@@ -84,7 +84,7 @@ $(LP_BUILD)/10_detailed_route.odb: $(LP_FLOW)/detailed_route.tcl $(LP_CORNERS) $
 	$(call layout_stage,$<,$(LP_ENV))
 
 # Timing repair on the extracted wires, then routing of what it changed
-$(LP_BUILD)/11_eco.odb: $(LP_FLOW)/eco.tcl $(LP_CORNERS) $(LP_BUILD)/10_detailed_route.odb
+$(LP_BUILD)/11_eco.odb: $(LP_FLOW)/eco.tcl flow/power/vt_recovery.tcl $(LP_CORNERS) $(LP_BUILD)/10_detailed_route.odb
 	$(call layout_stage,$<,$(LP_ENV))
 
 $(LP_BUILD)/12_fill.odb: $(LP_FLOW)/fill.tcl $(LP_COMMON) $(LP_BUILD)/11_eco.odb

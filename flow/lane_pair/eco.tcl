@@ -214,6 +214,15 @@ check_endpoints
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 constrain_built_tree
+lassign [worst_slacks] setup_repaired hold_repaired
+
+# ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+
+# The flavors share their layouts, so data cells with room take a slower one without routing
+source [file join $flow_dir .. power vt_recovery.tcl]
+set swaps [recover_leakage $vt_recovery_margin]
 report_corners
 lassign [worst_slacks] setup_after hold_after
 
@@ -221,6 +230,7 @@ set summary [open $build/reports/eco.rpt w]
 puts $summary [format "%-24s %10s %10s" "" before after]
 puts $summary [format "%-24s %10.2f %10.2f" "setup slack at SS (ps)" $setup_before $setup_after]
 puts $summary [format "%-24s %10.2f %10.2f" "hold slack at FF (ps)" $hold_before $hold_after]
+puts $summary [format "%-24s %10.2f %10.2f" "before leakage recovery" $setup_repaired $hold_repaired]
 puts $summary [format "%-24s %10d %10d" "cells" [dict size $cells_before] [dict size $cells_after]]
 puts $summary ""
 puts $summary [format "%-24s %10d" "cells added" $added]
@@ -229,6 +239,10 @@ puts $summary [format "%-24s %10d" "cells resized" $resized]
 puts $summary [format "%-24s %10d" "cells moved" $moved]
 puts $summary [format "%-24s %10d" "nets routed again" [dict size $touched]]
 puts $summary [format "%-24s %10d" "routing violations" $violations]
+foreach swap {{SL R} {SL L} {L R}} {
+  set count [expr {[dict exists $swaps $swap] ? [dict get $swaps $swap] : 0}]
+  puts $summary [format "%-24s %10d" "flavor [lindex $swap 0] to [lindex $swap 1]" $count]
+}
 close $summary
 set summary [open $build/reports/eco.rpt]
 puts [read $summary]

@@ -180,6 +180,9 @@ set eco_setup_margin    15
 set eco_hold_margin     5
 set eco_scan_delay_cell BUFx2_ASAP7_75t_R
 
+# Leakage recovery keeps the repair's setup margin on every path through a swapped cell
+set vt_recovery_margin  15
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

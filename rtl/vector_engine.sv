@@ -469,8 +469,20 @@ module vector_engine
     end
   end
 
+  // The decoder's clock runs from a block start until the block's last result beat
+  // has left. It also runs during reset, because an idle decoder would otherwise
+  // keep its power-on state.
+  logic vit_gclk;
+
+  clock_gate u_vit_gate (
+    .clk     (clk),
+    .en      (core_reset || blk_start || vit_busy),
+    .test_en (scan_en),
+    .gclk    (vit_gclk)
+  );
+
   vit_ctrl u_vit (
-    .clk        (clk),
+    .clk        (vit_gclk),
     .reset      (core_reset),
     .blk_start  (blk_start),
     .blk_k9     (blk_k9),

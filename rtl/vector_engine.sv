@@ -219,13 +219,23 @@ module vector_engine
     .count     (smp_count)
   );
 
+  // Result buffer clock
+  logic res_gclk;
+
+  clock_gate u_res_gate (
+    .clk     (clk),
+    .en      (core_reset || res_push || res_count != 3'd0),
+    .test_en (scan_en),
+    .gclk    (res_gclk)
+  );
+
   ve_link_buffer #(
     .WIDTH      (128),
     .DEPTH      (5),
     .LATE_INPUT (1'b0),
     .OUTPUT_REG (1'b1)
   ) u_res_buffer (
-    .clk       (clk),
+    .clk       (res_gclk),
     .reset     (core_reset),
     .in_valid  (res_push),
     .in_ready  (res_buffer_ready),
@@ -410,14 +420,21 @@ module vector_engine
   logic [31:0]             scr_chips_q;
   logic [32*N-1:0]         ovsf_chips_q;
 
+  logic                    wb_gclk;
+  logic                    chip_gclk;
+
+  // Write data clock
+  clock_gate u_wb_gate (
+    .clk     (clk),
+    .en      (wb_perm || wb_load),
+    .test_en (scan_en),
+    .gclk    (wb_gclk)
+  );
+
   // Load beats reach even partitions from the low half and odd ones from the high half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wb_gclk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (wb_perm) begin
-        wb_data_q[p] <= perm_out_data[64*p +: 64];
-      end else if (wb_load) begin
-        wb_data_q[p] <= smp_head_data[64*(p % 2) +: 64];
-      end
+      wb_data_q[p] <= wb_perm ? perm_out_data[64*p +: 64] : smp_head_data[64*(p % 2) +: 64];
     end
   end
 
@@ -434,11 +451,17 @@ module vector_engine
     .ovsf_chips (ovsf_chips)
   );
 
-  always_ff @(posedge clk) begin
-    if (code_window) begin
-      scr_chips_q  <= scr_chips;
-      ovsf_chips_q <= ovsf_chips;
-    end
+  // Chip register clock
+  clock_gate u_chip_gate (
+    .clk     (clk),
+    .en      (code_window),
+    .test_en (scan_en),
+    .gclk    (chip_gclk)
+  );
+
+  always_ff @(posedge chip_gclk) begin
+    scr_chips_q  <= scr_chips;
+    ovsf_chips_q <= ovsf_chips;
   end
 
   // ==========================================================================

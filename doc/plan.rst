@@ -757,8 +757,46 @@ SLVT cells are at most 35% of the cells. Idle standard-cell power, with no
 operation queued, is at most 15% of full load, counting the clock tree across
 all eight partitions. Each partition gates its whole tree at its clock pin
 when no operation, Viterbi block or BIST run is active, and units gate their
-registers inside. In idle only the top's tree up to the eight root gates,
-the top's ungated registers, the ring domain and leakage remain.
+registers inside.
+
+Every enable of a top gate is taken from registers through a few gates, so
+that it settles well ahead of the gate's early clock, and it is high
+whenever a register behind the gate can change. A gate passes the edge at the
+end of each cycle in which its enable is high, so a register that loads in
+the cycle of a request needs only the request itself on the enable. The top
+gates the units listed below, each behind one clock gate.
+
+=================  =================================  =========  =====================================
+Gate               Registers                          Flops      Enable
+=================  =================================  =========  =====================================
+``u_vit_gate``     Viterbi control ``u_vit``          2,797      core reset, ``blk_start`` or
+                                                                 ``vit_busy``
+``u_perm_gate``    permute network ``u_perm``         2,128      core reset, or a permute read in the
+                                                                 last read stage or in flight
+``u_res_gate``     result buffer ``u_res_buffer``     648        core reset, a push, or a beat held
+``u_wb_gate``      write data ``wb_data_q``           512        ``wb_perm`` or ``wb_load``
+``u_chip_gate``    ``scr_chips_q``, ``ovsf_chips_q``  320        ``code_window``
+=================  =================================  =========  =====================================
+
+Outside a block every register of ``u_vit`` holds, because queue, soft value
+intake, trellis, best state search, traceback and bit buffer each start only
+from ``blk_start`` or from a stage whose own activity is part of
+``vit_busy``. The few registers that follow another register in every cycle
+(the landed survivor write, the entry bits of the search and the read return
+flags of traceback) are read only together with a valid bit that was set
+while the gate was open. The result buffer changes only with a push or while
+it holds a beat, and the write data and chip registers keep the enables that
+they had as plain registers.
+
+The sequencer (547 flops), the operation queue (311), the sample buffer
+(260), the code generator (139) and the BIST controller (130) stay on the
+free clock. The queue and the sample buffer load their free entry in every
+cycle to keep the late link valid off their enables, so a gate would need
+that valid on its own enable. The sequencer's idle condition spans most of
+its state and the drain counters behind it, and the last two units are
+small. In idle only the top's tree up to the eight root gates and the top's
+five gates, the 1,612 flops of these units, of the ring node's core side and
+of the reset synchronizer and reset tree, the ring domain and leakage remain.
 
 7 Memories and test
 ===================

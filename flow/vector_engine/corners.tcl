@@ -85,6 +85,17 @@ proc constrain_built_tree {} {
   read_sdc $sdc
 }
 
+# Setup repair sizes cells for slack and area on paths that met as well, which speeds up
+# short paths and costs hold buffers, so it runs only where a path misses the margin
+proc repair_setup_below {margin} {
+  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  if {$worst >= $margin} {
+    puts [format "repair: worst setup slack %.1f ps meets the margin of %s ps, no setup repair" $worst $margin]
+    return
+  }
+  repair_timing -setup -setup_margin $margin
+}
+
 # Setup at SS and hold at FF
 proc report_corners {} {
   global setup_corner hold_corner

@@ -23,11 +23,13 @@ report_corners
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold waits for the extracted wires of the post-route repair. On the global-route estimate
+# it read up to 15 ps worse than after the tree, and the buffers that it placed here were
+# not needed once the wires were extracted.
 global_route -start_incremental
 set_max_capacitance $route_max_capacitance [current_design]
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup_below $route_setup_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -15,7 +15,7 @@ report_corners
 # ----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_setup_below $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -27,7 +27,7 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Legalizing moves cells, so a second pass mends the paths that it lengthened
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_setup_below $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

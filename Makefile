@@ -110,7 +110,8 @@ $(LP_BUILD)/stream/lane_pair.gds: $(LP_FLOW)/gds_merge.py $(LP_BUILD)/final/lane
 # Views for the top: abstract, then one Liberty per corner, each in a session of its own
 LP_VIEWS := $(LP_BUILD)/views
 
-$(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb
+$(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl scripts/view_output_drive.tcl $(LP_COMMON) \
+                             $(LP_BUILD)/final/lane_pair.odb
 	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$* LP_VIEWS=$(LP_VIEWS))
 
 $(LP_VIEWS)/lane_pair.lef: $(LP_VIEWS)/lane_pair_SS.lib ;
@@ -364,7 +365,7 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 
 # Partition: the abstract with the functional model at SS, and the constraints of each mode
 # with its model at SS. The layout's view script writes each model, as it does for the layout.
-$(LP_MODEL)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl $(LP_COMMON) \
+$(LP_MODEL)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl scripts/view_output_drive.tcl $(LP_COMMON) \
                              $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
 	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_MODEL) LP_VIEW_MODE=$(call view_mode,$*) \
 	  LP_CORNER=$(call view_corner,$*))

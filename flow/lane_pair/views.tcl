@@ -78,3 +78,8 @@ if {$corner eq $setup_corner && $view_mode ne ""} {
 # read the exchange up to 19 ps better than flat timing, so every view is raised to it
 source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
 hold_view_to_timer $views/$view_name.lib
+
+# Each output's late arcs take its own wire into the drive resistance and its early arcs
+# leave the wire out, which bounds the top's net behind the pin from both sides
+source [file join [file dirname [info script]] ../../scripts/view_output_drive.tcl]
+state_output_drive $views/$view_name.lib $final/$design.spef

@@ -353,7 +353,6 @@ HANDOFF_TOP_FINAL  := $(HANDOFF_TOP)/final
 HANDOFF_MASK_CHANGES ?=
 LP_HANDOFF         := $(HANDOFF_VIEWS)/lane_pair
 LP_MODEL           := $(HANDOFF_VIEWS)/lane_pair_model
-LP_PORT_ARCS       := $(HANDOFF_VIEWS)/lane_pair_port_arcs
 LP_RESOLVED        := $(HANDOFF_VIEWS)/lane_pair_resolved
 VE_HANDOFF_VIEW    := $(HANDOFF_VIEWS)/vector_engine
 HANDOFF_MODES      := func bist shift capture
@@ -363,8 +362,9 @@ HANDOFF_PAIRS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-# Partition: the abstract with the functional model at SS, and the constraints of each mode
-# with its model at SS. The layout's view script writes each model, as it does for the layout.
+# Partition: the abstract with the functional view at SS, and the constraints of each mode
+# with its view at SS. The layout's own view script writes each view, and the hand-off takes
+# it as written.
 $(LP_MODEL)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl scripts/view_output_drive.tcl $(LP_COMMON) \
                              $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
 	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_MODEL) LP_VIEW_MODE=$(call view_mode,$*) \
@@ -375,35 +375,12 @@ $(LP_MODEL)/lane_pair.lef: $(LP_MODEL)/lane_pair_func_SS.lib ;
 $(foreach mode,$(HANDOFF_MODES),$(LP_MODEL)/lane_pair_$(mode).sdc): $(LP_MODEL)/lane_pair_%.sdc: \
     $(LP_MODEL)/lane_pair_%_SS.lib ;
 
-$(LP_HANDOFF)/lane_pair.lef $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc): \
-    $(LP_HANDOFF)/%: $(LP_MODEL)/%
+$(LP_HANDOFF)/lane_pair.lef $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mode).sdc) \
+$(foreach pair,$(HANDOFF_PAIRS),$(LP_HANDOFF)/lane_pair_$(pair).lib): $(LP_HANDOFF)/%: $(LP_MODEL)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# A model drives the top's net from its pin, with the partition's output wire folded into
-# its arc, and so reads the top's first cells early on long nets. Every net that a partition
-# output drives is timed in the top, flat and with the model, and the hand-off view's
-# clock-to-output tables are moved by the worst difference, up for setup and down for hold.
-HANDOFF_TOP_TIMING := $(HANDOFF_TOP_FINAL)/vector_engine.v $(HANDOFF_TOP_FINAL)/vector_engine.spef
-port_arcs_env       = PORT_ARCS_MODE=$(call view_mode,$(1)) PORT_ARCS_CORNER=$(call view_corner,$(1)) \
-                      PORT_ARCS_SDC=$(VE_SDC) PORT_ARCS_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/vector_engine.v \
-                      PORT_ARCS_TOP_SPEF=$(HANDOFF_TOP_FINAL)/vector_engine.spef PORT_ARCS_OUT=$@
-
-$(LP_PORT_ARCS)/flat_%.arrivals: scripts/handoff_port_arcs.tcl $(VE_SDC) $(HANDOFF_TOP_TIMING) \
-                                 $(LP_BUILD)/final/lane_pair.v $(LP_BUILD)/final/lane_pair.spef
-	$(call layout_stage,$<,$(call port_arcs_env,$*) PORT_ARCS_KIND=flat \
-	  PORT_ARCS_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v PORT_ARCS_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef)
-
-$(LP_PORT_ARCS)/view_%.arrivals: scripts/handoff_port_arcs.tcl $(VE_SDC) $(HANDOFF_TOP_TIMING) $(LP_MODEL)/lane_pair_%.lib
-	$(call layout_stage,$<,$(call port_arcs_env,$*) PORT_ARCS_KIND=view PORT_ARCS_PARTITION_LIB=$(LP_MODEL)/lane_pair_$*.lib)
-
-$(LP_HANDOFF)/lane_pair_%.lib: scripts/handoff_port_arcs.py $(LP_MODEL)/lane_pair_%.lib \
-                               $(LP_PORT_ARCS)/flat_%.arrivals $(LP_PORT_ARCS)/view_%.arrivals
-	$(call content_step,$(PYTHON) $< --view $(LP_MODEL)/lane_pair_$*.lib --flat-arrivals $(LP_PORT_ARCS)/flat_$*.arrivals \
-	  --view-arrivals $(LP_PORT_ARCS)/view_$*.arrivals --mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@)
-
-.SECONDARY: $(foreach pair,$(HANDOFF_PAIRS),$(LP_MODEL)/lane_pair_$(pair).lib $(LP_PORT_ARCS)/flat_$(pair).arrivals \
-              $(LP_PORT_ARCS)/view_$(pair).arrivals)
+.SECONDARY: $(foreach pair,$(HANDOFF_PAIRS),$(LP_MODEL)/lane_pair_$(pair).lib)
 
 # The view script resolves the constraints at SS alone and stays as released, so each mode
 # and corner is resolved again in a session of its own
@@ -541,11 +518,15 @@ $(COMPARE)/comparison.rst: scripts/abstract_compare.py $(COMPARE_FIGURES) $(COMP
 .PHONY: handoff-compare
 handoff-compare: $(COMPARE)/comparison.rst
 
-# Each check fails on a bad input
+# Each check fails on a bad input. The view script runs on the routed partition with a
+# damaged copy of its parasitics, and must stop where an output's wire cannot be read.
+output_drive_test = LP_BUILD=$(FAIL_BUILD)/output_drive/$(1) LP_SDC=$(LP_SDC) SIGNOFF_MODE=func LP_VIEW_MODE=func \
+                    LP_CORNER=SS LP_VIEWS=$(FAIL_BUILD)/output_drive/$(1)/views $(PNR) $(PNR_FLAGS) $(LP_FLOW)/views.tcl
+
 .PHONY: handoff-fail-tests
 handoff-fail-tests: FAIL_BUILD := $(COMPARE)/fail_tests
 handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUMMARIES) $(LP_RESOLVED_SDC) \
-                    $(LP_MODEL)/lane_pair_func_SS.lib $(LP_PORT_ARCS)/flat_func_SS.arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals
+                    $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
 	$(call expect_failure,abstract_pin_edge,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
 	  --pin-edges north --closed M1-M6 --supply-layer M6,FAIL)
 	$(call expect_failure,abstract_open_layer,$(PYTHON) scripts/check_abstract.py --lef $(LP_HANDOFF)/lane_pair.lef \
@@ -587,16 +568,18 @@ handoff-fail-tests: $(LP_HANDOFF)/lane_pair.lef $(COMPARE_FIGURES) $(COMPARE_SUM
 	$(call expect_failure,compare_flat_summary,$(PYTHON) scripts/abstract_compare.py --figures $(FAIL_BUILD)/compare \
 	  --modes $(HANDOFF_MODES) --corners $(COMPARE_CORNERS) --flat-summaries $(FAIL_BUILD)/summaries \
 	  --flat-summary-corners $(COMPARE_SUMMARY_CORNERS) --out $(FAIL_BUILD)/compare/comparison.rst,flat func FF hold)
-	@sed '0,/^arrival /s/^\(arrival .*\) [0-9.]*$$/\1 12.x/' $(LP_PORT_ARCS)/flat_func_SS.arrivals > $(FAIL_BUILD)/flat_func_SS.arrivals
-	$(call expect_failure,port_arcs_unreadable,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
-	  --flat-arrivals $(FAIL_BUILD)/flat_func_SS.arrivals --view-arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals \
-	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,cannot be read)
-	@sed '0,/^arrival /{/^arrival /d}' $(LP_PORT_ARCS)/view_func_SS.arrivals > $(FAIL_BUILD)/view_func_SS.arrivals
-	$(call expect_failure,port_arcs_missing,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
-	  --flat-arrivals $(LP_PORT_ARCS)/flat_func_SS.arrivals --view-arrivals $(FAIL_BUILD)/view_func_SS.arrivals \
-	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,missing from one session)
-	@sed '/^untimed /d' $(LP_PORT_ARCS)/flat_func_SS.arrivals > $(FAIL_BUILD)/flat_func_SS.arrivals
-	$(call expect_failure,port_arcs_unfinished,$(PYTHON) scripts/handoff_port_arcs.py --view $(LP_MODEL)/lane_pair_func_SS.lib \
-	  --flat-arrivals $(FAIL_BUILD)/flat_func_SS.arrivals --view-arrivals $(LP_PORT_ARCS)/view_func_SS.arrivals \
-	  --mode func --corner SS --out $(FAIL_BUILD)/lane_pair_func_SS.lib,did not finish)
+	@rm -rf $(FAIL_BUILD)/output_drive
+	@for case in no_net no_path two_drivers; do \
+	  mkdir -p $(FAIL_BUILD)/output_drive/$$case/final; \
+	  ln -s $(abspath $(LP_BUILD)/final/lane_pair.odb) $(FAIL_BUILD)/output_drive/$$case/final/lane_pair.odb; \
+	done
+	@awk -v RS= -v ORS='\n\n' '!/\n\*P pm_out\[0\] O/' $(LP_BUILD)/final/lane_pair.spef \
+	  > $(FAIL_BUILD)/output_drive/no_net/final/lane_pair.spef
+	$(call expect_failure,output_drive_no_net,$(call output_drive_test,no_net),pm_out\[0\] has no parasitics)
+	@sed -E '/^[0-9]+ (\S+ pm_out\[0\]|pm_out\[0\] \S+) \S+$$/d' $(LP_BUILD)/final/lane_pair.spef \
+	  > $(FAIL_BUILD)/output_drive/no_path/final/lane_pair.spef
+	$(call expect_failure,output_drive_no_path,$(call output_drive_test,no_path),no resistor path joins the driver of pm_out\[0\])
+	@awk -v RS= -v ORS='\n\n' '/\n\*P pm_out\[0\] O/ { sub(/\n\*I [^\n]* O[^\n]*/, "&&") } 1' \
+	  $(LP_BUILD)/final/lane_pair.spef > $(FAIL_BUILD)/output_drive/two_drivers/final/lane_pair.spef
+	$(call expect_failure,output_drive_two_drivers,$(call output_drive_test,two_drivers),the net of pm_out\[0\] has 2 drivers)
 	@echo "handoff fail tests: every check failed on its bad input"

@@ -9,13 +9,11 @@
 # The timing model's setup checks came out up to 19 ps below the timer's own checks of the
 # same session on the partition's exchange inputs, which made the top's exchange timing
 # optimistic against the flat design. Each port's worst check is timed here from an ideal
-# clock edge at three data slews, and each output's longest and shortest clock-to-output
-# delay at the constraints' load. A late table or check that lies below the timer at any
-# of them is raised by the largest difference, and an early table that lies above it is
-# lowered, so the view never gains slack.
+# clock edge at three data slews, and a check that lies below the timer at any of them is
+# raised by the largest difference, so the view never gains slack. The clock-to-output
+# tables are left as they are.
 
 set view_measure_slews {20 80 160}
-set view_measure_load  10.0
 
 # Related clock of each pin's arcs in a Liberty text
 proc view_related_clocks {text} {
@@ -54,22 +52,9 @@ proc view_timer_check {port edge type clock} {
   return $worst
 }
 
-# Longest or shortest arrival of one output edge from its clock's ideal edge
-proc view_timer_delay {port edge side clock} {
-  set found ""
-  foreach path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port \
-                  -path_delay [expr {$side eq "late" ? "max" : "min"}] \
-                  -group_path_count 1 -endpoint_path_count 1] {
-    set arrival [get_property $path arrival]
-    if {![string is double -strict $arrival]} continue
-    if {$found eq "" || ($side eq "late" ? $arrival > $found : $arrival < $found)} { set found $arrival }
-  }
-  return $found
-}
-
-# Rewrites the view in place. The outputs' delays are held only where outputs_held is 1.
-proc hold_view_to_timer {library {outputs_held 1}} {
-  global view_measure_slews view_measure_load view_unclocked
+# Rewrites the view in place
+proc hold_view_to_timer {library} {
+  global view_measure_slews view_unclocked
   set view_unclocked {}
 
   set handle [open $library]
@@ -77,22 +62,15 @@ proc hold_view_to_timer {library {outputs_held 1}} {
   close $handle
   set related [view_related_clocks $text]
 
-  # Port delays from an ideal clock edge, no uncertainty, one slew and one load
+  # Port checks from an ideal clock edge, no uncertainty, one slew
   foreach clock [all_clocks] {
     set_clock_uncertainty 0 $clock
   }
   set inputs {}
-  set outputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {[dict exists $related $name] && [get_clocks -quiet $name] eq ""} {
       lappend inputs $port
-    }
-  }
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    if {$outputs_held && [dict exists $related $name]} {
-      lappend outputs $port
     }
   }
   foreach clock [all_clocks] {
@@ -101,12 +79,6 @@ proc hold_view_to_timer {library {outputs_held 1}} {
   }
   foreach port $inputs {
     set_input_delay 0 -clock [dict get $related [get_full_name $port]] $port
-  }
-  foreach port $outputs {
-    set_output_delay 0 -clock [dict get $related [get_full_name $port]] $port
-  }
-  if {[llength $outputs] > 0} {
-    set_load $view_measure_load $outputs
   }
 
   set timer {}
@@ -122,42 +94,18 @@ proc hold_view_to_timer {library {outputs_held 1}} {
       }
     }
   }
-
-  # Clock-to-output delays start at registers alone, so the inputs lose their delays, and
-  # the model's delays carry no derate, because the top derates them as the delays of a
-  # cell. The macros keep what their 10% adds to the constraints' 5%.
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock $inputs
-  }
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  set macros [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram7_256x32}]
-  if {[llength $macros] > 0} {
-    set_timing_derate -early -cell_delay [expr {0.90 / 0.95}] $macros
-    set_timing_derate -late -cell_delay [expr {1.10 / 1.05}] $macros
-  }
-  foreach port $outputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      foreach side {late early} {
-        set value [view_timer_delay $port $edge $side [dict get $related $name]]
-        if {$value ne ""} { dict set timer "$name $side $edge" $view_measure_load $value }
-      }
-    }
-  }
   if {[dict size $timer] == 0} {
     error "view arcs: no port of $library could be timed"
   }
 
-  # Position of each measuring slew or load on the second index of each template, as a
-  # column and the share of the next one, where the first row is the ideal clock
+  # Position of each measuring slew on the second index of each template, as a column and
+  # the share of the next one, where the first row is the ideal clock
   set columns {}
   set pattern {lu_table_template\((\w+)\) \{\s*variable_1 : \w+;\s*variable_2 : (\w+);[^\}]*?index_1\("([^"]*)"\);\s*index_2\("([^"]*)"\);}
   foreach {-> template variable index_1 index_2} [regexp -all -inline $pattern $text] {
-    if {[lindex [split $index_1 ,] 0] != 0} continue
+    if {$variable ne "constrained_pin_transition" || [lindex [split $index_1 ,] 0] != 0} continue
     set points [split $index_2 ,]
-    set measures [expr {$variable eq "total_output_net_capacitance" ? $view_measure_load : $view_measure_slews}]
-    foreach measure $measures {
+    foreach measure $view_measure_slews {
       for {set column 0} {$column < [llength $points] - 1} {incr column} {
         set low [lindex $points $column]
         set high [lindex $points $column+1]
@@ -169,9 +117,8 @@ proc hold_view_to_timer {library {outputs_held 1}} {
     }
   }
 
-  # Every check table and clock-to-output table of a timed port, rewritten where needed
+  # Every check table of a timed port, rewritten where needed
   set raised    0
-  set lowered   0
   set flattened 0
   set largest {}
   set untimed 0
@@ -186,12 +133,7 @@ proc hold_view_to_timer {library {outputs_held 1}} {
       set kind ""
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
       set kind $check
-    } elseif {[regexp {timing_type : rising_edge;} $line]} {
-      set kind late
-    } elseif {$kind eq "late" && [regexp {sdf_cond :} $line]} {
-      set kind early
-    } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\) \{} $line -> edge template] ||
-              $kind in {late early} && [regexp {^\s*cell_(rise|fall)\((\w+)\) \{} $line -> edge template]} {
+    } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\) \{} $line -> edge template]} {
       set table [list $edge $template]
       set rows {}
       lappend output $line
@@ -218,7 +160,7 @@ proc hold_view_to_timer {library {outputs_held 1}} {
         lassign $position column share
         set modelled [expr {(1 - $share) * [lindex $values 0 $column] + $share * [lindex $values 0 $column+1]}]
         set difference [expr {[dict get $timer $key $measure] - $modelled}]
-        set offset [expr {$kind eq "early" ? min($offset, $difference) : max($offset, $difference)}]
+        set offset [expr {max($offset, $difference)}]
       }
     }
     # The model lowers a check as the clock pin's slew grows, because the tree inside then
@@ -229,7 +171,7 @@ proc hold_view_to_timer {library {outputs_held 1}} {
     }
     if {abs($offset) > 0.05} {
       set values [lmap row $values {lmap value $row {format %.2f [expr {$value + $offset}]}}]
-      if {$offset > 0} { incr raised } else { incr lowered }
+      incr raised
       dict set largest $kind [expr {max([expr {[dict exists $largest $kind] ? [dict get $largest $kind] : 0.0}], abs($offset))}]
     }
     set quoted [lmap row $values {format {"%s"} [join $row ,]}]
@@ -241,8 +183,8 @@ proc hold_view_to_timer {library {outputs_held 1}} {
   set handle [open $library w]
   puts -nonewline $handle [join $output \n]
   close $handle
-  puts [format "view arcs: %d port figures timed, %d tables raised and %d lowered, %d tables without a timed figure or column" \
-    [dict size $timer] $raised $lowered $untimed]
+  puts [format "view arcs: %d port figures timed, %d tables raised, %d tables without a timed figure or column" \
+    [dict size $timer] $raised $untimed]
   puts [format "view arcs: %d tables of checks bounded without clock latency take the ideal clock's row" $flattened]
   dict for {kind amount} $largest {
     puts [format "view arcs: %s tables moved by at most %.1f ps" $kind $amount]

@@ -138,5 +138,5 @@ if {$corner eq $setup_corner && $view_mode in {"" func}} {
 # model, while the view in a shell reads them within 3 ps of the flat design.
 if {$view_mode ne ""} {
   source [file join [file dirname [info script]] ../../scripts/view_port_arcs.tcl]
-  hold_view_to_timer $handoff/$view_name.lib 0
+  hold_view_to_timer $handoff/$view_name.lib
 }

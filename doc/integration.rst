@@ -89,21 +89,42 @@ The timing model gave port checks below the timer's own checks in the same
 session, by up to 19 ps at the partition's exchange inputs. Every port check
 of both levels is therefore timed again in the view's session at data slews
 of 20, 80 and 160 ps, and a table that lies below the timer is raised to it.
-The partition's clock-to-output tables are held to the timer in the same way
-at 10 fF. The top's are kept as the model wrote them, because in a shell
-they read within 3 ps of the flat design.
+The top's clock-to-output tables are kept as the model wrote them, because
+in a shell they read within 3 ps of the flat design.
 
-A partition's view also folds the partition's own output wire into each
-clock-to-output arc and drives the top's wire from the pin, where the flat
-design drives both as one net. On the long exchange nets the top then read
-the far-end slew 6 to 8 ps low and its first cell up to 5.7 ps early. Each
-partition output is therefore timed on all eight instances, flat and with
-the view, at the first cell past the pin (a top cell at its output, a
-receiving partition at its first cell), and its clock-to-output tables are
-moved by the worst difference, late tables up and early tables down. One
-offset serves each port, so the other instances read up to about 5 ps
-pessimistic on those arcs. The hand-off alone makes this step; the layout's
-own partition views do not have it.
+Each partition output is driven by a port buffer whose output wire climbs
+through four vias to the M5 pin, with 96 to 294 ohms between the buffer and
+the pin. The model folds this wire into the output arcs, which it times at
+lumped loads. The delay calculator takes the drive resistance of a pin as
+ln 2 times the slope of its delay table, and that slope held only about a
+quarter of the wire's resistance. On the long exchange nets the top's wire
+behind a view therefore read its far-end slew 6 to 8 ps low, and its first
+cell switched up to 5.7 ps early. A Liberty view cannot place the wire in
+series with the top's net, so the partition's clock-to-output tables bound
+it from both sides instead, as listed below.
+
+=================  ======================================================
+Table              Value at a load C
+=================  ======================================================
+Late delay         arrival at the output's driver with C lumped on the
+                   driver's pin, plus R C / ln 2 for the wire's
+                   resistance R, which places the whole wire in the drive
+                   resistance
+Early delay        arrival at the output's driver with C lumped on the
+                   driver's pin, as if the wire had no resistance
+Transition         the driver's own transition at C
+=================  ======================================================
+
+The arrivals count from an ideal clock edge. The other rows of a delay table
+keep the model's distance from the ideal clock's row, and each delay table
+takes the load points of its transition table. The view script writes the
+layout's own views and the hand-off views alike, so the layout of the top,
+its sign-off and the hand-off read the same arcs, and the hand-off takes the
+views as written. The bound costs margin on the arcs behind the outputs. At
+the first cell behind a partition output of the 1.3 top, at SS and FF, the
+late arrival lies a median of 1 to 2 ps after the flat design's and at most
+10 ps, and the early arrival a median of 1 to 2 ps before it and at most
+8 ps.
 
 ``rst_n`` and ``ring_rst_n`` enter two-flop synchronizers and are bounded by
 a path delay of one core period that ignores clock latency. The model checks

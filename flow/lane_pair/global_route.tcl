@@ -24,10 +24,12 @@ report_corners
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold waits for the extracted wires of the post-route repair. The cells that hold repair
+# placed here on the global-route estimate, on the exchange inputs among them, met hold
+# without their cells once the wires were extracted.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

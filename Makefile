@@ -284,6 +284,14 @@ $(XCHECK_STREAM)/fault/check/passed:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# MD5 sums of both levels' final DEFs and databases, the base of a later metal-only change
+.PHONY: layout-sums
+layout-sums: $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.def \
+             $(VE_BUILD)/final/vector_engine.odb $(VE_BUILD)/final/vector_engine.def
+	@mkdir -p $(BUILD)/signoff
+	cd $(BUILD) && md5sum $(patsubst $(BUILD)/%,%,$^) > signoff/layout_sums.md5
+	@cat $(BUILD)/signoff/layout_sums.md5
+
 # A release run is whole and takes the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 SIGNOFF_FULL  := signoff run -j 8 $(SIGNOFF_FLAGS)
@@ -298,7 +306,8 @@ signoff-vector_engine: vector_engine-final
 	$(SIGNOFF_FULL) signoff/vector_engine.toml --out $(BUILD)/signoff/vector_engine
 
 # Every level rebuilt, every whole run and every own check; each step runs after a failure too
-SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests \
+SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests breakdown hold-budget \
+                 breakdown-fail-tests layout-sums \
                  scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
                  part-id-ties part-id-ties-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \

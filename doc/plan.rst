@@ -688,20 +688,23 @@ either after the 35 ps of setup uncertainty. The partition is held to the
 source and destination times of the ACS recursion in section 6.1, and the rest of
 the loop's margin is left to the top wire, the least certain leg. Registered
 ports get the times of the exchange, and the scan ports are budgeted as at
-speed, also in shift. The delays are the same in every mode, and the table
-is written from the partition's resolved constraints, against which
-``make handoff`` checks it.
+speed, also in shift. The minimum delays are the hold budgets of section
+9.5, and ``ctl_part_id`` starts no path, because the top ties it. The delays
+are the same in every mode, and the table is written from the partition's
+resolved constraints, against which ``make handoff`` checks it.
 
 .. Port budget table: written by scripts/partition_budgets.py
 
 ==========================================  =========  ===============  ===============  ======================
 Ports                                       Direction  Delay, max (ps)  Delay, min (ps)  Partition's share (ps)
 ==========================================  =========  ===============  ===============  ======================
-``pm_in_a``, ``pm_in_b``                    in         681              0                460
-``bist_*``, ``bm_data``, ``chip_ovsf``,     in         450              0                691
-``chip_scr``, ``ctl_*``, ``reset``,
-``scan_en``, ``scan_in``, ``sv_addr``,
-``sv_rd_en``, ``test_mode``, ``wb_data``
+``pm_in_a``, ``pm_in_b``                    in         681              40               460
+``bist_*``                                  in         450              50               691
+``bm_data``, ``chip_ovsf``, ``chip_scr``,   in         450              15               691
+``sv_addr``, ``sv_rd_en``
+``ctl_*``, ``wb_data``                      in         450              35               691
+``reset``                                   in         450              30               691
+``scan_en``, ``scan_in``, ``test_mode``     in         450              0                691
 ``bist_fail``, ``opr_data``, ``scan_out``,  out        991              0                150
 ``sv_data``
 ``pm_out``                                  out        981              0                160
@@ -840,7 +843,7 @@ chains, declared as ports in its RTL, room for 6,000 flops. The top has 20
 chains, and the last of them (port 115) holds the ``ring_clk`` flops. The top therefore
 has 116 ``scan_in`` and 116 ``scan_out`` ports. Scan flops are swapped in after
 the floorplan, and chains are stitched by location after the first global
-placement. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
+placement, the flops of each clock net together. Clock gates take ``scan_en`` on their test enable, and ``scan_en``
 has a buffer tree of its own. The spare flops (section 5.8) stay outside
 the chains.
 
@@ -867,6 +870,22 @@ Exchange and broadcast repeaters, clock tree                    top           1,
 **Top total**                                                   top           **16,000**
 **Engine as placed** (8 x 29,000 + 16,000)                                    **248,000**
 ==============================================================  ============  ============
+
+The macro inputs' 1,000 cells are the only hold buffers that the plan above
+counts. Release 1.4 budgets every class at each level, from the baseline
+record R26, and ``make hold-budget`` checks them. The budgets are given
+below, in cells per partition and for the top.
+
+==========================  =========  =====  ==========================================
+Class                       Partition  Top    Reason
+==========================  =========  =====  ==========================================
+Macro inputs                1,000      0      section 6.4
+Exchange inputs             0          0      the 40 ps budget of section 9.5
+Scan shift hops             250        400    about twice the chains that R26 found
+                                              needing their cells (114 and 180)
+Other                       150        150    inputs and internal paths within their
+                                              budgets
+==========================  =========  =====  ==========================================
 
 The counts as released (run R12) are given below, by level, at N = 9.
 Placed counts are after placement and its repair, routed counts include the
@@ -922,7 +941,10 @@ moved between placement settings (run R04), so N stays at 9.
 9.1 RTL freeze
 --------------
 
-The RTL of release 1.2 is frozen at commit c7397a7, which took the block
+The RTL of release 1.4 takes the DESPREAD stream check of release 1.3 into
+rtl/, model/ and tb/ (commit 7fac390) and adds the top's clock gates of
+section 6.5 (commits ebb1fb0 and b8644ae), each for a reason that run R26
+gives (section 9.5). The RTL of release 1.2 is frozen at commit c7397a7, which took the block
 length check of release 1.1 (section 9.2) into rtl/, model/ and tb/. The
 check had been signed off as an ECO on the 1.0 top, and 1.2 lays both
 levels out again from it. Release 1.0's RTL was frozen at commit a42dbe4,
@@ -1071,7 +1093,83 @@ so the top's layout reads exchange setup up to 3.6 ps and hold up to 2.6 ps
 optimistic. The next base release holds those arcs to the flat top as the
 hand-off does.
 
-9.5 Runs
+9.5 Release 1.4
+---------------
+
+Release 1.4 lays both levels out again. Its sources hold the stream check
+of release 1.3, whose three registers are ordinary scan flops
+(``open_valid_q`` with the core reset, ``open_sf_q`` without), and the
+reference model keeps the chip index of a DESPREAD continuation after a
+CORRD, as the RTL does. Before any constraint, setting or RTL changed for
+power or area, the baseline (the 1.4 sources on the floorplan and settings
+of 1.2) was broken down by class in run R26. Each change below names the
+lines of that record that call for it.
+
+=======================================  ==========  ============================================
+Change                                   R26 lines   Setting
+=======================================  ==========  ============================================
+Exchange input hold budget               H1, A1      40 ps minimum input delay
+Hold budgets of the other inputs         H4, A2-A5   issue 35, broadcast 15, reset 30, BIST 50 ps
+``ctl_part_id`` a constant               -           false path, ties checked at the top
+Chains keep each clock net together      H3, H5      stitch order
+Partition post-route hold margin         H3, H7      15 to 5 ps
+Hold repair on extracted wires           H1, H6      none at global route, both levels
+Top setup repair only where it misses    H6          tree and global route
+Leakage recovery by threshold swap       P9, S1-S4   25 ps of setup kept
+Top clock gates                          P5, P6      section 6.5
+=======================================  ==========  ============================================
+
+The partition's input budgets count from the mean clock arrival at its
+registers, so an input's hold budget is the earliest time after that mean at
+which its value can change. R26 measured it flat at FF for each group of the
+eight instances: 34.2 ps on the exchange inputs, 44.3 on the issue bundle,
+22.9 on the broadcasts, 38.4 on the reset and 63.7 on the BIST bus. Each
+group but the exchange takes a budget 8 to 14 ps below its figure. The
+exchange takes 40 ps, from the 49.4 ps that run R23 measured on the 1.2 top
+less 9.4 ps. The baseline's new top drives some exchange nets faster, and
+the top's hold repair, which reads the partition's hold needs through its
+views, delays those nets where they arrive before the budget. Flat timing
+at FF checks both sides. ``ctl_part_id`` is a constant of each instance, so
+the partition's constraints start no path there, and
+``make part-id-ties`` shows that the routed top drives each instance's
+three pins from tie cells alone, with the number that the RTL gives it.
+
+The post-route repair of the partition kept 15 ps of hold. R26 read every
+hold endpoint of the partition flat within 0.06 ps of the partition alone,
+the global-route estimate reads hold about 3 ps above the extracted wires
+and the layout's timer about 1 ps above sign-off, so 5 ps is kept. At both
+levels hold is repaired after the tree on the placement estimate and after
+routing on extracted wires, because the cells placed on the global-route
+estimate were nearly all unneeded once the wires were extracted. At the top
+the setup repair of the tree and global-route stages sized over a thousand
+cells up or to a faster flavour with every path already met, which
+shortened hold paths; it now runs only where a path misses its margin.
+
+Scan chains are stitched by location as before, but within each half
+stripe the flops of one clock net follow one another, so that a chain
+crosses between the branches of two clock gates once per net rather than at
+almost every hop. The correlator's hold registers, the ACS ``old_last``
+registers and the permute network took most of their hold buffers at such
+hops in R26.
+
+Leakage recovery runs at the end of the partition's post-route stage, on
+the extracted wires. Each data cell takes the slowest flavour that keeps
+every path through it 25 ps above a setup miss, RVT first and most slack
+first, and a swap that leaves less is taken back. The flavours share their
+layouts, so no net is routed again. The margin lies 10 ps above the
+repair's, because a trial read a MAC lane path of three instances flat up
+to 21 ps below the partition alone, for a cause not found. Registers, clock
+cells, spares and fixed cells keep their flavour, and the top, whose SLVT
+cells leak 0.14 mW in all, is left as it is.
+
+The layout's partition views and the hand-off views are written by the
+same script. Each output's late tables add the partition's own output wire
+to the port buffer's drive, and its early tables leave it out, so the top
+reads the wire behind the pin no earlier and no later than the flat design
+(doc/integration.rst, section 2.2). The offsets that the 1.2 and 1.3
+hand-offs fitted to their tops are gone.
+
+9.6 Runs
 --------
 
 The runs that set or checked the figures of this document are recorded in

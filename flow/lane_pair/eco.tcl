@@ -220,9 +220,10 @@ lassign [worst_slacks] setup_repaired hold_repaired
 # Leakage recovery
 # ----------------------------------------------------------------------------
 
-# The flavors share their layouts, so data cells with room take a slower one without routing
+# The flavors share their layouts, so cells with room take a slower one without routing. A
+# flip-flop also keeps the repair's hold margin at its data inputs.
 source [file join $flow_dir .. power vt_recovery.tcl]
-set swaps [recover_leakage $vt_recovery_margin]
+set swaps [recover_leakage $vt_recovery_margin $eco_hold_margin]
 report_corners
 lassign [worst_slacks] setup_after hold_after
 

@@ -9,18 +9,21 @@
 # Slowest first: a cell goes to the first flavor that keeps its paths above the margin
 set vt_slower {SL {R L} L {R}}
 
-# Data cells that may change flavor: no register, clock cell, spare, tie or fixed cell
+# Cells that may change flavor: logic and flip-flops, but no clock cell, latch, spare,
+# tie or fixed cell. A flip-flop's own clock pin does not make it a clock cell.
 proc vt_candidates {flavor} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_$flavor $master]} continue
     if {[$inst isFixed] || [$inst isDoNotTouch]} continue
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE|FILLER|TAP|DECAP)} $master]} continue
+    if {[regexp {^(ICG|DHL|DLL|TIE|FILLER|TAP|DECAP)} $master]} continue
     if {[string match spare_* [$inst getName]]} continue
+    set register [regexp {^(DFF|SDF)} $master]
     set clocked 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {$register && [[$iterm getMTerm] getName] eq "CLK"} continue
       set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
       if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
         set clocked 1
@@ -32,28 +35,36 @@ proc vt_candidates {flavor} {
   return $found
 }
 
-# Worst setup slack through a cell's outputs over every scene, in ps
-proc vt_slack {inst} {
+# Worst slack of one side over every scene, in ps: through a cell's outputs, and at a
+# flip-flop's data inputs, whose setup and hold times change with the flavor
+proc vt_slack {inst side} {
+  set register [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
   set worst 1e9
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$side eq "min"} continue
+    } elseif {!$register || ![$iterm isInputSignal] || $name eq "CLK"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/$name]
     if {$pin eq ""} continue
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin slack_$side]
     if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
   }
   return $worst
 }
 
-# Swaps every candidate whose paths keep the margin, most slack first, and returns the
-# count of each swap. A swap that leaves a path below the margin is taken back.
-proc recover_leakage {margin} {
+# Swaps every candidate whose paths keep the setup margin, and whose data inputs keep the
+# hold margin, most setup slack first, and returns the count of each swap. A swap that
+# leaves less is taken back.
+proc recover_leakage {margin hold_margin} {
   global vt_slower
   set counts {}
   foreach {flavor targets} $vt_slower {
     set ranked {}
     foreach inst [vt_candidates $flavor] {
-      lappend ranked [list [vt_slack $inst] $inst]
+      lappend ranked [list [vt_slack $inst max] $inst]
     }
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
       lassign $entry slack inst
@@ -63,7 +74,7 @@ proc recover_leakage {margin} {
         set twin [regsub "_$flavor\$" $master _$target]
         if {[get_lib_cells -quiet */$twin] eq ""} continue
         replace_cell [$inst getName] $twin
-        if {[vt_slack $inst] >= $margin} {
+        if {[vt_slack $inst max] >= $margin && [vt_slack $inst min] >= $hold_margin} {
           dict incr counts "$flavor $target"
           break
         }

@@ -49,6 +49,13 @@ reason = "scan flops are swapped after the floorplan and chains are stitched aft
 figure = "setup_slack_ns"
 min    = 0.010
 
+# The partition number is a constant of each instance, tied at the top; make part-id-ties
+# checks the routed top's ties
+[[crossing]]
+scheme = "static"
+from   = ["ctl_part_id"]
+reason = "partition number, driven by tie cells at every instance of the top"
+
 # Power and drop, from the top's bench with the partition in place
 [power]
 mode     = "func"

@@ -127,7 +127,10 @@ $(LP_BUILD)/reports/slow_%.rpt: $(LP_FLOW)/report.tcl $(LP_COMMON) $(LP_BUILD)/6
 $(LP_BUILD)/reports/fast_%.rpt: $(LP_FLOW)/report.tcl $(LP_COMMON) $(LP_BUILD)/6_place.odb
 	$(call layout_stage,$<,$(LP_ENV) SIGNOFF_MODE=$* LP_CORNER=FF LP_REPORT=$@)
 
-$(LP_BUILD)/lane_pair.png: $(LP_FLOW)/picture.tcl $(LP_BUILD)/6_place.odb
+# Placed partition with its spare cell groups marked
+SPARE_PICTURE := scripts/spare_picture.tcl
+
+$(LP_BUILD)/lane_pair.png: $(LP_FLOW)/picture.tcl $(SPARE_PICTURE) $(LP_BUILD)/6_place.odb
 	$(call layout_picture,$<,$(LP_BUILD)/6_place.def)
 
 lane_pair-floorplan:    $(LP_BUILD)/1_floorplan.odb
@@ -148,6 +151,22 @@ lane_pair-views:        $(LP_VIEWS)/lane_pair.lef $(foreach corner,SS TT FF,$(LP
 lane_pair-ir-drop:      $(LP_BUILD)/reports/ir_drop.rpt
 lane_pair-reports:      $(foreach mode,$(MODES),$(LP_BUILD)/reports/slow_$(mode).rpt $(LP_BUILD)/reports/fast_$(mode).rpt)
 lane_pair-picture:      $(LP_BUILD)/lane_pair.png
+
+# The picture must refuse a DEF without spare cells, such as the one stitched before the
+# spare cell stage
+PICTURE_FAULT := $(BUILD)/picture_fault
+.PHONY: lane_pair-picture-fail-test
+lane_pair-picture-fail-test: $(LP_FLOW)/picture.tcl $(SPARE_PICTURE) $(LP_BUILD)/5_scan_stitch.odb
+	@rm -rf $(PICTURE_FAULT) && mkdir -p $(PICTURE_FAULT)
+	@if $(MAKE) -s --no-print-directory $(PICTURE_FAULT)/lane_pair.png \
+	     PICTURE_FAULT_DEF=$(LP_BUILD)/5_scan_stitch.def > $(PICTURE_FAULT)/make.log 2>&1; then \
+	  echo "lane_pair-picture-fail-test: the picture step passed a DEF without spare cells"; exit 1; fi
+	@grep -m1 'no spare cell' $(PICTURE_FAULT)/lane_pair.log || \
+	  { tail -5 $(PICTURE_FAULT)/lane_pair.log; echo "lane_pair-picture-fail-test: failed for another reason"; exit 1; }
+	@echo "lane_pair-picture-fail-test: failed as it should"
+
+$(PICTURE_FAULT)/lane_pair.png:
+	$(call layout_picture,$(LP_FLOW)/picture.tcl,$(PICTURE_FAULT_DEF))
 
 # Equivalence of the stitched netlist with the RTL
 $(LP_BUILD)/equivalence/passed: $(LP_BUILD)/5_scan_stitch.odb $(LP_NETLIST)

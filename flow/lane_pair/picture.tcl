@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of a DEF
+# Layout picture of the placed partition
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -10,9 +10,15 @@ foreach flavor {R L SL} {
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : ""}]] {
-  if {$lef ne ""} { read_lef $lef }
-}
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# The rails and straps would hide the cells and the spare groups
+set picture_name    lane_pair
+set picture_options {}
+foreach control {Nets/Power Nets/Ground} {
+  lappend picture_options -display_option [list $control false]
+}
+
+set width_px 1200
+
+source [file join [file dirname [info script]] ../../scripts/spare_picture.tcl]

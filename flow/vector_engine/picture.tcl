@@ -11,9 +11,15 @@ foreach flavor {R L SL} {
 read_lef $::env(PICTURE_PARTITION_LEF)
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh would hide the partitions and the spine's cells
-set options {}
+# The supply mesh would hide the partitions, the spine's cells and the spare groups
+set picture_name    vector_engine
+set picture_options {}
 foreach control {Nets/Power Nets/Ground} {
-  lappend options -display_option [list $control false]
+  lappend picture_options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+
+# The viewer leaves out cells less than a pixel high, so the spine's cells need about
+# 0.25 um per pixel
+set width_px 2000
+
+source [file join [file dirname [info script]] ../../scripts/spare_picture.tcl]

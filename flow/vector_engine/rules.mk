@@ -14,6 +14,8 @@ VE_VIEWS  := $(VE_BUILD)/views
 VE_FLOW   := flow/vector_engine
 VE_SDC    := constraints/vector_engine.sdc
 
+SPARE_PICTURE ?= scripts/spare_picture.tcl
+
 # Settings that only the layout tool knows are kept with the tools, in a file that
 # every stage reads once the design is open
 VE_HOOKS  ?= $(wildcard tools/layout_hooks.tcl)
@@ -75,7 +77,7 @@ $(VE_BUILD)/reports/timing_%.rpt: $(VE_FLOW)/report.tcl $(VE_COMMON) $(VE_VIEWS)
 	$(call layout_stage,$<,$(VE_ENV) SIGNOFF_MODE=$* VE_REPORT=$@)
 
 $(VE_BUILD)/vector_engine.png: export PICTURE_PARTITION_LEF := $(VE_VIEWS)/lane_pair.lef
-$(VE_BUILD)/vector_engine.png: $(VE_FLOW)/picture.tcl $(VE_BUILD)/6_place.odb $(VE_VIEWS)/lane_pair.lef
+$(VE_BUILD)/vector_engine.png: $(VE_FLOW)/picture.tcl $(SPARE_PICTURE) $(VE_BUILD)/6_place.odb $(VE_VIEWS)/lane_pair.lef
 	$(call layout_picture,$<,$(VE_BUILD)/6_place.def)
 
 # ----------------------------------------------------------------------------

@@ -326,7 +326,7 @@ signoff-vector_engine: vector_engine-final
 
 # Every level rebuilt, every whole run and every own check; each step runs after a failure too
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests breakdown hold-budget \
-                 breakdown-fail-tests layout-sums \
+                 breakdown-fail-tests layout-sums lane_pair-picture vector_engine-picture lane_pair-picture-fail-test \
                  scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
                  part-id-ties part-id-ties-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \

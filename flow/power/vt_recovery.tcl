@@ -9,14 +9,15 @@
 # Slowest first: a cell goes to the first flavor that keeps its paths above the margin
 set vt_slower {SL {R L} L {R}}
 
-# Cells that may change flavor: logic and flip-flops, but no clock cell, latch, spare,
-# tie or fixed cell. A flip-flop's own clock pin does not make it a clock cell.
+# Cells that may change flavor: logic, flip-flops and the port buffers that placement keeps
+# from repair, but no clock cell, latch, spare, tie or fixed cell. A flip-flop's own clock
+# pin does not make it a clock cell.
 proc vt_candidates {flavor} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_$flavor $master]} continue
-    if {[$inst isFixed] || [$inst isDoNotTouch]} continue
+    if {[$inst isFixed] || ([$inst isDoNotTouch] && ![string match BUF* $master])} continue
     if {[regexp {^(ICG|DHL|DLL|TIE|FILLER|TAP|DECAP)} $master]} continue
     if {[string match spare_* [$inst getName]]} continue
     set register [regexp {^(DFF|SDF)} $master]
@@ -55,6 +56,14 @@ proc vt_slack {inst side} {
   return $worst
 }
 
+# Master of one cell; a cell kept from repair is released for the swap alone
+proc vt_swap {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $master
+  $inst setDoNotTouch $kept
+}
+
 # Swaps every candidate whose paths keep the setup margin, and whose data inputs keep the
 # hold margin, most setup slack first, and returns the count of each swap. A swap that
 # leaves less is taken back.
@@ -73,12 +82,12 @@ proc recover_leakage {margin hold_margin} {
       foreach target $targets {
         set twin [regsub "_$flavor\$" $master _$target]
         if {[get_lib_cells -quiet */$twin] eq ""} continue
-        replace_cell [$inst getName] $twin
+        vt_swap $inst $twin
         if {[vt_slack $inst max] >= $margin && [vt_slack $inst min] >= $hold_margin} {
           dict incr counts "$flavor $target"
           break
         }
-        replace_cell [$inst getName] $master
+        vt_swap $inst $master
       }
     }
   }

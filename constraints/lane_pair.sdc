@@ -125,8 +125,9 @@ set_input_delay {*}$outside -max [expr {$source_budget + $top_wire_budget}] [get
 set_input_delay {*}$outside -min $reset_hold_budget [get_ports reset]
 
 # The partition number is tied to a constant at each instance (make part-id-ties checks the
-# routed top), so its paths keep one cycle's bound for setup and have no hold check
-set_max_delay -ignore_clock_latency $cycle -from [get_ports {ctl_part_id[*]}]
+# routed top), so its paths keep a loose bound of two cycles for setup, counted without the
+# clock latency, and have no hold check
+set_max_delay -ignore_clock_latency [expr {2 * $cycle}] -from [get_ports {ctl_part_id[*]}]
 set_false_path -hold -from [get_ports {ctl_part_id[*]}]
 
 # BIST bus: registered at the top and broadcast like the issue bundle

@@ -874,7 +874,11 @@ Exchange and broadcast repeaters, clock tree                    top           1,
 The macro inputs' 1,000 cells are the only hold buffers that the plan above
 counts. Release 1.4 budgets every class at each level, from the baseline
 record R26, and ``make hold-budget`` checks them. The budgets are given
-below, in cells per partition and for the top.
+below, in cells per partition and for the top. The top's other class was
+first given 150 cells. Once its hold repair moved to the routed wires, the
+link inputs ``smp_data`` and ``op_data`` took 250 cells there, and the
+class 332 in all on the candidate layouts of run R27, so its budget is 400,
+below the 564 cells of the baseline.
 
 ==========================  =========  =====  ==========================================
 Class                       Partition  Top    Reason
@@ -883,8 +887,9 @@ Macro inputs                1,000      0      section 6.4
 Exchange inputs             0          0      the 40 ps budget of section 9.5
 Scan shift hops             250        400    about twice the chains that R26 found
                                               needing their cells (114 and 180)
-Other                       150        150    inputs and internal paths within their
-                                              budgets
+Other                       150        400    inputs and internal paths within their
+                                              budgets; at the top the link inputs,
+                                              padded after routing
 ==========================  =========  =====  ==========================================
 
 The counts as released (run R12) are given below, by level, at N = 9.

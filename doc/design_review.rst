@@ -289,3 +289,125 @@ The findings are listed below.
      - Spares picked by distance and by the slack of the nets they join, and
        no repair, so the margin left is reported as it is.
      - Sign-off of the 1.3 top and flat timing at SS and FF, run R23
+
+3 Release 1.4 change
+====================
+
+Release 1.4 lays both levels out again, with the stream check of release
+1.3 in the sources and the hold, leakage and clock changes of
+doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
+planned, and rows U6 to U11 when its trials were read. The last column
+names the test or run that covers each finding; run R26 is the baseline
+and run R27 the candidate layouts of release 1.4.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 26 7 27 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - One cap for every hold buffer
+     - A cap of 1,000 on all hold buffers takes the plan's macro-input
+       budget for every class, while the scan shift hops alone took about
+       900 cells in run R10.
+     - high
+     - Budgets by class at each level, from the baseline record
+       (doc/plan.rst, section 8).
+     - ``make hold-budget`` and its fail tests (a class over budget, an
+       unclassified cell, an exchange cell without a cause); record R26,
+       lines H1 to H6
+   * - U2
+     - Hand-off offsets fitted to the compared top
+     - The hand-off moved each output table by its worst difference from
+       the flat top that ``make handoff-compare`` then compares with, so the
+       comparison passed without a mend at the cause.
+     - high
+     - The offset step is removed. The views bound the partition's own
+       output wire from both sides, from the partition alone, in the
+       layout's views and the hand-off's alike.
+     - ``make handoff-compare`` on views without offsets, at SS, TT and FF
+       in every mode, on the R23 tops (integration notes, section 2.2) and
+       on run R27
+   * - U3
+     - No figures by class before the change
+     - The records of R19 and R23 hold no power or hold figures by class,
+       so a comparison by class has nothing to start from.
+     - medium
+     - Baseline layouts of the 1.4 sources on the 1.2 settings, broken
+       down before any change.
+     - Record R26 (``make breakdown``), and the same targets on run R27
+   * - U4
+     - A reset on ``open_sf_q`` breaks the stream mutants
+     - The stream check's own mutants are patches of the sequencer as
+       ``rtl.patch`` wrote it, so a reset added to ``open_sf_q`` when the
+       change is folded in stops them from applying.
+     - medium
+     - The folded source keeps the resets of ``rtl.patch``.
+     - ``make dspsf-mutants`` (12 of 12 caught on the sources as they
+       stand) and its fail test, in CI
+   * - U5
+     - An own setup check that reads the sign-off report
+     - A check of the partition's +10 ps setup margin written as an own
+       script over the sign-off report would wrap a check of the sign-off
+       command.
+     - medium
+     - A goal on ``setup_slack_ns`` (``min = 0.010``) in
+       ``signoff/lane_pair.toml``.
+     - Sign-off of ``lane_pair``, run R27
+   * - U6
+     - Exchange hold budget above the new top's earliest change
+     - The 40 ps budget comes from the 1.2 top (49.4 ps), while the
+       baseline's new top changes ``u_lane_pair_7/pm_in_b[14]`` at 34.2 ps.
+     - medium
+     - The top's hold repair reads the partition's hold needs through its
+       views and delays the fastest exchange nets.
+     - Flat hold at FF in every mode (``make targets``), run R27
+   * - U7
+     - Leakage recovery judged on the partition alone
+     - A trial recovered to 15 ps of setup and failed flat setup at SS by
+       5.4 ps on a MAC lane path of three instances, which the partition
+       alone read at +15.5 ps. The cause of the difference was not found.
+     - high
+     - The recovery keeps 25 ps.
+     - Flat setup at SS in every mode (``make targets``), run R27
+   * - U8
+     - Clock gate enables without their reset terms
+     - Without the core reset on the enables of ``u_vit_gate`` and
+       ``u_res_gate``, a unit whose registers power up busy keeps them until
+       its first request. Neither the testbench nor the four-state check
+       fails on such a mutant, since both start from unknown values that
+       the gate passes as edges.
+     - medium
+     - The reset terms stay on the enables (doc/plan.rst, section 6.5).
+     - None in the project. Runs of the testbench with forced start states,
+       outside the project, failed without the terms.
+   * - U9
+     - Pessimistic exchange hold in the views
+     - The views' early tables leave the output wire out, so the top reads
+       exchange hold up to 5.9 ps early and may add hold buffers.
+     - low
+     - Accepted: the bound keeps every figure on the safe side.
+     - The top's hold buffers by class (``make hold-budget``), run R27
+   * - U10
+     - Hold repair moved to the post-route stage
+     - With no hold repair at global route, the post-route stage places
+       the rest on routed blocks and routes them in place.
+     - low
+     - Accepted: the post-route stage checks its routing.
+     - The post-route stages' routing violation counts and flat hold at FF,
+       run R27
+   * - U11
+     - New gated branches at the top
+     - The four new top gates split the top's tree into gated and free
+       branches, which the tree builder balances coarsely.
+     - medium
+     - None beyond the tree builder's own balancing.
+     - Skew and insertion in ``make targets`` and sign-off's clocks check,
+       run R27

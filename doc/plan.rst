@@ -956,7 +956,9 @@ levels out again from it. Release 1.0's RTL was frozen at commit a42dbe4,
 whose last change packed the scoreboard's register arrays so that the
 sign-off rtl check pairs every register. A later change to the RTL needs a
 reason from a report, a review or a failing test, and an ECO of its own.
-The outlines, unchanged since 1.0, are given below.
+The outlines of releases 1.0 to 1.3 are given below. Release 1.4's
+partition, whose core follows its synthesized cells, is 110.754 x
+90.990 um, and its top 473.904 x 258.390 um (run R27).
 
 =================  =================  ==============  ======================
 Level              Die (um)           Die area (um2)  Core (um)

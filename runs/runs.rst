@@ -253,3 +253,13 @@ named in the first column.
      - -
      - 0
      - 28,322 and 43,721 cells
+   * - r27_candidate_1_4.rst
+     - 2fcbc54
+     - candidate layouts of release 1.4 from a clean clone, own checks,
+       whole sign-off runs with --record; lane_pair SIGNOFF PASS
+     - +19.0 partition, +4.0 flat
+     - 0
+     - +5.5 partition, +5.9 flat
+     - -
+     - 0
+     - 26,477 and 40,307 cells

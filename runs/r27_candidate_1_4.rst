@@ -151,3 +151,16 @@ slack is +19.0 ps, which meets the goal of +10 ps, and its hold slack
 +5.5 ps. The partition's outline follows its synthesized cells, and is
 110.754 x 90.990 um (10,078 um2) against 110.862 x 91.260 um before; the
 top is 473.904 x 258.390 um.
+
+Other own checks and the hand-off comparison
+============================================
+
+``make part-id-ties`` and its fail test, the floorplan rules of both routed
+levels, ``make scan-simulation`` (flat: 4,244 cycles, 80,568 bits checked,
+no mismatch) and the proofs of both routed levels against the RTL
+(EQUIVALENT, partitions boxed at the top) passed on these layouts.
+``make handoff-compare``, whose views now carry no offsets, passed at SS,
+TT and FF in every mode in 11 min at 4 threads: no view and no hand-off
+constraint is optimistic against the flat design, and the largest
+differences are +0.5 ps (partition's views, setup), +0.4 ps (hold), +2.0 ps
+(top's own view, setup) and +1.9 ps (hold), within the 3 ps tolerance.

@@ -43,21 +43,25 @@ lane_pair-rtl-equivalence: $(EQUIV_LP)/proof/passed
 # Fail tests
 # ----------------------------------------------------------------------------
 
-# The BIST clear flop reaches every partition pin through one inverter. In the partition,
-# clear_s1 starts the accumulator clear, some stages ahead of the bank write data.
-EQUIV_TOP_FAULT_REGISTER ?= u_bist.clear_q
+# Registers of the BIST controller and, in the partition, clear_s1, which starts the
+# accumulator clear some stages ahead of the bank write data. The first of each list whose
+# output an inverter reads is taken, since the layout may buffer the others.
+EQUIV_TOP_FAULT_REGISTER ?= u_bist.clear_q u_bist.bist_en_q u_bist.addr_q[0]
 EQUIV_LP_FAULT_REGISTER  ?= clear_s1
 
-# Copy of a netlist whose inverter on a register's output is a buffer: netlist, register, copy
+# Copy of a netlist whose inverter on a register's output is a buffer: netlist, registers, copy
 define buffered_inverter_copy
 	@rm -rf $(dir $(3)) && mkdir -p $(dir $(3))
-	@output=$$(grep -A8 -F ' \$(2)$$' $(1) | grep -m1 -o '\.QN([A-Za-z0-9_]*)' | sed 's/^\.QN(//; s/)$$//'); \
-	inverter=$$(grep -m1 -E "^ *INVx[0-9]+_ASAP7_75t_[RLS]+ [A-Za-z0-9_]+ +\(\.A\($$output\)" $(1)); \
-	test -n "$$output" -a -n "$$inverter" || { echo "$@: no inverter reads register $(2)"; exit 1; }; \
+	@for register in $(2); do \
+	  output=$$(grep -A8 -F " \\$$register\$$" $(1) | grep -m1 -o '\.QN([A-Za-z0-9_]*)' | sed 's/^\.QN(//; s/)$$//'); \
+	  inverter=$$(test -n "$$output" && grep -m1 -E "^ *INVx[0-9]+_ASAP7_75t_[RLS]+ [A-Za-z0-9_]+ +\(\.A\($$output\)" $(1)); \
+	  test -n "$$inverter" && break; \
+	done; \
+	test -n "$$inverter" || { echo "$@: no inverter reads any of the registers $(2)"; exit 1; }; \
 	set -- $$inverter; \
 	sed "s/^ *$$1 $$2 / BUFx2_ASAP7_75t_R $$2 /" $(1) > $(3); \
 	test "$$(diff $(1) $(3) | grep -c '^>')" -eq 1 || { echo "$@: the copy differs in more than one gate"; exit 1; }; \
-	echo "$@: inverter $$2 on register $(2) made a buffer"
+	echo "$@: inverter $$2 on register $$register made a buffer"
 endef
 
 # The proof of the copy must end in a difference, not in a refusal or no answer: its folder

@@ -158,7 +158,16 @@ Other own checks and the hand-off comparison
 ``make part-id-ties`` and its fail test, the floorplan rules of both routed
 levels, ``make scan-simulation`` (flat: 4,244 cycles, 80,568 bits checked,
 no mismatch) and the proofs of both routed levels against the RTL
-(EQUIVALENT, partitions boxed at the top) passed on these layouts.
+(EQUIVALENT, partitions boxed at the top) passed on these layouts, as did
+``make layout-sums``, ``hold-budget`` (with the budget of 0807995),
+``breakdown-fail-tests``, ``targets-fail-tests``,
+``lane_pair-picture-fail-test``, ``worst-paths-fail-test``,
+``proof-soft-buffer`` and its fail test, ``reset-xcheck-fail-test`` and
+``lane_pair-rtl-equivalence-fail-test``, run at the head's scripts on the
+same build. ``top-rtl-equivalence-fail-test`` first stopped before its
+proof, because no inverter reads ``u_bist.clear_q`` on these layouts. It
+now takes the first of three BIST registers that an inverter reads
+(6a4b1b4), and its proof then ended NOT-EQUIVALENT as it should.
 ``make handoff-compare``, whose views now carry no offsets, passed at SS,
 TT and FF in every mode in 11 min at 4 threads: no view and no hand-off
 constraint is optimistic against the flat design, and the largest

@@ -7,10 +7,6 @@ set arrival_mode $::env(ARRIVAL_MODE)
 set corner       $::env(ARRIVAL_CORNER)
 set report_file  $::env(ARRIVAL_REPORT)
 
-set top             vector_engine
-set partition       lane_pair
-set partition_count 8
-
 set inputs [dict create \
   top_netlist       $::env(ARRIVAL_TOP_NETLIST) \
   top_spef          $::env(ARRIVAL_TOP_SPEF) \
@@ -40,28 +36,10 @@ set port_groups {
 # Both levels, linked flat
 # ----------------------------------------------------------------------------
 
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
-
-read_verilog [dict get $inputs partition_netlist]
-read_verilog [dict get $inputs top_netlist]
-link_design $top
-
-set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition" *] {get_full_name $cell}]]
-if {[llength $instances] != $partition_count} {
-  error "earliest arrivals: [llength $instances] instances of $partition, expected $partition_count"
-}
-read_spef [dict get $inputs top_spef]
-foreach instance $instances {
-  read_spef -path $instance [dict get $inputs partition_spef]
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries $corner
+set instances [link_flat_design [dict get $inputs top_netlist] [dict get $inputs top_spef] \
+  [dict get $inputs partition_netlist] [dict get $inputs partition_spef]]
 
 set ::SIGNOFF_MODE $arrival_mode
 set ::clock_tree_built 1

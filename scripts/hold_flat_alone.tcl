@@ -20,25 +20,13 @@ foreach name $needed {
   }
 }
 
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
-
-read_verilog $::env(HOLD_PARTITION_NETLIST)
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries $corner
 if {$kind eq "flat"} {
-  read_verilog $::env(HOLD_TOP_NETLIST)
-  link_design vector_engine
-  read_spef $::env(HOLD_TOP_SPEF)
-  foreach cell [get_cells -filter "ref_name == lane_pair" *] {
-    read_spef -path [get_full_name $cell] $::env(HOLD_PARTITION_SPEF)
-  }
+  link_flat_design $::env(HOLD_TOP_NETLIST) $::env(HOLD_TOP_SPEF) $::env(HOLD_PARTITION_NETLIST) \
+    $::env(HOLD_PARTITION_SPEF)
 } else {
+  read_verilog $::env(HOLD_PARTITION_NETLIST)
   link_design lane_pair
   read_spef $::env(HOLD_PARTITION_SPEF)
 }

@@ -173,3 +173,29 @@ TT and FF in every mode in 11 min at 4 threads: no view and no hand-off
 constraint is optimistic against the flat design, and the largest
 differences are +0.5 ps (partition's views, setup), +0.4 ps (hold), +2.0 ps
 (top's own view, setup) and +1.9 ps (hold), within the 3 ps tolerance.
+
+Budgets read back
+=================
+
+``make earliest-arrivals`` and ``make hold-flat-alone`` ran again on these
+layouts. The earliest input changes after each partition's mean register
+arrival at FF are given below against the budgets.
+
+.. table:: Earliest input change against the hold budget, FF, run R27
+
+   ==========  ==========  ======  ===============================
+   Group       Earliest    Budget  At
+   ==========  ==========  ======  ===============================
+   exchange    42.9 ps     40 ps   ``u_lane_pair_7/pm_in_b[76]``
+   issue       39.7 ps     35 ps   ``u_lane_pair_5/wb_data[42]``
+   broadcast   21.4 ps     15 ps   ``u_lane_pair_0/chip_ovsf[26]``
+   reset       26.7 ps     30 ps   ``u_lane_pair_0/reset``
+   BIST        51.1 ps     50 ps   ``u_lane_pair_6/bist_ram_addr[5]``
+   scan        12.3 ps     0 ps    ``u_lane_pair_7/scan_in[0]``
+   ==========  ==========  ======  ===============================
+
+The top delayed the fastest exchange nets to the budget, as planned. The
+reset of ``u_lane_pair_0`` changes 3.3 ps before its budget; its hold paths
+keep that much of their own margin, and flat hold at FF passes at +5.9 ps,
+but the budget is not met as written. Every partition hold endpoint read
+flat lies within 0.06 ps of the partition alone, as in R26.

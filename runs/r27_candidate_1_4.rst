@@ -142,6 +142,11 @@ each.
 Sign-off
 ========
 
+The whole run of ``vector_engine`` with ``--record``, after the
+partition's, gave SIGNOFF PASS with 28 checks passed (lock, frozen,
+antenna, rebuilt, faults and record not applicable), with +90.6 ps of setup
+and +9.7 ps of hold for the top with the partition's views, and the levels
+check passed on the partition's run (runs/r27_vector_engine_signoff.txt).
 The whole run of ``lane_pair`` with ``--record`` gave SIGNOFF PASS with 27
 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record
 were not applicable (runs/r27_lane_pair_signoff.txt). The lock check has

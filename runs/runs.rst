@@ -256,10 +256,10 @@ named in the first column.
    * - r27_candidate_1_4.rst
      - 2fcbc54
      - candidate layouts of release 1.4 from a clean clone, own checks,
-       whole sign-off runs with --record; lane_pair SIGNOFF PASS
-     - +19.0 partition, +4.0 flat
+       whole sign-off runs with --record; SIGNOFF PASS on both levels
+     - +19.0 partition, +90.6 top, +4.0 flat
      - 0
-     - +5.5 partition, +5.9 flat
+     - +5.5 partition, +9.7 top, +5.9 flat
      - -
      - 0
      - 26,477 and 40,307 cells

@@ -11,18 +11,19 @@ lane_pair,bench_idle_end_ns,40679.6
 lane_pair,bench_idle_start_ns,37151.6
 lane_pair,bench_k7_steps_per_cycle,1
 lane_pair,bench_k9_steps_per_cycle,0.25
-lane_pair,cell_area_um2,4277.89
-lane_pair,core_area_um2,9685.35
-lane_pair,die_area_um2,10117.3
-lane_pair,excepted_endpoints,0
-lane_pair,exceptions,6
-lane_pair,hold_slack_ns,0.010239
+lane_pair,cell_area_um2,4131.2
+lane_pair,core_area_um2,9646.41
+lane_pair,die_area_um2,10077.5
+lane_pair,excepted_endpoints,2502
+lane_pair,exceptions,8
+lane_pair,hold_slack_ns,0.005469
+lane_pair,max_delays_ns,2.352
 lane_pair,period_ns,1.176
-lane_pair,power_mw,14.4935
-lane_pair,setup_slack_ns,0.001935
-lane_pair,synth_cells,23715
-lane_pair,timed_endpoints,28691
-lane_pair,wire_length_um,156406
+lane_pair,power_mw,14.348
+lane_pair,setup_slack_ns,0.018959
+lane_pair,synth_cells,23541
+lane_pair,timed_endpoints,28694
+lane_pair,wire_length_um,161382
 vector_engine,bench_bist_cycles,2679
 vector_engine,bench_bist_idle_cycles,2573
 vector_engine,bench_bist_traffic_cycles,4138
@@ -36,44 +37,17 @@ vector_engine,bench_idle_end_ns,40679.6
 vector_engine,bench_idle_start_ns,37151.6
 vector_engine,bench_k7_steps_per_cycle,1
 vector_engine,bench_k9_steps_per_cycle,0.25
-vector_engine,cell_area_um2,6595.44
+vector_engine,cell_area_um2,6330.14
 vector_engine,core_area_um2,30069.2
 vector_engine,correlator_rate,1
-vector_engine,die_area_um2,122708
+vector_engine,die_area_um2,122452
 vector_engine,excepted_endpoints,1284
 vector_engine,exceptions,12
-vector_engine,hold_slack_ns,0.010273
+vector_engine,hold_slack_ns,0.009682
 vector_engine,max_delays_ns,11.176
 vector_engine,period_ns,1.176
-vector_engine,power_mw,125.232
-vector_engine,setup_slack_ns,0.145422
-vector_engine,synth_cells,35594
-vector_engine,timed_endpoints,62787
-vector_engine,wire_length_um,855255
-vector_engine_eco_dspsf,bench_bist_cycles,2679
-vector_engine_eco_dspsf,bench_bist_idle_cycles,2573
-vector_engine_eco_dspsf,bench_bist_traffic_cycles,4138
-vector_engine_eco_dspsf,bench_busy_end_ns,5685.4
-vector_engine_eco_dspsf,bench_busy_start_ns,2643.1
-vector_engine_eco_dspsf,bench_cmac_per_cycle,16
-vector_engine_eco_dspsf,bench_correlations_per_cycle,144
-vector_engine_eco_dspsf,bench_correlators_per_lane,9
-vector_engine_eco_dspsf,bench_cycles,37541
-vector_engine_eco_dspsf,bench_idle_end_ns,40679.6
-vector_engine_eco_dspsf,bench_idle_start_ns,37151.6
-vector_engine_eco_dspsf,bench_k7_steps_per_cycle,1
-vector_engine_eco_dspsf,bench_k9_steps_per_cycle,0.25
-vector_engine_eco_dspsf,cell_area_um2,6595.34
-vector_engine_eco_dspsf,core_area_um2,30069.2
-vector_engine_eco_dspsf,correlator_rate,1
-vector_engine_eco_dspsf,die_area_um2,122708
-vector_engine_eco_dspsf,excepted_endpoints,1284
-vector_engine_eco_dspsf,exceptions,12
-vector_engine_eco_dspsf,hold_slack_ns,0.010694
-vector_engine_eco_dspsf,max_delays_ns,11.176
-vector_engine_eco_dspsf,period_ns,1.176
-vector_engine_eco_dspsf,power_mw,125.225
-vector_engine_eco_dspsf,setup_slack_ns,0.057634
-vector_engine_eco_dspsf,synth_cells,35637
-vector_engine_eco_dspsf,timed_endpoints,62796
-vector_engine_eco_dspsf,wire_length_um,855569
+vector_engine,power_mw,119.42
+vector_engine,setup_slack_ns,0.090635
+vector_engine,synth_cells,34739
+vector_engine,timed_endpoints,62817
+vector_engine,wire_length_um,832270

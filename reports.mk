@@ -88,7 +88,7 @@ ARRIVALS_BUILD ?= $(BUILD)/arrivals
 .PHONY: earliest-arrivals hold-flat-alone
 
 # Earliest change at each partition input group at FF, after the partition's mean register arrival
-$(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
+$(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
     $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
 	@mkdir -p $(dir $@)
 	ARRIVAL_MODE=$* ARRIVAL_CORNER=FF ARRIVAL_REPORT=$@ ARRIVAL_SDC=$(VE_SDC) \
@@ -100,7 +100,7 @@ earliest-arrivals: $(ARRIVALS_BUILD)/func_FF.txt
 	@grep '^group' $<
 
 # The partition's hold endpoints at FF, alone with its own constraints and flat in all eight places
-$(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \
+$(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl scripts/flat_design.tcl $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \
     $(VE_TARGET_SPEF_FF) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
 	@mkdir -p $(dir $@)
 	HOLD_KIND=$* HOLD_CORNER=FF HOLD_OUT=$@ HOLD_SDC=$(if $(filter flat,$*),$(VE_SDC),$(LP_SDC)) \

@@ -23,24 +23,10 @@ foreach window {busy idle} {
 # Both levels at SS, as the idle power target reads them
 # ----------------------------------------------------------------------------
 
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
-
-read_verilog $::env(BREAKDOWN_PARTITION_NETLIST)
-read_verilog $::env(BREAKDOWN_TOP_NETLIST)
-link_design vector_engine
-
-read_spef $::env(BREAKDOWN_TOP_SPEF)
-foreach cell [get_cells -filter "ref_name == lane_pair" *] {
-  read_spef -path [get_full_name $cell] $::env(BREAKDOWN_PARTITION_SPEF)
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries SS
+link_flat_design $::env(BREAKDOWN_TOP_NETLIST) $::env(BREAKDOWN_TOP_SPEF) $::env(BREAKDOWN_PARTITION_NETLIST) \
+  $::env(BREAKDOWN_PARTITION_SPEF)
 
 set ::SIGNOFF_MODE func
 read_sdc $::env(BREAKDOWN_SDC)

@@ -183,3 +183,18 @@ define reset_xcheck
 	@grep '^XCHECK' $(dir $@)reset_xcheck.log
 	@touch $@
 endef
+
+# ----------------------------------------------------------------------------
+# Core reset through the unit clock gates
+# ----------------------------------------------------------------------------
+
+# File list, then the pass file. One thread, stopped after 10 minutes; the clock gate cell
+# comes from the kit's models.
+define gate_reset_check
+	@mkdir -p $(dir $@)
+	timeout 600 $(SIM) sim -f $(1) -v $(SIM_CELL_MODELS) --top gate_reset_tb --seed 1 \
+	  --threads 1 --build-threads 1 > $(dir $@)gate_reset.log 2>&1 || { tail -20 $(dir $@)gate_reset.log; exit 1; }
+	@grep -q '^GATE_RESET PASS' $(dir $@)gate_reset.log || { tail -20 $(dir $@)gate_reset.log; exit 1; }
+	@grep '^GATE_RESET' $(dir $@)gate_reset.log
+	@touch $@
+endef

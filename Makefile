@@ -300,6 +300,42 @@ $(XCHECK_STREAM)/fault/check/passed:
 	$(call reset_xcheck_stream,$(XCHECK_STREAM)/fault/rtl,$(dir $@))
 
 # ----------------------------------------------------------------------------
+# Core reset through the unit clock gates
+# ----------------------------------------------------------------------------
+
+$(BUILD)/gate_reset/passed: tb/gate_reset_tb.f tb/gate_reset_tb.sv $(RTL)
+	$(call gate_reset_check,tb/gate_reset_tb.f)
+
+.PHONY: gate-reset-check gate-reset-check-fail-test
+gate-reset-check: $(BUILD)/gate_reset/passed
+
+# Each copy of the sources has one gate enable without its core reset term, and the
+# check must reach its failing verdict on every copy
+GATE_RESET_FAULT   := $(BUILD)/gate_reset_fault
+GATE_RESET_PATCHES := $(foreach gate,vit res perm,tests/faults/gate_reset_$(gate)_unreset.patch)
+
+gate-reset-check-fail-test: $(GATE_RESET_PATCHES) tb/gate_reset_tb.f tb/gate_reset_tb.sv $(RTL)
+	@rm -rf $(GATE_RESET_FAULT); failed=; \
+	for patch in $(GATE_RESET_PATCHES); do \
+	  copy=$(GATE_RESET_FAULT)/$$(basename $$patch .patch); \
+	  mkdir -p $$copy && cp -r rtl tb $$copy/ && patch -s -d $$copy -p1 < $$patch || { \
+	    echo "gate-reset-check-fail-test: $$patch does not apply"; failed="$$failed $$patch"; continue; }; \
+	  sed -E "s#^(rtl/|tb/)#$$copy/\1#" tb/gate_reset_tb.f > $$copy/files.f; \
+	  if $(MAKE) -s --no-print-directory $$copy/check/passed GATE_RESET_FILES=$$copy/files.f > $$copy/make.log 2>&1; then \
+	    echo "gate-reset-check-fail-test: the check passed on the copy of $$patch"; failed="$$failed $$patch"; \
+	  elif ! grep -q '^GATE_RESET FAIL' $$copy/check/gate_reset.log; then \
+	    tail -20 $$copy/make.log; echo "gate-reset-check-fail-test: no verdict on the copy of $$patch"; failed="$$failed $$patch"; \
+	  else \
+	    echo "$$patch: $$(grep -m1 '^GATE_RESET FAIL' $$copy/check/gate_reset.log)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate-reset-check-fail-test: FAIL on$$failed"; exit 1; fi; \
+	echo "gate-reset-check-fail-test: every copy failed as it should"
+
+$(GATE_RESET_FAULT)/%/check/passed:
+	$(call gate_reset_check,$(GATE_RESET_FILES))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -328,6 +364,7 @@ signoff-vector_engine: vector_engine-final
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests breakdown hold-budget \
                  breakdown-fail-tests layout-sums lane_pair-picture vector_engine-picture lane_pair-picture-fail-test \
                  scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
+                 gate-reset-check gate-reset-check-fail-test \
                  part-id-ties part-id-ties-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \

@@ -24,8 +24,9 @@ CI_PARTITION_CORES := 3
 CI_LAYOUT_CORES    := 4
 
 CI_SOURCE_LANE    := ci-design-vector_engine
-CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants dspsf-mutants cases-check ci-equivalence-lane_pair \
-                     ci-early-lane_pair floorplan-rules-lane_pair floorplan-rules-test
+CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants dspsf-mutants cases-check gate-reset-check \
+                     gate-reset-check-fail-test ci-equivalence-lane_pair ci-early-lane_pair \
+                     floorplan-rules-lane_pair floorplan-rules-test
 CI_LAYOUT_LANE    := ci-layout-lane_pair ci-layout-vector_engine ci-early-vector_engine \
                      floorplan-rules-vector_engine
 

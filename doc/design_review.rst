@@ -379,15 +379,22 @@ The findings are listed below.
      - Flat setup at SS in every mode (``make targets``), run R27
    * - U8
      - Clock gate enables without their reset terms
-     - Without the core reset on the enables of ``u_vit_gate`` and
-       ``u_res_gate``, a unit whose registers power up busy keeps them until
-       its first request. Neither the testbench nor the four-state check
-       fails on such a mutant, since both start from unknown values that
-       the gate passes as edges.
+     - Without the core reset on the enables of ``u_vit_gate``,
+       ``u_res_gate`` and ``u_perm_gate``, a unit keeps any start state that
+       its enable does not show until its first request. Examples are a full
+       soft buffer behind an idle ``vit_busy``, result buffer pointers apart
+       at a level of 0, and permute valid bits. A busy start opens the gate
+       by itself and is cleared. Neither the testbench nor the four-state
+       check fails on such a mutant, since both start from unknown values
+       that the gate passes as edges.
      - medium
      - The reset terms stay on the enables (doc/plan.rst, section 6.5).
-     - None in the project. Runs of the testbench with forced start states,
-       outside the project, failed without the terms.
+       ``u_wb_gate`` and ``u_chip_gate`` need none, because the registers
+       behind them have no reset and each value is loaded before it is read.
+     - ``make gate-reset-check`` (``tb/gate_reset_tb.sv``, in CI), which
+       forces busy and hidden start states through a power-on and three
+       core resets. Its fail test fails on each of the three enables without
+       its term (``tests/faults/gate_reset_*.patch``).
    * - U9
      - Pessimistic exchange hold in the views
      - The views' early tables leave the output wire out, so the top reads

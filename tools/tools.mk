@@ -29,6 +29,10 @@ LIBERTY_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(SLOW_LIBS),'
 # Tools
 # ----------------------------------------------------------------------------
 
+# Settings of the layout tool's own timer, which every own timing session sources
+TIMING_HOOKS ?= tools/timing_hooks.tcl
+export TIMING_HOOKS
+
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR          := laypnr

@@ -45,7 +45,7 @@ define breakdown_session
 endef
 
 # Flat power of both windows, read as the idle power target reads it
-$(BREAKDOWN_POWER)/done: scripts/power_breakdown.tcl scripts/flat_design.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) \
+$(BREAKDOWN_POWER)/done: scripts/power_breakdown.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) \
     $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS) $(BREAKDOWN_ACTIVITY)/busy_activity.tcl $(BREAKDOWN_ACTIVITY)/idle_activity.tcl
 	$(call breakdown_session,BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) BREAKDOWN_POWER_OUT=$(dir $@) \
 	  BREAKDOWN_TOP_NETLIST=$(VE_TARGET_NETLIST) BREAKDOWN_TOP_SPEF=$(VE_TARGET_SPEF_SS) \

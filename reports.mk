@@ -39,18 +39,18 @@ endef
 worst_env = WORST_MODE=$(WORST_MODE) WORST_CORNER=$(call worst_corner,$(1)) WORST_CHECK=$(call worst_check,$(1)) \
             WORST_COMMIT=$(worst_commit) WORST_PATH=$@
 
-$(WORST_BUILD)/lane_pair_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl targets-always
+$(WORST_BUILD)/lane_pair_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl scripts/flat_design.tcl $(TIMING_HOOKS) targets-always
 	$(call worst_session,$(call worst_env,$*) WORST_LEVEL=partition WORST_SDC=$(LP_SDC) \
 	  WORST_NETLIST=$(LP_TARGET_NETLIST) WORST_SPEF=$(LP_TARGET_SPEF_$(call worst_corner,$*)),$<)
 
 # The partition by its routed timing view of the same corner
-$(WORST_BUILD)/vector_engine_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl targets-always
+$(WORST_BUILD)/vector_engine_$(WORST_MODE)_%.txt: scripts/worst_paths.tcl scripts/flat_design.tcl $(TIMING_HOOKS) targets-always
 	$(call worst_session,$(call worst_env,$*) WORST_LEVEL=top WORST_SDC=$(VE_SDC) \
 	  WORST_NETLIST=$(VE_TARGET_NETLIST) WORST_SPEF=$(VE_TARGET_SPEF_$(call worst_corner,$*)) \
 	  WORST_PARTITION_LIB=$(LP_VIEWS)/lane_pair_$(call worst_corner,$*).lib,$<)
 
 # The flat session of the targets, which also writes its report and summary
-$(WORST_BUILD)/flat_$(WORST_MODE)_%.txt: scripts/flat_timing.tcl targets-always
+$(WORST_BUILD)/flat_$(WORST_MODE)_%.txt: scripts/flat_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) targets-always
 	$(call worst_session,FLAT_MODE=$(WORST_MODE) FLAT_CORNER=$(call worst_corner,$*) FLAT_CLOCKS=propagated \
 	  FLAT_STAGE="$(TARGETS_STAGE)" FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_TOP_NETLIST=$(VE_TARGET_NETLIST) FLAT_TOP_SPEF=$(VE_TARGET_SPEF_$(call worst_corner,$*)) \
@@ -88,7 +88,7 @@ ARRIVALS_BUILD ?= $(BUILD)/arrivals
 .PHONY: earliest-arrivals hold-flat-alone
 
 # Earliest change at each partition input group at FF, after the partition's mean register arrival
-$(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
+$(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
     $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
 	@mkdir -p $(dir $@)
 	ARRIVAL_MODE=$* ARRIVAL_CORNER=FF ARRIVAL_REPORT=$@ ARRIVAL_SDC=$(VE_SDC) \
@@ -100,7 +100,7 @@ earliest-arrivals: $(ARRIVALS_BUILD)/func_FF.txt
 	@grep '^group' $<
 
 # The partition's hold endpoints at FF, alone with its own constraints and flat in all eight places
-$(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl scripts/flat_design.tcl $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \
+$(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \
     $(VE_TARGET_SPEF_FF) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_FF)
 	@mkdir -p $(dir $@)
 	HOLD_KIND=$* HOLD_CORNER=FF HOLD_OUT=$@ HOLD_SDC=$(if $(filter flat,$*),$(VE_SDC),$(LP_SDC)) \

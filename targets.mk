@@ -45,7 +45,7 @@ FLAT_STATUS   := $(foreach session,$(FLAT_SESSIONS),$(TARGETS_BUILD)/flat/$(sess
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
-$(TARGETS_BUILD)/flat/%.status: scripts/flat_timing.tcl scripts/clock_report.tcl $(FLAT_SDC) \
+$(TARGETS_BUILD)/flat/%.status: scripts/flat_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) scripts/clock_report.tcl $(FLAT_SDC) \
     $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS) targets-always
 	@mkdir -p $(dir $@)
 	@rm -f $(basename $@).summary $(TARGETS_BUILD)/flat/clock_$*.summary
@@ -145,6 +145,8 @@ targets-fail-tests: $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIS
 	  $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,checks have negative slack)
 	$(call expect_failure,flat_missing_spef,$(FLAT_TEST_ENV) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_PARTITION_SPEF=$(FAIL_BUILD)/missing.spef $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,cannot be read)
+	$(call expect_failure,flat_no_timing_hooks,env -u TIMING_HOOKS $(FLAT_TEST_ENV) FLAT_SDC=$(FLAT_SDC) \
+	  $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,TIMING_HOOKS is not set)
 	$(call expect_failure,clock_ideal,$(FLAT_TEST_ENV) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_CLOCK_REPORT=$(FAIL_BUILD)/clock.rpt FLAT_CLOCK_SUMMARY=$(FAIL_BUILD)/clock.summary $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,insertion and skew cannot be measured)
 	$(call expect_failure,slvt_heavy,$(PYTHON) scripts/slvt_share.py --top tests/cases/targets_slvt_top.v \

@@ -34,37 +34,14 @@ if {$corner ni {SS FF}} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries of the corner
+# Both levels, linked flat at the corner
 # ----------------------------------------------------------------------------
 
 # The macros have a typical view only, which serves both corners with the SDC's 10% derate
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
-
-# ----------------------------------------------------------------------------
-# Both levels, linked flat
-# ----------------------------------------------------------------------------
-
-read_verilog [dict get $inputs partition_netlist]
-read_verilog [dict get $inputs top_netlist]
-link_design $top
-
-set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition" *] {get_full_name $cell}]]
-if {[llength $instances] != $partition_count} {
-  error "flat timing: [llength $instances] instances of $partition, expected $partition_count"
-}
-
-read_spef [dict get $inputs top_spef]
-foreach instance $instances {
-  read_spef -path $instance [dict get $inputs partition_spef]
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries $corner
+set instances [link_flat_design [dict get $inputs top_netlist] [dict get $inputs top_spef] \
+  [dict get $inputs partition_netlist] [dict get $inputs partition_spef]]
 
 # A driver without parasitics fails the run, unless it is a tie cell or drives nothing
 set annotation [with_output_to_variable text {report_parasitic_annotation -report_unannotated}]

@@ -28,6 +28,7 @@ if {$kind eq "flat"} {
 } else {
   read_verilog $::env(HOLD_PARTITION_NETLIST)
   link_design lane_pair
+  source_timing_hooks
   read_spef $::env(HOLD_PARTITION_SPEF)
 }
 

@@ -45,15 +45,8 @@ set netlist $::env(WORST_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The macros have a typical view only, which serves both corners with the SDC's 10% derate
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries $corner
 
 # ----------------------------------------------------------------------------
 # Design
@@ -67,6 +60,7 @@ if {$level eq "top"} {
 }
 read_verilog $netlist
 link_design $design
+source_timing_hooks
 
 # A clean read gives no warning, and one of another design gives thousands
 utl::redirectStringBegin

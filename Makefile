@@ -43,7 +43,7 @@ $(VE_NETLIST): flow/vector_engine/sources.f constraints/vector_engine.sdc $(SYNT
 LP_BUILD  := $(BUILD)/lane_pair
 LP_FLOW   := flow/lane_pair
 LP_SDC    := constraints/lane_pair.sdc
-LP_COMMON := $(LP_FLOW)/settings.tcl $(LP_FLOW)/load.tcl $(LP_SDC)
+LP_COMMON := $(LP_FLOW)/settings.tcl $(LP_FLOW)/load.tcl $(LP_SDC) $(TIMING_HOOKS)
 LP_ENV    := LP_BUILD=$(LP_BUILD) LP_SDC=$(LP_SDC) LP_NETLIST=$(LP_NETLIST) SIGNOFF_MODE=func
 
 $(LP_BUILD)/1_floorplan.odb: $(LP_FLOW)/floorplan.tcl $(LP_COMMON) $(LP_NETLIST)
@@ -460,7 +460,7 @@ LP_RESOLVED_SDC := $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mod
 # Top: timed with the partition's hand-off view of the same mode and corner
 $(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/view_port_arcs.tcl $(VE_FLOW)/corners.tcl \
                                         $(VE_FLOW)/settings.tcl \
-                                        $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_HANDOFF)/lane_pair.lef \
+                                        $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(TIMING_HOOKS) $(LP_HANDOFF)/lane_pair.lef \
                                         $(LP_HANDOFF)/lane_pair_%.lib $(HANDOFF_TOP_FINAL)/vector_engine.odb \
                                         $(HANDOFF_TOP_FINAL)/vector_engine.spef
 	$(call layout_stage,$<,$(VE_BACK_ENV) LP_VIEWS=$(LP_HANDOFF) VE_HANDOFF=$(VE_HANDOFF_VIEW) \

@@ -1122,7 +1122,7 @@ Chains keep each clock net together      H3, H5      stitch order
 Partition post-route hold margin         H3, H7      15 to 5 ps
 Hold repair on extracted wires           H1, H6      none at global route, both levels
 Top setup repair only where it misses    H6          tree and global route
-Leakage recovery by threshold swap       P9, S1-S4   25 ps of setup kept
+Leakage recovery by threshold swap       P9, S1-S4   15 ps of setup kept
 Top clock gates                          P5, P6      section 6.5
 =======================================  ==========  ============================================
 
@@ -1161,13 +1161,21 @@ hops in R26.
 
 Leakage recovery runs at the end of the partition's post-route stage, on
 the extracted wires. Each data cell takes the slowest flavour that keeps
-every path through it 25 ps above a setup miss, RVT first and most slack
+every path through it 15 ps above a setup miss, RVT first and most slack
 first, and a swap that leaves less is taken back. The flavours share their
-layouts, so no net is routed again. The margin lies 10 ps above the
-repair's, because a trial read a MAC lane path of three instances flat up
-to 21 ps below the partition alone, for a cause not found. Registers, clock
-cells, spares and fixed cells keep their flavour, and the top, whose SLVT
-cells leak 0.14 mW in all, is left as it is.
+layouts, so no net is routed again. The margin is the post-route repair's.
+Flip-flops and the port buffers that placement keeps from repair take part,
+while clock cells, latches, spares and fixed cells keep their flavour, and
+the top, whose SLVT cells leak 0.14 mW in all, is left as it is.
+
+The candidate of run R27 kept 25 ps, because flat timing read a MAC lane
+path of three instances up to 21 ps below the partition alone. Run R28
+traced that loss to a term of the layout tool's timer for inputs that
+switch together, which it applies to gates picked by the instance's name
+and which sign-off's timer does not have. Every layout stage and every own
+timing session now turns that term off (tools/README.rst), and
+``make setup-flat-alone`` checks that the partition's register paths read
+the same flat as alone.
 
 The layout's partition views and the hand-off views are written by the
 same script. Each output's late tables add the partition's own output wire

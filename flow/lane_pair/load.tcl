@@ -54,6 +54,18 @@ proc open_stage {input} {
 
   source $platform/setRC.tcl
   set_dont_use $layout_dont_use
+  source_timing_hooks
+}
+
+# Settings of the timer's own, kept with the tools. The variable must be set, and may be
+# empty for a timer that needs none, so that no stage takes the timer's defaults unseen.
+proc source_timing_hooks {} {
+  if {![info exists ::env(TIMING_HOOKS)]} {
+    error "layout stage: TIMING_HOOKS is not set"
+  }
+  if {$::env(TIMING_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(TIMING_HOOKS)]
+  }
 }
 
 # Fails on an unconstrained endpoint. With -unstitched, scan inputs that have no net yet

@@ -180,10 +180,8 @@ set eco_setup_margin    15
 set eco_hold_margin     5
 set eco_scan_delay_cell BUFx2_ASAP7_75t_R
 
-# Leakage recovery keeps this setup margin on every path through a swapped cell. Flat timing
-# read a MAC lane path of three instances up to 21 ps below the partition alone, so the
-# margin lies 10 ps above the repair's.
-set vt_recovery_margin  25
+# Leakage recovery keeps this setup margin on every path through a swapped cell
+set vt_recovery_margin  15
 
 # ----------------------------------------------------------------------------
 # Fill

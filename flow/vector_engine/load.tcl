@@ -76,6 +76,18 @@ proc source_layout_hooks {} {
   if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     uplevel #0 [list source $::env(LAYOUT_HOOKS)]
   }
+  source_timing_hooks
+}
+
+# The timer's own settings must be named, and may be empty for a timer that needs none,
+# so that no stage takes the timer's defaults unseen
+proc source_timing_hooks {} {
+  if {![info exists ::env(TIMING_HOOKS)]} {
+    error "layout stage: TIMING_HOOKS is not set"
+  }
+  if {$::env(TIMING_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(TIMING_HOOKS)]
+  }
 }
 
 # The eight partitions, found by name, as a dict of index to instance

@@ -25,6 +25,7 @@ puts $copy [join $lines \n]
 close $copy
 
 read_checked_sdc $view_sdc
+source_timing_hooks
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -111,7 +111,7 @@ $(LP_BUILD)/stream/lane_pair.gds: $(LP_FLOW)/gds_merge.py $(LP_BUILD)/final/lane
 LP_VIEWS := $(LP_BUILD)/views
 
 $(LP_VIEWS)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl scripts/view_output_drive.tcl $(LP_COMMON) \
-                             $(LP_BUILD)/final/lane_pair.odb
+                             scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_BUILD)/final/lane_pair.odb
 	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$* LP_VIEWS=$(LP_VIEWS))
 
 $(LP_VIEWS)/lane_pair.lef: $(LP_VIEWS)/lane_pair_SS.lib ;
@@ -431,7 +431,7 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 # with its view at SS. The layout's own view script writes each view, and the hand-off takes
 # it as written.
 $(LP_MODEL)/lane_pair_%.lib: $(LP_FLOW)/views.tcl scripts/view_port_arcs.tcl scripts/view_output_drive.tcl $(LP_COMMON) \
-                             $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
+                             scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_BUILD)/final/lane_pair.odb $(LP_BUILD)/final/lane_pair.spef
 	$(call layout_stage,$<,$(LP_ENV) LP_VIEWS=$(LP_MODEL) LP_VIEW_MODE=$(call view_mode,$*) \
 	  LP_CORNER=$(call view_corner,$*))
 
@@ -449,7 +449,7 @@ $(foreach pair,$(HANDOFF_PAIRS),$(LP_HANDOFF)/lane_pair_$(pair).lib): $(LP_HANDO
 
 # The view script resolves the constraints at SS alone and stays as released, so each mode
 # and corner is resolved again in a session of its own
-$(LP_RESOLVED)/lane_pair_%.sdc: scripts/resolved_sdc.tcl $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb \
+$(LP_RESOLVED)/lane_pair_%.sdc: scripts/resolved_sdc.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_COMMON) $(LP_BUILD)/final/lane_pair.odb \
                                 $(LP_BUILD)/final/lane_pair.spef
 	$(call layout_stage,$<,$(LP_ENV) LP_CORNER=$(call view_corner,$*) RESOLVED_MODE=$(call view_mode,$*) \
 	  RESOLVED_SDC=$@)
@@ -458,7 +458,8 @@ LP_RESOLVED_SDC := $(foreach mode,$(HANDOFF_MODES),$(LP_HANDOFF)/lane_pair_$(mod
                    $(foreach pair,$(HANDOFF_PAIRS),$(LP_RESOLVED)/lane_pair_$(pair).sdc)
 
 # Top: timed with the partition's hand-off view of the same mode and corner
-$(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/view_port_arcs.tcl $(VE_FLOW)/corners.tcl \
+$(VE_HANDOFF_VIEW)/vector_engine_%.lib: $(VE_FLOW)/handoff_views.tcl scripts/view_port_arcs.tcl scripts/flat_design.tcl $(TIMING_HOOKS) \
+                                        $(VE_FLOW)/corners.tcl \
                                         $(VE_FLOW)/settings.tcl \
                                         $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(LP_HANDOFF)/lane_pair.lef \
                                         $(LP_HANDOFF)/lane_pair_%.lib $(HANDOFF_TOP_FINAL)/vector_engine.odb \
@@ -545,7 +546,7 @@ compare_env      = ABSTRACT_MODE=$(call view_mode,$(1)) ABSTRACT_CORNER=$(call v
 # The top's resolved constraints of each mode and corner are written by its flat session,
 # so that port delays count from the register that flat sign-off takes at that corner.
 # The session then times the design again with the file as written.
-$(COMPARE)/flat_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE_FLAT)
+$(COMPARE)/flat_%.figures: scripts/abstract_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(COMPARE_FLAT)
 	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=flat \
 	  ABSTRACT_PARTITION_NETLIST=$(LP_BUILD)/final/lane_pair.v ABSTRACT_PARTITION_SPEF=$(LP_BUILD)/final/lane_pair.spef \
 	  ABSTRACT_RESOLVED_SDC=$(VE_HANDOFF_VIEW)/vector_engine_$*.sdc)
@@ -553,12 +554,12 @@ $(COMPARE)/flat_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE_FLAT)
 $(foreach pair,$(HANDOFF_PAIRS),$(VE_HANDOFF_VIEW)/vector_engine_$(pair).sdc): $(VE_HANDOFF_VIEW)/vector_engine_%.sdc: \
     $(COMPARE)/flat_%.figures ;
 
-$(COMPARE)/abstract_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
+$(COMPARE)/abstract_%.figures: scripts/abstract_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(COMPARE)/flat_%.figures \
                                $(LP_HANDOFF)/lane_pair_%.lib
 	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=abstract \
 	  ABSTRACT_PARTITION_LIB=$(LP_HANDOFF)/lane_pair_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)
 
-$(COMPARE)/top_view_%.figures: scripts/abstract_timing.tcl $(VE_SDC) $(COMPARE)/flat_%.figures \
+$(COMPARE)/top_view_%.figures: scripts/abstract_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(COMPARE)/flat_%.figures \
                                $(VE_HANDOFF_VIEW)/vector_engine_%.lib
 	$(call layout_stage,$<,$(call compare_env,$*) ABSTRACT_KIND=top_view \
 	  ABSTRACT_TOP_LIB=$(VE_HANDOFF_VIEW)/vector_engine_$*.lib ABSTRACT_REFERENCE=$(COMPARE)/flat_$*.figures)

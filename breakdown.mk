@@ -53,13 +53,13 @@ $(BREAKDOWN_POWER)/done: scripts/power_breakdown.tcl scripts/flat_design.tcl $(T
 	  BREAKDOWN_SDC=$(VE_SDC),$<)
 
 # The partition in all its modes at once
-$(BREAKDOWN_TIMING)/lane_pair/done: scripts/level_timing.tcl $(LP_COMMON) $(LP_FLOW)/corners.tcl \
+$(BREAKDOWN_TIMING)/lane_pair/done: scripts/level_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_COMMON) $(LP_FLOW)/corners.tcl \
     $(BREAKDOWN_LP_DB) $(LP_TARGET_SPEF_SS)
 	$(call breakdown_session,TIMING_LEVEL=lane_pair TIMING_OUT=$(dir $@) TIMING_DB=$(BREAKDOWN_LP_DB) \
 	  TIMING_SPEF=$(LP_TARGET_SPEF_SS) TIMING_HOLD=1 LP_BUILD=$(dir $@) LP_SDC=$(LP_SDC) SIGNOFF_MODE=func,$<)
 
 # The top in one mode for each session, by the partition's routed views
-$(BREAKDOWN_TIMING)/vector_engine_%/done: scripts/level_timing.tcl $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl \
+$(BREAKDOWN_TIMING)/vector_engine_%/done: scripts/level_timing.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl \
     $(VE_FLOW)/corners.tcl $(VE_SDC) $(VE_HOOKS) $(BREAKDOWN_VE_DB) $(VE_TARGET_SPEF_SS) \
     $(BREAKDOWN_LP_VIEWS)/lane_pair_SS.lib $(BREAKDOWN_LP_VIEWS)/lane_pair_FF.lib
 	$(call breakdown_session,TIMING_LEVEL=vector_engine TIMING_OUT=$(dir $@) TIMING_DB=$(BREAKDOWN_VE_DB) \

@@ -81,7 +81,7 @@ WORKLOAD_VCD ?= $(TARGETS_BUILD)/power/workload.vcd
 WORKLOAD_LOG ?= $(TARGETS_BUILD)/power/workload_sim.log
 POWER_BUILD  := $(TARGETS_BUILD)/power
 
-$(POWER_BUILD)/idle.status: scripts/idle_power.py scripts/idle_power.tcl $(WORKLOAD_VCD) $(WORKLOAD_LOG) \
+$(POWER_BUILD)/idle.status: scripts/idle_power.py scripts/idle_power.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(WORKLOAD_VCD) $(WORKLOAD_LOG) \
     $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS) targets-always
 	@mkdir -p $(dir $@)
 	@rm -f $(POWER_BUILD)/idle.summary

@@ -46,15 +46,8 @@ if {$kind eq "flat"} {
 # ----------------------------------------------------------------------------
 
 # The macros have a typical view only, which serves every corner with the SDC's 10% derate
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries $corner
 
 # ----------------------------------------------------------------------------
 # Design
@@ -121,6 +114,7 @@ if {$kind eq "top_view"} {
     }
   }
 }
+source_timing_hooks
 
 # Worst slack of the paths that the arguments select, in ps, or "none"
 proc worst_slack {side args} {

@@ -26,24 +26,10 @@ foreach window {busy idle} {
 # Both levels at the specification's corner
 # ----------------------------------------------------------------------------
 
-set nldm $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty [lindex [glob $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0]
-}
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_256x32.lib
-
-read_verilog $::env(POWER_PARTITION_NETLIST)
-read_verilog $::env(POWER_TOP_NETLIST)
-link_design vector_engine
-
-read_spef $::env(POWER_TOP_SPEF)
-foreach cell [get_cells -filter "ref_name == lane_pair" *] {
-  read_spef -path [get_full_name $cell] $::env(POWER_PARTITION_SPEF)
-}
+source [file join [file dirname [info script]] flat_design.tcl]
+read_corner_libraries SS
+link_flat_design $::env(POWER_TOP_NETLIST) $::env(POWER_TOP_SPEF) $::env(POWER_PARTITION_NETLIST) \
+  $::env(POWER_PARTITION_SPEF)
 
 set ::SIGNOFF_MODE func
 read_sdc constraints/vector_engine.sdc

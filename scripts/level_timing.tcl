@@ -16,6 +16,8 @@ file mkdir $out
 # budget is the one that its repair saw
 source flow/$level/corners.tcl
 open_corners $::env(TIMING_DB) 1
+source scripts/flat_design.tcl
+source_timing_hooks
 read_spef $::env(TIMING_SPEF)
 constrain_built_tree
 report_worst_slack -max

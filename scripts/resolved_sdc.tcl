@@ -56,6 +56,8 @@ close $copy
 
 set ::clock_tree_built 1
 open_stage $final/$design.odb
+source [file join [file dirname [info script]] flat_design.tcl]
+source_timing_hooks
 set_propagated_clock [all_clocks]
 read_spef $final/$design.spef
 

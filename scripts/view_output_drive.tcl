@@ -16,6 +16,10 @@
 # wire in the drive resistance. The early tables give the driver alone, as if the wire had
 # no resistance. Both transition tables are the driver's own.
 
+# The timer's own settings of every timing session
+source [file join [file dirname [info script]] flat_design.tcl]
+source_timing_hooks
+
 # Resistance in kilohm from the driver of each output port's net to the port, from a SPEF
 proc output_wire_resistance {spef_file ports} {
   if {![file readable $spef_file]} {

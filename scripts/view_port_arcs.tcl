@@ -13,6 +13,11 @@
 # raised by the largest difference, so the view never gains slack. The clock-to-output
 # tables are left as they are.
 
+# The checks are timed with the timer's own settings of every timing session. The model
+# itself is written before this file is sourced, under the settings of the view stage.
+source [file join [file dirname [info script]] flat_design.tcl]
+source_timing_hooks
+
 set view_measure_slews {20 80 160}
 
 # Related clock of each pin's arcs in a Liberty text

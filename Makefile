@@ -368,7 +368,8 @@ SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-te
                  part-id-ties part-id-ties-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
-                 worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \
+                 worst-paths worst-paths-fail-test hold-flat-alone setup-flat-alone flat-alone-fail-tests \
+                 proof-soft-buffer proof-soft-buffer-fail-test \
                  vlen-mutants dspsf-mutants dspsf-mutants-fail-test cases-check cases-check-fail-test \
                  lane_pair-rtl-equivalence lane_pair-rtl-equivalence-fail-test \
                  top-rtl-equivalence top-rtl-equivalence-fail-test

@@ -85,7 +85,7 @@ worst-paths-fail-test:
 
 ARRIVALS_BUILD ?= $(BUILD)/arrivals
 
-.PHONY: earliest-arrivals hold-flat-alone
+.PHONY: earliest-arrivals hold-flat-alone setup-flat-alone flat-alone-fail-tests
 
 # Earliest change at each partition input group at FF, after the partition's mean register arrival
 $(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
@@ -110,3 +110,43 @@ $(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl scripts/flat_design.tc
 
 hold-flat-alone: $(ARRIVALS_BUILD)/hold_alone.txt $(ARRIVALS_BUILD)/hold_flat.txt
 	$(PYTHON) scripts/hold_flat_alone.py --alone $(ARRIVALS_BUILD)/hold_alone.txt --flat $(ARRIVALS_BUILD)/hold_flat.txt
+
+# The partition's register-to-register setup endpoints at SS, alone with its own constraints
+# and flat in each of the eight places
+SETUP_FLAT_TOLERANCE := 1.0
+
+setup_session = SETUP_KIND=$(1) SETUP_OUT=$(2) SETUP_SDC=$(if $(filter flat,$(1)),$(VE_SDC),$(LP_SDC)) \
+  SETUP_TOP_NETLIST=$(VE_TARGET_NETLIST) SETUP_TOP_SPEF=$(VE_TARGET_SPEF_SS) \
+  SETUP_PARTITION_NETLIST=$(LP_TARGET_NETLIST) SETUP_PARTITION_SPEF=$(LP_TARGET_SPEF_SS) \
+  $(PNR) $(PNR_FLAGS) scripts/setup_flat_alone.tcl
+
+$(ARRIVALS_BUILD)/setup_%.txt: scripts/setup_flat_alone.tcl scripts/flat_design.tcl $(TIMING_HOOKS) $(LP_SDC) $(VE_SDC) \
+    $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(call setup_session,$*,$@) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+setup-flat-alone: scripts/setup_flat_alone.py $(ARRIVALS_BUILD)/setup_alone.txt $(ARRIVALS_BUILD)/setup_flat.txt
+	$(PYTHON) $< --alone $(ARRIVALS_BUILD)/setup_alone.txt --flat $(ARRIVALS_BUILD)/setup_flat.txt \
+	  --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE)
+
+# The flat session without the timer's hooks must fail the setup comparison at the MAC lane
+# of u_lane_pair_0, and a figure file with an endpoint left out or a slack unreadable must
+# fail either comparison
+flat-alone-fail-tests: FAIL_BUILD := $(ARRIVALS_BUILD)/fail_tests
+flat-alone-fail-tests: $(ARRIVALS_BUILD)/setup_alone.txt $(ARRIVALS_BUILD)/setup_flat.txt \
+                       $(ARRIVALS_BUILD)/hold_alone.txt $(ARRIVALS_BUILD)/hold_flat.txt
+	@rm -rf $(FAIL_BUILD) && mkdir -p $(FAIL_BUILD)
+	$(call expect_failure,setup_no_timing_hooks,TIMING_HOOKS= $(call setup_session,flat,$(FAIL_BUILD)/setup_flat.txt) \
+	  > $(FAIL_BUILD)/setup_flat.log 2>&1 && $(PYTHON) scripts/setup_flat_alone.py --alone $(ARRIVALS_BUILD)/setup_alone.txt \
+	  --flat $(FAIL_BUILD)/setup_flat.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  worst .* at u_lane_pair_0/)
+	@awk '!(/ u_lane_pair_5\// && !dropped++)' $(ARRIVALS_BUILD)/setup_flat.txt > $(FAIL_BUILD)/setup_missing.txt
+	$(call expect_failure,setup_missing_endpoint,$(PYTHON) scripts/setup_flat_alone.py --alone $(ARRIVALS_BUILD)/setup_alone.txt \
+	  --flat $(FAIL_BUILD)/setup_missing.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  1 endpoints missing)
+	@awk 'NR == 1 { $$5 = "unknown" } { print }' $(ARRIVALS_BUILD)/setup_flat.txt > $(FAIL_BUILD)/setup_unparsed.txt
+	$(call expect_failure,setup_unparsed,$(PYTHON) scripts/setup_flat_alone.py --alone $(ARRIVALS_BUILD)/setup_alone.txt \
+	  --flat $(FAIL_BUILD)/setup_unparsed.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  input)
+	@awk 'NR == 1 { $$3 = "" } { print }' $(ARRIVALS_BUILD)/hold_flat.txt > $(FAIL_BUILD)/hold_unparsed.txt
+	$(call expect_failure,hold_unparsed,$(PYTHON) scripts/hold_flat_alone.py --alone $(ARRIVALS_BUILD)/hold_alone.txt \
+	  --flat $(FAIL_BUILD)/hold_unparsed.txt,FAIL  input)
+	@echo "flat-alone-fail-tests: both comparisons failed on every bad input"

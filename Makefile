@@ -43,7 +43,7 @@ $(VE_NETLIST): flow/vector_engine/sources.f constraints/vector_engine.sdc $(SYNT
 LP_BUILD  := $(BUILD)/lane_pair
 LP_FLOW   := flow/lane_pair
 LP_SDC    := constraints/lane_pair.sdc
-LP_COMMON := $(LP_FLOW)/settings.tcl $(LP_FLOW)/load.tcl $(LP_SDC) $(TIMING_HOOKS)
+LP_COMMON := $(LP_FLOW)/settings.tcl $(LP_FLOW)/load.tcl $(LP_SDC)
 LP_ENV    := LP_BUILD=$(LP_BUILD) LP_SDC=$(LP_SDC) LP_NETLIST=$(LP_NETLIST) SIGNOFF_MODE=func
 
 $(LP_BUILD)/1_floorplan.odb: $(LP_FLOW)/floorplan.tcl $(LP_COMMON) $(LP_NETLIST)

@@ -1172,10 +1172,13 @@ The candidate of run R27 kept 25 ps, because flat timing read a MAC lane
 path of three instances up to 21 ps below the partition alone. Run R28
 traced that loss to a term of the layout tool's timer for inputs that
 switch together, which it applies to gates picked by the instance's name
-and which sign-off's timer does not have. Every layout stage and every own
-timing session now turns that term off (tools/README.rst), and
-``make setup-flat-alone`` checks that the partition's register paths read
-the same flat as alone.
+and which sign-off's timer does not have. Every session that writes a view
+and every own timing session now turns that term off (tools/README.rst),
+and ``make setup-flat-alone`` checks that the partition's register paths
+read the same flat as alone. The stages that place, size and route keep the
+term, which only adds delay. With it off in every stage, a trial placed the
+partition anew and its exchange outputs missed by 18 ps in the layout's
+timer, where R27 met them with 1 ps to spare.
 
 The layout's partition views and the hand-off views are written by the
 same script. Each output's late tables add the partition's own output wire

@@ -68,7 +68,6 @@ proc open_corners {input {tree_built 0}} {
 
   source $platform/setRC.tcl
   set_dont_use $layout_dont_use
-  source_timing_hooks
 
   # The platform's clock wire value is an average of thin layers; the tree runs on M5
   set_wire_rc -clock -layer $clock_wire_layer

@@ -54,11 +54,10 @@ proc open_stage {input} {
 
   source $platform/setRC.tcl
   set_dont_use $layout_dont_use
-  source_timing_hooks
 }
 
-# Settings of the timer's own, kept with the tools. The variable must be set, and may be
-# empty for a timer that needs none, so that no stage takes the timer's defaults unseen.
+# Settings of the timer's own, kept with the tools, for sessions that write views. The
+# variable must be set, and may be empty for a timer that needs none.
 proc source_timing_hooks {} {
   if {![info exists ::env(TIMING_HOOKS)]} {
     error "layout stage: TIMING_HOOKS is not set"

@@ -52,6 +52,7 @@ if {$view_mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
+source_timing_hooks
 
 write_timing_model -library_name $view_name $views/$view_name.lib
 

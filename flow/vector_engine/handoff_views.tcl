@@ -86,6 +86,7 @@ if {$view_mode eq "capture"} {
 }
 set_propagated_clock [all_clocks]
 source_layout_hooks
+source_timing_hooks
 
 # ----------------------------------------------------------------------------
 # Views

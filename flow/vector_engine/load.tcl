@@ -76,11 +76,10 @@ proc source_layout_hooks {} {
   if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     uplevel #0 [list source $::env(LAYOUT_HOOKS)]
   }
-  source_timing_hooks
 }
 
-# The timer's own settings must be named, and may be empty for a timer that needs none,
-# so that no stage takes the timer's defaults unseen
+# Settings of the timer's own, kept with the tools, for sessions that write views. The
+# variable must be set, and may be empty for a timer that needs none.
 proc source_timing_hooks {} {
   if {![info exists ::env(TIMING_HOOKS)]} {
     error "layout stage: TIMING_HOOKS is not set"

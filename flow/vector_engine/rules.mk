@@ -20,7 +20,7 @@ SPARE_PICTURE ?= scripts/spare_picture.tcl
 # every stage reads once the design is open
 VE_HOOKS  ?= $(wildcard tools/layout_hooks.tcl)
 
-VE_COMMON := $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(TIMING_HOOKS) \
+VE_COMMON := $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) \
              $(VE_VIEWS)/lane_pair.lef $(VE_VIEWS)/lane_pair_func.lib
 VE_ENV    := VE_BUILD=$(VE_BUILD) VE_SDC=$(VE_SDC) VE_NETLIST=$(VE_NETLIST) SIGNOFF_MODE=func \
              LAYOUT_HOOKS=$(VE_HOOKS)
@@ -87,7 +87,7 @@ $(VE_BUILD)/vector_engine.png: $(VE_FLOW)/picture.tcl $(SPARE_PICTURE) $(VE_BUIL
 # From the tree on, the partition is timed by its routed views, setup at SS and hold at FF
 LP_VIEWS    ?= $(LP_BUILD)/views
 VE_ROUTED   := $(LP_VIEWS)/lane_pair.lef $(LP_VIEWS)/lane_pair_SS.lib $(LP_VIEWS)/lane_pair_FF.lib
-VE_CORNERS  := $(VE_FLOW)/corners.tcl $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(TIMING_HOOKS) $(VE_ROUTED)
+VE_CORNERS  := $(VE_FLOW)/corners.tcl $(VE_FLOW)/settings.tcl $(VE_FLOW)/load.tcl $(VE_SDC) $(VE_HOOKS) $(VE_ROUTED)
 VE_BACK_ENV := $(VE_ENV) LP_VIEWS=$(LP_VIEWS)
 
 $(VE_BUILD)/7_clock_tree.odb: $(VE_FLOW)/clock_tree.tcl $(VE_CORNERS) $(VE_BUILD)/6_place.odb

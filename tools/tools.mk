@@ -157,7 +157,10 @@ endef
 
 # The kit's sequential cell models supply the clock gate cell that the RTL instantiates
 SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_DUMP        := -vcd
+
+# Register arrays are dumped too, because about 40% of the netlists' flops hold
+# elements of them and would otherwise take the timer's default activity
+SIM_DUMP        := +vcd_arrays -vcd
 
 # Run, dump file, log
 define workload_activity

@@ -79,7 +79,11 @@ targets-slvt: $(TARGETS_BUILD)/slvt.status
 # The workload run with a value dump of the whole design, and its log with the FIGURE lines
 WORKLOAD_VCD ?= $(TARGETS_BUILD)/power/workload.vcd
 WORKLOAD_LOG ?= $(TARGETS_BUILD)/power/workload_sim.log
-POWER_BUILD  := $(TARGETS_BUILD)/power
+POWER_BUILD  ?= $(TARGETS_BUILD)/power
+
+# --without-arrays finds the registers as a dump without register arrays did (R27), with
+# POWER_BUILD set to a folder of its own
+POWER_DUMP_FLAGS ?=
 
 $(POWER_BUILD)/idle.status: scripts/idle_power.py scripts/idle_power.tcl $(WORKLOAD_VCD) $(WORKLOAD_LOG) \
     $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS) targets-always
@@ -87,7 +91,7 @@ $(POWER_BUILD)/idle.status: scripts/idle_power.py scripts/idle_power.tcl $(WORKL
 	@rm -f $(POWER_BUILD)/idle.summary
 	@echo "idle power: log in $(POWER_BUILD)/idle.log"
 	@{ $(PYTHON) $< --vcd $(WORKLOAD_VCD) --log $(WORKLOAD_LOG) --top $(VE_TARGET_NETLIST) \
-	     --partition $(LP_TARGET_NETLIST) --out $(POWER_BUILD) && \
+	     --partition $(LP_TARGET_NETLIST) --out $(POWER_BUILD) $(POWER_DUMP_FLAGS) && \
 	   POWER_DIR=$(POWER_BUILD) POWER_STAGE="$(TARGETS_STAGE)" POWER_SUMMARY=$(POWER_BUILD)/idle.summary \
 	   POWER_TOP_NETLIST=$(VE_TARGET_NETLIST) POWER_TOP_SPEF=$(VE_TARGET_SPEF_SS) \
 	   POWER_PARTITION_NETLIST=$(LP_TARGET_NETLIST) POWER_PARTITION_SPEF=$(LP_TARGET_SPEF_SS) \
@@ -140,6 +144,10 @@ FLAT_TEST_ENV = FLAT_MODE=func FLAT_CORNER=SS FLAT_CLOCKS=ideal FLAT_STAGE=test 
   FLAT_PARTITION_NETLIST=$(LP_TARGET_NETLIST) FLAT_PARTITION_SPEF=$(LP_TARGET_SPEF_SS) \
   FLAT_REPORT=$(FAIL_BUILD)/flat.rpt FLAT_SUMMARY=$(FAIL_BUILD)/flat.summary
 
+POWER_FAIL_ENV = POWER_DIR=$(FAIL_BUILD)/power POWER_STAGE=test POWER_SUMMARY=$(FAIL_BUILD)/power/idle.summary \
+  POWER_TOP_NETLIST=$(VE_TARGET_NETLIST) POWER_TOP_SPEF=$(VE_TARGET_SPEF_SS) \
+  POWER_PARTITION_NETLIST=$(LP_TARGET_NETLIST) POWER_PARTITION_SPEF=$(LP_TARGET_SPEF_SS)
+
 targets-fail-tests: $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIST) $(LP_TARGET_SPEF_SS)
 	$(call expect_failure,flat_short_clock,$(FLAT_TEST_ENV) FLAT_SDC=tests/cases/targets_short_clock.sdc \
 	  $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl,checks have negative slack)
@@ -151,15 +159,20 @@ targets-fail-tests: $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_SS) $(LP_TARGET_NETLIS
 	  --partition tests/cases/targets_slvt_partition.v --stage test,FAIL  (test))
 	$(call expect_failure,idle_no_windows,$(PYTHON) scripts/idle_power.py --vcd $(WORKLOAD_VCD) \
 	  --log /dev/null --top $(VE_TARGET_NETLIST) --partition $(LP_TARGET_NETLIST) --out $(FAIL_BUILD),no FIGURE)
+	$(call expect_failure,idle_no_registers,$(PYTHON) scripts/idle_power.py --vcd $(WORKLOAD_VCD) \
+	  --log $(WORKLOAD_LOG) --top $(VE_TARGET_NETLIST) --partition /dev/null --out $(FAIL_BUILD),partition netlist holds no registers)
 	@rm -rf $(FAIL_BUILD)/power && mkdir -p $(FAIL_BUILD)/power
 	@awk '$$1 == "pin_activity" { $$3 = 4 * $$3 } { print }' $(POWER_BUILD)/busy_activity.tcl > $(FAIL_BUILD)/power/busy_activity.tcl
 	@cp $(FAIL_BUILD)/power/busy_activity.tcl $(FAIL_BUILD)/power/idle_activity.tcl
-	$(call expect_failure,power_limits,POWER_DIR=$(FAIL_BUILD)/power POWER_STAGE=test \
-	  POWER_SUMMARY=$(FAIL_BUILD)/power/idle.summary POWER_TOP_NETLIST=$(VE_TARGET_NETLIST) \
-	  POWER_TOP_SPEF=$(VE_TARGET_SPEF_SS) POWER_PARTITION_NETLIST=$(LP_TARGET_NETLIST) \
-	  POWER_PARTITION_SPEF=$(LP_TARGET_SPEF_SS) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl,busy  standard cells .* limit 99.0 mW  FAIL)
+	$(call expect_failure,power_limits,$(POWER_FAIL_ENV) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl,busy  standard cells .* limit 99.0 mW  FAIL)
 	@grep -q 'idle  standard cells .* limit 12.3 mW  FAIL' $(FAIL_BUILD)/power_limits.log || \
 	  { echo "fail test power_limits: the idle limit did not fail"; exit 1; }
+	@grep -v '^set dump_share' $(POWER_BUILD)/busy_activity.tcl > $(FAIL_BUILD)/power/busy_activity.tcl
+	@cp $(POWER_BUILD)/idle_activity.tcl $(FAIL_BUILD)/power/idle_activity.tcl
+	$(call expect_failure,power_no_share,$(POWER_FAIL_ENV) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl,gives no dump share)
+	$(call expect_failure,power_dump_share,$(PYTHON) scripts/idle_power.py --vcd $(WORKLOAD_VCD) --log $(WORKLOAD_LOG) \
+	  --top $(VE_TARGET_NETLIST) --partition $(LP_TARGET_NETLIST) --out $(FAIL_BUILD)/power --without-arrays && \
+	  $(POWER_FAIL_ENV) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl,busy  dump share .* limit 95 %  FAIL)
 	@echo "fail tests: every check failed on its bad input"
 
 # ----------------------------------------------------------------------------

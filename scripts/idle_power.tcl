@@ -50,20 +50,50 @@ read_sdc constraints/vector_engine.sdc
 set period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]
 
 # ----------------------------------------------------------------------------
+# Register and clock gate outputs of each level
+# ----------------------------------------------------------------------------
+
+# The share of them that the dump annotates is judged in each window. Spare cells have
+# no RTL name and are left out, as are the SRAM macros, which the timer lists as registers.
+set share_limit 95.0
+set levels {top partition}
+
+set partition_names {}
+foreach cell [get_cells -filter "ref_name == lane_pair" *] {
+  dict set partition_names [get_full_name $cell] 1
+}
+proc level_of {name} {
+  global partition_names
+  set head [lindex [split $name /] 0]
+  expr {$head ne $name && [dict exists $partition_names $head] ? "partition" : "top"}
+}
+
+set design_outputs {top 0 partition 0}
+set clock_gates [get_cells -hierarchical -quiet -filter "is_clock_gate == true" *]
+foreach cell [concat [all_registers -cells] $clock_gates] {
+  set name [get_full_name $cell]
+  if {![string match spare_* [lindex [split $name /] end]] && ![get_property $cell is_memory]} {
+    dict incr design_outputs [level_of $name]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Power of each window
 # ----------------------------------------------------------------------------
 
 # Registers and clock gates carry the simulated activity, and the logic between them
-# takes what the timer propagates. Ports are held still, because the bench drives
-# them only in the busy window.
+# takes what the timer propagates. Ports are held still. Note that the bench drives
+# random data on the links while their valid is low, and that the operation queue and
+# sample buffer load it, so their registers carry that activity in both windows.
 proc pin_activity {name density duty} {
-  global period_ns missing
+  global period_ns missing annotated
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
     incr missing
     return
   }
   set_power_activity -pins $pin -activity [expr {$density * $period_ns}] -duty $duty -clock clk
+  dict incr annotated [level_of $name]
 }
 
 set_power_activity -input -activity 0 -duty 0
@@ -91,9 +121,30 @@ proc spare_power {cells} {
 
 foreach window {busy idle} {
   set missing 0
+  set annotated {top 0 partition 0}
+  unset -nocomplain dump_share
   source $power_dir/${window}_activity.tcl
   if {$missing > 0} {
     error "idle power: $missing pins of the $window window are not in the netlist"
+  }
+
+  # Share of each level annotated from the dump
+  if {![info exists dump_share] || [llength $dump_share] != 4 * [llength $levels]} {
+    error "idle power: the activity of the $window window gives no dump share, so it cannot be computed"
+  }
+  foreach {level found total unknown} $dump_share {
+    if {$level ni $levels || ![string is integer -strict $found] || ![string is integer -strict $total]} {
+      error "idle power: the dump share of the $window window cannot be read: $dump_share"
+    }
+    if {$total != [dict get $design_outputs $level] || $total == 0} {
+      error "idle power: the dump share of the $window window counts $total outputs of the $level,\
+        the design [dict get $design_outputs $level]"
+    }
+    if {$found != [dict get $annotated $level]} {
+      error "idle power: the dump share of the $window window gives $found outputs of the $level,\
+        [dict get $annotated $level] were annotated"
+    }
+    dict set power $window share $level [list $found $total $unknown]
   }
   set report [with_output_to_variable text {report_power -format json -digits 4}]
   regsub -all {\s} $text {} compact
@@ -144,6 +195,28 @@ foreach window {busy idle} {
   lappend lines [format "power    %-5s standard cells %8.3f mW  limit %.1f mW  %s  (%s)" \
     $window $cells_mw $cells_limit $cells_verdict $stage]
 }
+set thin {}
+foreach window {busy idle} {
+  set parts {}
+  set window_verdict PASS
+  foreach level $levels {
+    lassign [dict get $power $window share $level] found total unknown
+    set share [expr {100.0 * $found / $total}]
+    if {$share < $share_limit} {
+      set window_verdict FAIL
+      lappend thin [format "%s %s %.2f%%" $window $level $share]
+    }
+    lappend parts [format "%s %5d of %5d %6.2f %%" $level $found $total $share]
+  }
+  lappend lines [format "power    %-5s dump share  %s  limit %.0f %%  %s  (%s)" \
+    $window [join $parts "  "] $share_limit $window_verdict $stage]
+  set held {}
+  foreach level $levels {
+    lappend held "$level [lindex [dict get $power $window share $level] 2]"
+  }
+  lappend lines [format "power    %-5s without a value in the dump, held: %s" $window [join $held ", "]]
+}
+
 set handle [open $summary w]
 puts $handle [join $lines \n]
 close $handle
@@ -154,4 +227,7 @@ if {$verdict eq "FAIL"} {
 }
 if {[llength $over] > 0} {
   error "idle power: standard cells [join $over {, }]"
+}
+if {[llength $thin] > 0} {
+  error "idle power: the dump annotates too few outputs: [join $thin {, }], under $share_limit%"
 }

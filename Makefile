@@ -328,7 +328,7 @@ signoff-vector_engine: vector_engine-final
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests breakdown hold-budget \
                  breakdown-fail-tests layout-sums lane_pair-picture vector_engine-picture lane_pair-picture-fail-test \
                  scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
-                 part-id-ties part-id-ties-fail-test \
+                 part-id-ties part-id-ties-fail-test earliest-arrivals earliest-arrivals-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \
                  floorplan-rules-lane_pair-routed floorplan-rules-vector_engine-routed \
                  worst-paths worst-paths-fail-test proof-soft-buffer proof-soft-buffer-fail-test \

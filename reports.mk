@@ -84,8 +84,9 @@ worst-paths-fail-test:
 # ----------------------------------------------------------------------------
 
 ARRIVALS_BUILD ?= $(BUILD)/arrivals
+TCLSH          ?= tclsh
 
-.PHONY: earliest-arrivals hold-flat-alone
+.PHONY: earliest-arrivals earliest-arrivals-fail-test hold-flat-alone
 
 # Earliest change at each partition input group at FF, after the partition's mean register arrival
 $(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tcl $(VE_SDC) $(VE_TARGET_NETLIST) $(VE_TARGET_SPEF_FF) \
@@ -96,8 +97,31 @@ $(ARRIVALS_BUILD)/%_FF.txt: scripts/earliest_arrivals.tcl scripts/flat_design.tc
 	  ARRIVAL_PARTITION_NETLIST=$(LP_TARGET_NETLIST) ARRIVAL_PARTITION_SPEF=$(LP_TARGET_SPEF_FF) \
 	  $(PNR) $(PNR_FLAGS) $< > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
-earliest-arrivals: $(ARRIVALS_BUILD)/func_FF.txt
-	@grep '^group' $<
+# Each group's earliest change against the minimum input delays of the partition's constraints
+INPUT_BUDGET_CHECK = $(TCLSH) scripts/input_budget_check.tcl --constraints $(LP_SDC) --stage "$(TARGETS_STAGE)"
+
+earliest-arrivals: scripts/input_budget_check.tcl scripts/input_budgets.tcl $(LP_SDC) $(ARRIVALS_BUILD)/func_FF.txt
+	@$(INPUT_BUDGET_CHECK) --report $(ARRIVALS_BUILD)/func_FF.txt --out $(ARRIVALS_BUILD)/input_budgets.summary
+
+# The earliest reset pin moved 100 ps earlier, the reset group left out, a line that cannot
+# be read, a missing report and a reset budget raised in a copy of the constraints must each
+# fail the check
+earliest-arrivals-fail-test: FAIL_BUILD := $(ARRIVALS_BUILD)/fail_tests
+earliest-arrivals-fail-test: scripts/input_budget_check.tcl scripts/input_budgets.tcl $(LP_SDC) $(ARRIVALS_BUILD)/func_FF.txt
+	@rm -rf $(FAIL_BUILD) && mkdir -p $(FAIL_BUILD)
+	@awk '$$1 == "group" && $$2 == "reset" { at = $$9; $$6 = sprintf("%.1f", $$6 - 100) } \
+	  $$1 == "pin" && $$3 == at { $$5 = sprintf("%.3f", $$5 - 100) } { print }' \
+	  $(ARRIVALS_BUILD)/func_FF.txt > $(FAIL_BUILD)/early.txt
+	$(call expect_failure,input_budget_early,$(INPUT_BUDGET_CHECK) --report $(FAIL_BUILD)/early.txt,input budget  reset .* earliest  *-[0-9.]* ps .* FAIL)
+	@awk '$$2 != "reset"' $(ARRIVALS_BUILD)/func_FF.txt > $(FAIL_BUILD)/no_group.txt
+	$(call expect_failure,input_budget_no_group,$(INPUT_BUDGET_CHECK) --report $(FAIL_BUILD)/no_group.txt,on reset has no pin)
+	@{ cat $(ARRIVALS_BUILD)/func_FF.txt; echo "pin reset u_lane_pair_0/reset r early"; } > $(FAIL_BUILD)/unread.txt
+	$(call expect_failure,input_budget_unread,$(INPUT_BUDGET_CHECK) --report $(FAIL_BUILD)/unread.txt,cannot be parsed)
+	$(call expect_failure,input_budget_missing,$(INPUT_BUDGET_CHECK) --report $(FAIL_BUILD)/missing.txt,cannot be read)
+	@sed 's/^set reset_hold_budget .*/set reset_hold_budget 1000/' $(LP_SDC) > $(FAIL_BUILD)/lane_pair.sdc
+	$(call expect_failure,input_budget_constraints,$(TCLSH) scripts/input_budget_check.tcl --constraints $(FAIL_BUILD)/lane_pair.sdc \
+	  --stage test --report $(ARRIVALS_BUILD)/func_FF.txt,input budget  reset .* budget 1000 ps .* FAIL)
+	@echo "earliest-arrivals-fail-test: the check failed on every bad report"
 
 # The partition's hold endpoints at FF, alone with its own constraints and flat in all eight places
 $(ARRIVALS_BUILD)/hold_%.txt: scripts/hold_flat_alone.tcl scripts/flat_design.tcl $(LP_SDC) $(VE_SDC) $(VE_TARGET_NETLIST) \

@@ -50,7 +50,9 @@ set_propagated_clock [all_clocks]
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# Early and late arrival of every edge at a pin from the clock's rising edge, in ps
+# Early and late arrival of every edge at a pin from the clock's rising edge, in ps. At a
+# partition pin the timer gives the arrival at the net's driver, without the top's wire from
+# there to the pin, so a figure errs early.
 proc pin_arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set found {}
@@ -91,43 +93,62 @@ foreach instance $instances {
   lappend lines [format "mean %-16s %8.1f ps  (%d registers)" $instance [dict get $means $instance] \
     [llength [dict get $registers $instance]]]
 }
+
+# Every input pin with its earliest change, or held where its driver is constant in the mode
+# (a tie cell, or case analysis), or untimed. A held pin starts no hold path.
 set untimed {}
+set pin_lines {}
 foreach {group patterns} $port_groups {
   set worst ""
   set where ""
   set count 0
+  set held 0
   set unread 0
   foreach instance $instances {
     foreach pattern $patterns {
       foreach pin [get_pins -quiet $instance/$pattern*] {
         if {[get_property $pin direction] ne "input"} continue
+        set name [get_full_name $pin]
         set arrivals [pin_arrivals $pin]
         if {[llength $arrivals] == 0} {
           set net [get_nets -quiet -of_objects $pin]
           set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-          if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+          if {[llength $driver] == 1 && [sta::pin_sim_logic_value $driver] in {0 1}} {
+            incr held
+            lappend pin_lines [format "held     %-10s %s" $group $name]
+            continue
+          }
           if {[get_property $pin is_clock]} continue
           incr unread
+          lappend pin_lines [format "untimed  %-10s %s" $group $name]
           continue
         }
         incr count
+        set earliest ""
         foreach {edge early late} $arrivals {
           set after [expr {$early - [dict get $means $instance]}]
-          if {$worst eq "" || $after < $worst} {
-            set worst $after
-            set where "[get_full_name $pin] $edge"
+          if {$earliest eq "" || $after < [lindex $earliest 1]} {
+            set earliest [list $edge $after]
           }
+        }
+        lassign $earliest edge after
+        lappend pin_lines [format "pin      %-10s %-32s %s %9.3f" $group $name $edge $after]
+        if {$worst eq "" || $after < $worst} {
+          set worst $after
+          set where "$name $edge"
         }
       }
     }
   }
   if {$worst eq ""} {
-    lappend lines [format "group %-10s no timed pin, %d untimed" $group $unread]
+    lappend lines [format "group %-10s no timed pin, %d held, %d untimed" $group $held $unread]
     lappend untimed $group
   } else {
-    lappend lines [format "group %-10s %6d pins  earliest %8.1f ps  at %s  (%d untimed)" $group $count $worst $where $unread]
+    lappend lines [format "group %-10s %6d pins  earliest %8.1f ps  at %s  (%d held, %d untimed)" \
+      $group $count $worst $where $held $unread]
   }
 }
+lappend lines {*}$pin_lines
 
 set handle [open $report_file w]
 puts $handle [join $lines \n]

@@ -43,6 +43,82 @@ proc layout_snapshot {} {
   list $cells $nets
 }
 
+# Arrival of each edge at a pin at the hold corner, early and late, in ps
+proc hold_arrivals {pin} {
+  global hold_corner
+  with_output_to_variable text [list report_arrival -scene $hold_corner -digits 3 $pin]
+  set found {}
+  foreach {-> edge early late} [regexp -all -inline {\(clk \^\) ([rf]) ([-0-9.]+):([-0-9.]+)} $text] {
+    dict set found $edge [list $early $late]
+  }
+  return $found
+}
+
+# Margin of each timed partition input edge over its budget at the hold corner, counted as
+# flat timing counts it: at the driver of the pin's net, after the partition's mean register
+# arrival. Each entry holds the pin, the edge, the budget's index, the margin, and whether
+# the edge's earliest path starts inside a partition.
+proc budget_margins {} {
+  global input_budgets partition_mean_lag hold_corner partition_pattern
+  lassign [partition_tree_delay $hold_corner] tree_min tree_max
+  set found {}
+  foreach {index inst} [partition_instances] {
+    set name [$inst getName]
+    set clock [hold_arrivals [get_pins $name/clk]]
+    if {![dict exists $clock r]} {
+      error "input budgets: no clock arrives at $name/clk"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict get $clock r]] / 2.0 + ($tree_min + $tree_max) / 2.0 + $partition_mean_lag}]
+
+    set inside {}
+    foreach path [find_timing_paths -path_delay min -to [get_pins $name/*] -scenes $hold_corner \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set start [lindex [split [get_full_name [$path startpoint]] /] 0]
+      dict set inside [get_full_name [$path pin]] [regexp $partition_pattern $start]
+    }
+
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      set budget [input_budget_index $input_budgets [string range [get_full_name $pin] [string length $name/] end]]
+      if {$budget < 0 || ![dict exists $inside [get_full_name $pin]]} continue
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      set driven {}
+      if {[llength $drivers] == 1} {
+        set driven [hold_arrivals $drivers]
+      }
+      dict for {edge times} [hold_arrivals $pin] {
+        if {[dict exists $driven $edge]} {
+          set times [dict get $driven $edge]
+        }
+        lappend found [list $pin $edge $budget [expr {[lindex $times 0] - $mean - [lindex $input_budgets $budget 1]}] \
+          [dict get $inside [get_full_name $pin]]]
+      }
+    }
+  }
+  return $found
+}
+
+# Worst margin and the edges below the budget of each budget, launched at the top, and the
+# edges launched inside a partition
+proc budget_summary {margins} {
+  set summary {}
+  foreach entry $margins {
+    lassign $entry pin edge budget margin inside
+    if {![dict exists $summary $budget]} {
+      dict set summary $budget [list "" 0 0]
+    }
+    lassign [dict get $summary $budget] worst below launched
+    if {$inside} {
+      incr launched
+    } else {
+      if {$worst eq "" || $margin < $worst} { set worst $margin }
+      incr below [expr {$margin < 0}]
+    }
+    dict set summary $budget [list $worst $below $launched]
+  }
+  return $summary
+}
+
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
@@ -75,10 +151,55 @@ foreach inst [$block getInsts] {
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$eco_link_hold_lead}] \
   [get_ports {op_valid op_data[*] smp_valid smp_data[*] res_ready}]
 
+# Partition input budgets, as flat timing will count them
+source [file join $flow_dir .. .. scripts input_budgets.tcl]
+set input_budgets [partition_input_budgets $::env(LP_SDC) $::SIGNOFF_MODE]
+
+# Flat timing of run R27 read each input launched at the top within 15 ps of its budget 1.7
+# to 10.2 ps nearer to it than this estimate without the lag. Most of that is the mean
+# register arrival, 7.9 to 8.7 ps after the clock pin's arrival and the middle of the view's
+# tree paths, because the registers crowd the late end of the tree and the view's clock pin
+# is lighter than the partition's own net.
+set partition_mean_lag 10.5
+
+set budgets_before [budget_summary [budget_margins]]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+
+# The partitions' hold sign-off takes each input to change no earlier than its budget after
+# the partition's mean register arrival. The views' hold arcs give only the partition's own
+# need, which lies well before the budget, so each input edge launched at the top and within
+# the hold margin of its budget has its check raised to the budget by a minimum delay. A
+# repair of its own then delays the edges below, once the views' checks are met, because on
+# the layouts of run R27 two more failing ends in the repair above cost 11 more buffers on the
+# sample link.
+# An input launched inside a partition, as the exchange is, reaches this timer through the
+# view's early output arcs, which read up to 14 ps off flat timing pin by pin, so it is left
+# to flat timing and to its own check.
+set margins [budget_margins]
+set raised {}
+foreach entry $margins {
+  lassign $entry pin edge budget margin inside
+  if {$inside || $margin >= $eco_hold_margin} continue
+  set transition [dict get {r rise f fall} $edge]
+  set path [lindex [find_timing_paths -path_delay min -${transition}_to $pin -scenes $hold_corner \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} continue
+  set raise [expr {[sta::time_sta_ui [$path data_arrival_time]] - $margin - $eco_hold_margin \
+    - [sta::time_sta_ui [$path required]]}]
+  if {$raise <= 0} continue
+  set_min_delay -${transition}_to $pin $raise
+  lappend raised $pin $transition
+  if {$margin < 0} {
+    puts [format "eco: %s %s %.1f ps before its budget" [get_full_name $pin] $transition [expr {-$margin}]]
+  }
+}
+puts "eco: [expr {[llength $raised] / 2}] partition input edges raised to their hold budgets"
+
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 
 # A resized cell may overlap its neighbours, so it is freed for legalization
@@ -208,6 +329,11 @@ save_routed_stage 11_eco
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The figures below are those of the views' own checks, and the budgets are reported apart
+foreach {pin transition} $raised {
+  unset_path_exceptions -hold -${transition}_to $pin
+}
 constrain_built_tree
 
 set setup_after [slack_figures max]
@@ -235,6 +361,34 @@ puts [format "%-30s %10d" "cells removed"      $removed]
 puts [format "%-30s %10d" "cells resized"      $resized]
 puts [format "%-30s %10d" "nets routed again"  [dict size $touched]]
 puts [format "%-30s %10d" "routing violations" $violations]
+puts ""
+puts "Partition input budgets at FF as flat timing counts them, before and after the repair:"
+puts "worst margin (ps) and edges below the budget of the inputs launched at the top, and edges"
+puts "launched inside a partition, which are left to flat timing"
+puts ""
+puts [format "%-52s %10s %7s %4s %5s %7s %4s %5s" "" budget worst below inside worst below inside]
+set budgets_after [budget_summary [budget_margins]]
+set index 0
+foreach entry $input_budgets {
+  lassign $entry patterns budget
+  set line [format "%-52s %7s ps" [join $patterns] $budget]
+  foreach summary [list $budgets_before $budgets_after] {
+    set worst ""
+    lassign {0 0} below launched
+    if {[dict exists $summary $index]} {
+      lassign [dict get $summary $index] worst below launched
+    }
+    if {$worst eq ""} {
+      append line [format " %7s %4s %5d" - - $launched]
+    } else {
+      append line [format " %7.1f %4d %5d" $worst $below $launched]
+    }
+  }
+  puts $line
+  incr index
+}
+puts ""
+puts [format "%-30s %10d" "edges raised" [expr {[llength $raised] / 2}]]
 puts ""
 report_corners
 utl::redirectFileEnd

@@ -110,10 +110,11 @@ $(VE_BUILD)/10_detailed_route.odb: $(VE_FLOW)/detailed_route.tcl $(VE_CORNERS) $
 $(VE_BUILD)/10_route_parasitics.spef: $(VE_FLOW)/extract.tcl $(VE_CORNERS) $(VE_BUILD)/10_detailed_route.odb
 	$(call layout_stage,$<,$(VE_BACK_ENV))
 
-# Setup and hold repair on the extracted route, then incremental routing of the nets it touched
+# Setup and hold repair on the extracted route, with the partition's input hold budgets read
+# from its constraints, then incremental routing of the nets it touched
 $(VE_BUILD)/11_eco.odb: $(VE_FLOW)/eco.tcl $(VE_CORNERS) $(VE_BUILD)/10_detailed_route.odb \
-                        $(VE_BUILD)/10_route_parasitics.spef
-	$(call layout_stage,$<,$(VE_BACK_ENV))
+                        $(VE_BUILD)/10_route_parasitics.spef scripts/input_budgets.tcl $(LP_SDC)
+	$(call layout_stage,$<,$(VE_BACK_ENV) LP_SDC=$(LP_SDC))
 
 $(VE_BUILD)/reports/eco.rpt: $(VE_BUILD)/11_eco.odb ;
 

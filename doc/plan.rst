@@ -1133,10 +1133,16 @@ eight instances: 34.2 ps on the exchange inputs, 44.3 on the issue bundle,
 22.9 on the broadcasts, 38.4 on the reset and 63.7 on the BIST bus. Each
 group but the exchange takes a budget 8 to 14 ps below its figure. The
 exchange takes 40 ps, from the 49.4 ps that run R23 measured on the 1.2 top
-less 9.4 ps. The baseline's new top drives some exchange nets faster, and
-the top's hold repair, which reads the partition's hold needs through its
-views, delays those nets where they arrive before the budget. Flat timing
-at FF checks both sides. ``ctl_part_id`` is a constant of each instance, so
+less 9.4 ps. The views' hold arcs give only the partition's own need,
+which lies well before the budgets, so the top's hold repair does not see a
+budget through them. The sending partition's clock to output (about 146 ps
+at FF) keeps the exchange above its budget with no hold buffer at the top.
+For inputs launched at the top, the top's post-route repair reads the
+minimum input delays of the partition's constraints, estimates each input's
+earliest change as flat timing counts it, raises the hold check of each
+edge within the hold margin of its budget to the budget, and repairs those
+edges in a pass of their own. ``make earliest-arrivals`` reads every group
+back flat at FF and fails on any group below its budget. ``ctl_part_id`` is a constant of each instance, so
 the partition's constraints start no path there, and
 ``make part-id-ties`` shows that the routed top drives each instance's
 three pins from tie cells alone, with the number that the RTL gives it.

@@ -29,6 +29,10 @@ LIBERTY_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(SLOW_LIBS),'
 # Tools
 # ----------------------------------------------------------------------------
 
+# Settings of the layout tool's own timer, which every own timing session sources
+TIMING_HOOKS ?= tools/timing_hooks.tcl
+export TIMING_HOOKS
+
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR          := laypnr
@@ -181,5 +185,20 @@ define reset_xcheck
 	  > $(dir $@)reset_xcheck.log 2>&1 || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
 	@grep -q '^XCHECK PASS' $(dir $@)reset_xcheck.log || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
 	@grep '^XCHECK' $(dir $@)reset_xcheck.log
+	@touch $@
+endef
+
+# ----------------------------------------------------------------------------
+# Core reset through the unit clock gates
+# ----------------------------------------------------------------------------
+
+# File list, then the pass file. One thread, stopped after 10 minutes; the clock gate cell
+# comes from the kit's models.
+define gate_reset_check
+	@mkdir -p $(dir $@)
+	timeout 600 $(SIM) sim -f $(1) -v $(SIM_CELL_MODELS) --top gate_reset_tb --seed 1 \
+	  --threads 1 --build-threads 1 > $(dir $@)gate_reset.log 2>&1 || { tail -20 $(dir $@)gate_reset.log; exit 1; }
+	@grep -q '^GATE_RESET PASS' $(dir $@)gate_reset.log || { tail -20 $(dir $@)gate_reset.log; exit 1; }
+	@grep '^GATE_RESET' $(dir $@)gate_reset.log
 	@touch $@
 endef

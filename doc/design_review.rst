@@ -296,9 +296,10 @@ The findings are listed below.
 Release 1.4 lays both levels out again, with the stream check of release
 1.3 in the sources and the hold, leakage and clock changes of
 doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
-planned, and rows U6 to U11 when its trials were read. The last column
-names the test or run that covers each finding; run R26 is the baseline
-and run R27 the candidate layouts of release 1.4.
+planned, rows U6 to U11 when its trials were read, and rows U12 to U16
+when the candidate layouts of run R27 were read. The last column names the
+test or run that covers each finding. Run R26 is the baseline, run R27 the
+first candidate and run R31 the candidate of the settled design files.
 
 The findings are listed below.
 
@@ -366,17 +367,22 @@ The findings are listed below.
      - The 40 ps budget comes from the 1.2 top (49.4 ps), while the
        baseline's new top changes ``u_lane_pair_7/pm_in_b[14]`` at 34.2 ps.
      - medium
-     - The top's hold repair reads the partition's hold needs through its
-       views and delays the fastest exchange nets.
-     - Flat hold at FF in every mode (``make targets``), run R27
+     - The sending partition's clock to output (about 146 ps at FF) keeps
+       every exchange input above the budget, with no hold buffer at the
+       top. The views carry no budget, so nothing in the top's flow holds
+       the exchange to it (row U14).
+     - ``make earliest-arrivals`` and flat hold at FF in every mode
+       (``make targets``), runs R27 and R31
    * - U7
      - Leakage recovery judged on the partition alone
      - A trial recovered to 15 ps of setup and failed flat setup at SS by
        5.4 ps on a MAC lane path of three instances, which the partition
        alone read at +15.5 ps. The cause of the difference was not found.
      - high
-     - The recovery keeps 25 ps.
-     - Flat setup at SS in every mode (``make targets``), run R27
+     - The recovery kept 25 ps in R27. The difference was the layout
+       timer's own term (row U12), and the recovery keeps 15 ps since.
+     - ``make setup-flat-alone`` and flat setup at SS in every mode
+       (``make targets``), runs R28 and R31
    * - U8
      - Clock gate enables without their reset terms
      - Without the core reset on the enables of ``u_vit_gate``,
@@ -415,6 +421,69 @@ The findings are listed below.
      - The four new top gates split the top's tree into gated and free
        branches, which the tree builder balances coarsely.
      - medium
-     - None beyond the tree builder's own balancing.
+     - Every top branch, gated or free, ends within the partitions' range
+       of arrivals, so the gates do not set the skew (row U15).
      - Skew and insertion in ``make targets`` and sign-off's clocks check,
-       run R27
+       runs R29 and R31
+   * - U12
+     - Flat timing of the partition against the partition alone
+     - Flat setup at SS read a MAC lane carry path of ``u_lane_pair_0``
+       20.8 ps below the partition alone on the same netlist and wires.
+       The layout tool's timer adds a delay for gate inputs that switch
+       together, on gates that it picks by the instance's name, a term that
+       sign-off's timer does not have. The partition's own timing also reads
+       the logic behind ``ctl_part_id`` up to 8.7 ps slower than any tied
+       instance.
+     - high
+     - Every view and every own timing session turns the term off
+       (tools/README.rst). The layout stages keep it, since it only adds
+       delay. The ``ctl_part_id`` difference is pessimism of the partition
+       alone and stays.
+     - ``make setup-flat-alone`` (1 ps, with each instance's part number)
+       and its fail test, run R28
+   * - U13
+     - Reset terms of the top's clock gates
+     - No test started a gated unit in a state that its enable does not
+       show (row U8).
+     - medium
+     - A testbench of its own forces such start states through the core
+       reset.
+     - ``make gate-reset-check`` and its fail test, in CI and
+       ``make signoff``
+   * - U14
+     - Hold budgets that the top does not read
+     - The reset of ``u_lane_pair_0`` changed 26.7 ps after the partition's
+       mean register arrival in R27, 3.3 ps before its 30 ps budget, while
+       the top's repair saw 35.8 ps of hold slack through the view.
+     - medium
+     - The top's post-route repair raises each top-launched input's hold
+       check to its budget, as flat timing counts it, and repairs those in
+       a pass of its own. Inputs launched inside a partition are left to
+       the read-back.
+     - ``make earliest-arrivals``, which fails on any group below its
+       budget, and its fail test, run R31
+   * - U15
+     - Skew raised inside the partition
+     - Skew at SS rose from 76.7 ps (R26) to 90.4 ps (R27). The partition
+       alone spread 81.7 ps against 64.5 ps, because the macro lead trim
+       cycled between sizes a step apart and stopped at 54.5 ps against
+       its 40 ps aim, and the tree builder put one late ACS gate a level
+       behind the other three.
+     - medium
+     - Each macro buffer is measured at every trim size and kept at the
+       one nearest its lead, and each late group's buffer is sized to land
+       it with the earliest late group.
+     - Skew and insertion in ``make targets``, runs R29 and R31
+   * - U16
+     - Activity of the power figures
+     - The workload's dump held no register array, so 57% of the
+       partition's and 66% of the top's registers took the timer's default
+       activity. With every register annotated, R27's layouts read 99.08 mW
+       at full load against the 99.0 mW target.
+     - high
+     - The dump holds the arrays, and the power target prints the share
+       found and fails below 95%. The sample link's filler data, which the
+       testbench drives while no sample is valid, loads the free buffer
+       entry every cycle and accounts for most of the rise.
+     - Power target and its fail tests (``make targets``,
+       ``make targets-fail-tests``), runs R30 and R31

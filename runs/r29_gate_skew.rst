@@ -3,13 +3,14 @@ R29: Clock skew behind the top's clock gates
 ==============================================
 
 Run R27 measured 90.4 ps of skew across both levels at SS, against 76.7 ps
-in the baseline R26, after the top gained the clock gates of doc/plan.rst,
-section 6.5. This run reads where that skew comes from on the R27 layouts
-and tries one change to the top's clock tree stage. The top was laid out
-again from its clock tree stage at 6 threads, with the R27 partition and
-the R27 top up to placement, and ``make targets-flat`` and
-``make targets-idle-power`` ran on the result. Runs at 6 threads differ
-slightly from those at 8.
+in the baseline R26, after the top gained the clock gates of the Complex
+Vector Engine Specification, section 6.5. This run reads where that skew
+comes from on the R27 layouts, tries one change to the top's clock tree
+stage and makes one to the partition's. The top was laid out again from its
+clock tree stage at 6 threads, with the R27 partition and the R27 top up to
+placement, and ``make targets-flat`` and ``make targets-idle-power`` ran on
+the result. The partition was laid out again from its own clock tree stage,
+also at 6 threads. Runs at 6 threads differ slightly from those at 8.
 
 1 Sinks that set the skew
 =========================
@@ -61,10 +62,9 @@ behind the late clock groups trail it by 31.5 ps. The other registers lie
 the partition's own spread plus the spread of its eight clock pins, 5.3 ps
 at SS and 8.1 ps at FF.
 
-R26's 76.7 ps bounds the spread of its partition, the layout of run R23,
-from above. R27's partition spreads 85.8 ps, so at least 9.1 ps of the
-13.7 ps rise at SS lies in the partition's layout, and at most the pins'
-5.3 ps in the top. The pins of R26 were not measured.
+The partition alone, read on its own extracted wires, spreads 81.7 ps at SS
+in R27 against 64.5 ps in R26 (section 3), so the whole rise from R26 lies
+in the partition's layout.
 
 2 Trial: a clock tree of the partitions' own
 ============================================
@@ -112,17 +112,114 @@ kept. A tree of the partitions' own needs the same layers and vias on its
 mirrored nets before it can pay, and it can remove at most the pins' share
 of the skew.
 
-3 Where the skew can be reduced
-===============================
+3 The partition's spread in R26 and R27
+=======================================
 
-The rest of the skew lies in the partition's clock tree stage, which was
-not changed here. Its early macro clocks and its late ACS groups are both
-made on purpose, for macro hold and for the exchange inputs' setup, and the
-first overshoots its aim by up to 14 ps at SS in R27.
+The partition was timed alone on its final database and extracted wires,
+with only the clock defined at ``clk`` and the tree propagated, for R26
+(the 1.4 sources on the 1.2 settings) and R27 alike. Its clock tree stage
+was read the same way on the placement estimate. Figures are in ps,
+arrivals are late ones, and the mean is that of the 4,578 registers without the macros.
 
-4 Not run
+.. table:: Partition clock spread alone, R26 against R27
+
+   ==================================  =============  =============  =============
+   Figure                              R26            R27            R27, CTS stage
+   ==================================  =============  =============  =============
+   Spread, SS                          64.5           81.7           81.2
+   Macro lead on the mean, SS          38.3 - 41.9    34.4 - 51.9    36.0 - 51.9
+   Late ACS groups after the mean, SS  17.8 - 22.5    16.0 - 29.8    14.0 - 29.3
+   Other registers on the mean, SS     -15.2 - +5.9   -13.2 - +5.3   -13.6 - +5.8
+   Spread, FF                          38.7           50.6
+   Macro lead on the mean, FF          23.1 - 25.1    22.8 - 32.4
+   Late ACS groups after the mean, FF  10.2 - 13.7    9.4 - 18.1
+   ==================================  =============  =============  =============
+
+The whole rise is present at the clock tree stage, on the placement
+estimate, and routing with the post-route stage adds 0.5 ps in R27 and
+1.9 ps in R26. The post-route changes between the runs (hold repair moved
+from global routing to the post-route stage at a 5 ps margin, and leakage
+recovery that also swaps flip-flops after the tree) therefore do not raise
+the skew, and neither does a trim made on the estimate and missed after
+routing. The clock tree stage and its settings are the same in both runs.
+What differs is its input. The synthesized netlist has 23,541 cells against
+23,715, after the partition's constraints (a synthesis input) gained the
+exchange hold budgets and the ``ctl_part_id`` bound, and the scan chains
+now keep each clock net's flops together, so the placement and the
+builder's tree differ. Two steps of the stage then landed outside
+their aim on the new tree:
+
+* The macro buffer trim moves a macro clock 15 to 20 ps per buffer size,
+  while its window is 8 ps wide. In R27 the survivor macros stepped
+  between 34.4 and 54.6 ps of lead for three passes, and the third pass
+  swapped a size without measuring it, leaving 54.5 ps (clock tree log).
+  In R26 the same loop happened to settle at 42.6 to 44.9 ps.
+* The builder left the gate of ACS group 4 (``shadow_first``) 17 ps behind
+  the gates of groups 1, 5 and 6 (134.9 against 117.6 ps), so the one
+  buffer behind it placed that group 14 ps after the other late groups.
+  In R26 the four gates lay within 1.3 ps.
+
+::
+
+   clock tree: u_survivor_store.g_macro\[0\].u_store.u_macro leads by 49.4 ps, buffer set to BUFx6f_ASAP7_75t_SL
+   clock tree: u_survivor_store.g_macro\[0\].u_store.u_macro leads by 54.6 ps, buffer set to BUFx4_ASAP7_75t_SL
+   clock tree: u_survivor_store.g_macro\[0\].u_store.u_macro leads by 34.4 ps, buffer set to BUFx6f_ASAP7_75t_SL
+   clock tree: u_survivor_store.g_macro\[0\].u_store.u_macro/clk at 146.5 ps, 54.5 ps ahead of the registers
+
+4 Fix in the partition's clock tree stage
+=========================================
+
+The stage now measures each macro buffer that lies outside the window at
+every trim size and keeps the one whose lead comes nearest 40 ps, in two
+rounds because buffers on one tap load each other. Each late ACS group's
+buffer takes the tree buffer size that lands the group nearest the earliest
+late group, so the groups stay one buffer late and together. The 40 ps
+lead, the window and the late groups are as before. The partition was laid
+out again from its clock tree stage at 6 threads, with the R27 placement.
+
+::
+
+   clock tree: ACS group 4 at 224.1 ps, buffer set to BUFx6f_ASAP7_75t_SL, now 209.4 ps against 210.5 ps
+   clock tree: u_survivor_store.g_macro\[0\].u_store.u_macro led by 49.3 ps, buffer set to BUFx4_ASAP7_75t_SL, now 34.4 ps
+   clock tree: u_survivor_store.g_macro\[1\].u_store.u_macro led by 45.2 ps, buffer set to BUFx8_ASAP7_75t_SL, now 45.2 ps
+
+The stage's own log now reads macro leads of 34.3 to 45.0 ps, against 37.7
+to 54.5 ps before. One trim size still moves a macro more than the window,
+so a lead within it is not always reachable. The least lead fell to 33.1 ps
+after routing, and hold repair covers the macro inputs that this leaves
+short, as the Complex Vector Engine Specification, section 6.4, provides.
+
+.. table:: Partition alone, R26, R27 and the fix
+
+   ==================================  =============  =============  =============
+   Figure                              R26            R27            Fix
+   ==================================  =============  =============  =============
+   Spread, SS                          64.5           81.7           64.5
+   Macro lead on the mean, SS          38.3 - 41.9    34.4 - 51.9    33.1 - 44.3
+   Late ACS groups after the mean, SS  17.8 - 22.5    16.0 - 29.8    13.4 - 20.2
+   Spread, FF                          38.7           50.6           39.6
+   Macro lead on the mean, FF          23.1 - 25.1    22.8 - 32.4    22.0 - 26.3
+   Late ACS groups after the mean, FF  10.2 - 13.7    9.4 - 18.1     7.6 - 13.3
+   Post-route stage setup, hold        -4.1, +10.9    +1.0, +5.9     +1.2, +6.1
+   Sign-off setup, hold                not run        +19.0, +5.5    +13.6, +5.9
+   ==================================  =============  =============  =============
+
+Every check of the sign-off command's timing group passed on the fixed
+partition, the clock checks among them (slack 54 of 54 items, clocks 15 of
+15), with no other group run. Setup at SS fell from +19.0
+to +13.6 ps, on an exchange input into an ACS register that is not late::
+
+   0.0136  pm_in_b[7] (input port clocked by clk) -> u_acs_array.old_last[28][10]
+
+Hold at FF reads +5.9 ps on an ``old_last`` scan hop, as in R27. The
+post-route stage added 55 cells, against 41 in R27.
+
+5 Not run
 =========
 
-The hold buffer breakdown, the earliest input arrivals against their
-budgets, the hand-off comparison and the sign-off command were not run on
-the trial. The build folder was returned to the R27 layouts afterwards.
+The top was not laid out again on the fixed partition, so the skew across
+both levels, flat timing, the earliest input changes against the port
+budgets and the power figures were not measured with it. With the pins'
+4.6 ps of R27 the fix would read about 69 ps at SS, which is an estimate.
+The hold buffer breakdown and the hand-off comparison were not run either.
+The trial of section 2 was not run again on the fixed partition.

@@ -129,11 +129,23 @@ The flat worst path is now ``u_lane_pair_3/u_register_bank.operand_b[32]``
 to ``g_lane[1].u_alu.result[0]`` at +21.5 ps, and OpenSTA reads the
 flat design's worst setup at +21.60 ps.
 
-A setup counterpart of ``hold-flat-alone`` would stand in for the timer
-until its term is mended: the partitions' register-to-register endpoints at
-SS, read flat in all eight instances and alone, failing where any differs
-by more than 1 ps. On R27 it would have failed at 20.8 ps, and it passes at
-0.34 ps with the term off. It is not written yet.
+Stand-in check
+==============
+
+``make setup-flat-alone`` (85f07b5, 6a5be71) stands in for the timer until
+its term is mended. It reads every register-to-register endpoint of the
+partition at SS in func, flat in all eight instances and alone, and fails
+where any differs by more than 1 ps. Its first run on R27 failed the other
+way, with flat up to 8.71 ps better than alone (``u_lane_pair_1``,
+``packed_decisions[31]``), because the top ties each instance's
+``ctl_part_id`` pins and flat timing carries those constants through the
+logic, while alone the bits are unknown. The partition alone is therefore
+timed once for each part number, and each instance is compared with its
+own. On R27 it then read 72,080 endpoints with the largest difference at
+-0.08 ps. Its fail test runs the flat session without the hooks, and fails
+at -20.84 ps on ``u_lane_pair_0``, on the MAC path above. The partition's
+own sign-off and views read the part number logic up to 8.7 ps slower than
+any tied instance, which is on the safe side.
 
 Leakage recovery
 ================
@@ -144,15 +156,20 @@ the MAC lanes. That loss was this term, which sign-off never read, so
 10 ps kept at sign-off and the few ps by which the layout tool reads the
 exchange ports below sign-off. The recovery's own session keeps the term,
 which only makes it read paths slower than the flat check and sign-off do.
-The layout settings and doc/plan.rst, section 9.5 are left as they are.
+The settings of 147b856 take 15 ps.
 
 Not checked
 ===========
 
 The layout stages, whose repairs and recovery still take the term, were not
-run again, nor was the sign-off command, which does not use these scripts.
-The hand-off comparison (``scripts/abstract_timing.tcl``), the idle power and
-``scripts/level_timing.tcl`` keep the timer's default and were not run. The
-power breakdown loads through the shared loader, so it now reads with the
-term off, and was not run again. The sessions ran at 3 threads; the path
+run again here, nor was the sign-off command, which does not use these
+scripts. The hand-off comparison, the idle power, the views and
+``scripts/level_timing.tcl`` took the hooks later (85f07b5, 147b856) and
+were run again only in run R31. The sessions ran at 3 threads; the path
 read the same at 1.
+
+A trial with the term off in every layout stage of the partition placed it
+anew, since the placement is timing-driven, and its exchange outputs then
+read -17.8 ps in the layout tool's timer after the post-route repair, where
+R27 read +1.0 ps. The stages that place, size and route therefore keep the
+default, which only adds delay.

@@ -263,3 +263,32 @@ named in the first column.
      - -
      - 0
      - 26,477 and 40,307 cells
+   * - r28_flat_alone_path.rst
+     - 5a1b774
+     - R27's layouts timed flat and alone, arc by arc, on one MAC lane path;
+       the layout timer's joint-input term picked by instance name
+     - +21.5 flat with the term off (+4.0 with it)
+     - 0
+     - +5.9 flat
+     - -
+     - -
+     - -
+   * - r29_gate_skew.rst
+     - 5a1b774
+     - R27's clock tree read by branch at SS and FF; the partition's clock
+       stage trial from its tree stage (6 threads)
+     - +13.6 partition (trial)
+     - 0
+     - +5.9 partition (trial)
+     - -
+     - 0
+     - -
+   * - r30_power_activity.rst
+     - 5a1b774
+     - R27's power targets with register arrays in the workload's dump
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

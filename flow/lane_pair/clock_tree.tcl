@@ -51,69 +51,18 @@ foreach inst [$block getInsts] {
 # gates and come out of the tree about 20 ps early, so their input paths miss by a few
 # ps while their outputs to pm_out keep 15 ps. One buffer behind each of these gates
 # moves them later.
-set late_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {g_group\\?\[(\d+)\\?\]\.u_gate\.u_icg$} [$inst getName] -> group]} continue
   if {$group ni $late_clock_groups} continue
   set gated [[$inst findITerm GCLK] getNet]
-  set late_buffer [insert_buffer -net [$gated getName] -buffer_cell $late_clock_buffer \
-    -buffer_name acs_group_${group}_late -net_name acs_group_${group}_late]
-  dict set late_buffers $group [get_name $late_buffer]
+  insert_buffer -net [$gated getName] -buffer_cell $late_clock_buffer \
+    -buffer_name acs_group_${group}_late -net_name acs_group_${group}_late
   puts "clock tree: ACS group $group clocked one buffer later"
 }
 
 detailed_placement
 estimate_parasitics -placement
 constrain_built_tree
-
-# Mean arrival at the registers below one net of the tree
-proc leaf_arrival {net} {
-  set total 0.0
-  set count 0
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-        continue
-      }
-      set total [expr {$total + [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
-      incr count
-    }
-  }
-  expr {$total / $count}
-}
-
-# The builder can leave one ACS gate a tree level behind the others, and its group then
-# trails them all. Each group's buffer takes the tree's buffer size that lands it
-# nearest the earliest late group.
-set late_arrivals {}
-dict for {group name} $late_buffers {
-  dict set late_arrivals $group [leaf_arrival [[[$block findInst $name] findITerm Y] getNet]]
-}
-set late_aim [tcl::mathfunc::min {*}[dict values $late_arrivals]]
-dict for {group name} $late_buffers {
-  set buffer [$block findInst $name]
-  set output [[$buffer findITerm Y] getNet]
-  set best $late_clock_buffer
-  set best_error [expr {[dict get $late_arrivals $group] - $late_aim}]
-  foreach size $clock_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    set error [expr {abs([leaf_arrival $output] - $late_aim)}]
-    if {$error < $best_error} {
-      set best $size
-      set best_error $error
-    }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
-  estimate_parasitics -placement
-  puts [format "clock tree: ACS group %s at %.1f ps, buffer set to %s, now %.1f ps against %.1f ps" \
-    $group [dict get $late_arrivals $group] $best [leaf_arrival $output] $late_aim]
-}
 
 # ----------------------------------------------------------------------------
 # Early macro clocks
@@ -246,37 +195,28 @@ foreach pass {1 2} {
 }
 
 # Tap arrivals come in steps of a tree level, so the buffer's strength trims what is
-# left: a stronger one drives its long wire faster and brings the macro earlier. One
-# step moves the pins 15 to 20 ps, more than the window, so each buffer outside the
-# window is measured at every strength and kept at the one nearest the lead. Buffers
-# on one tap load each other, so a second round settles them.
-proc macro_lead {name pin} {
-  expr {[mean_register_arrival] - [get_property [get_pins $name/$pin] arrival_max_rise]}
-}
-
-foreach round {1 2} {
+# left: a stronger one drives its long wire faster and brings the macro earlier
+foreach pass {1 2 3} {
+  set register_arrival [mean_register_arrival]
+  set changed 0
   dict for {name entry} $macro_buffers {
     set buffer [$block findInst [lindex $entry 0]]
-    set pin [lindex [dict get $macro_clocks $name] 0 0]
-    set lead [macro_lead $name $pin]
-    if {abs($lead - $macro_clock_lead) <= $macro_lead_window} continue
-
-    set best [[$buffer getMaster] getName]
-    set best_error [expr {abs($lead - $macro_clock_lead)}]
-    foreach size $macro_clock_trim {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set error [expr {abs([macro_lead $name $pin] - $macro_clock_lead)}]
-      if {$error < $best_error} {
-        set best $size
-        set best_error $error
-      }
+    set arrival [get_property [get_pins $name/[lindex [dict get $macro_clocks $name] 0 0]] arrival_max_rise]
+    set lead [expr {$register_arrival - $arrival}]
+    set size [lsearch $macro_clock_trim [[$buffer getMaster] getName]]
+    if {$lead < $macro_clock_lead - $macro_lead_window && $size < [llength $macro_clock_trim] - 1} {
+      incr size
+    } elseif {$lead > $macro_clock_lead + $macro_lead_window && $size > 0} {
+      incr size -1
+    } else {
+      continue
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-    estimate_parasitics -placement
-    puts [format "clock tree: %s led by %.1f ps, buffer set to %s, now %.1f ps" \
-      $name $lead $best [macro_lead $name $pin]]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $macro_clock_trim $size]]
+    puts [format "clock tree: %s leads by %.1f ps, buffer set to %s" $name $lead [lindex $macro_clock_trim $size]]
+    set changed 1
   }
+  if {!$changed} break
+  estimate_parasitics -placement
 }
 
 detailed_placement

@@ -223,3 +223,17 @@ budgets and the power figures were not measured with it. With the pins'
 4.6 ps of R27 the fix would read about 69 ps at SS, which is an estimate.
 The hold buffer breakdown and the hand-off comparison were not run either.
 The trial of section 2 was not run again on the fixed partition.
+
+6 Outcome
+=========
+
+The fixed stage went into the candidate of run R31, built from a clean
+clone at 8 threads with the leakage recovery at 15 ps. Across both levels
+the skew at SS fell to 77.5 ps and at FF to 47.4 ps, but busy power rose to
+99.42 mW, over the 99.0 mW target, and flat setup at SS fell to +1.1 ps.
+The same sources with the stage as before read 93.8 ps, 98.87 mW and
++11.6 ps (trial of run R32's design files). The macro lead's overshoot and
+the late ACS group had served the paths around them as useful skew, which
+the repair and the recovery then spent. The stage is back as it was
+(0bdd32e), and the skew of 93.8 ps meets its limit of 100 ps with the cause
+recorded here.

@@ -292,3 +292,13 @@ named in the first column.
      - -
      - -
      - -
+   * - r31_candidate_clock_fix.rst
+     - ebd1f6a
+     - candidate from a clean clone with the partition's clock stage fixed;
+       busy power 99.42 mW over the target, stage reverted
+     - +11.0 partition, +1.1 flat
+     - 0
+     - +6.1 partition, +5.5 flat
+     - -
+     - 0
+     - 26,326 and 40,212 cells

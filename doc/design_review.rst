@@ -299,7 +299,7 @@ doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
 planned, rows U6 to U11 when its trials were read, and rows U12 to U16
 when the candidate layouts of run R27 were read. The last column names the
 test or run that covers each finding. Run R26 is the baseline, run R27 the
-first candidate and run R31 the candidate of the settled design files.
+first candidate and run R32 the candidate of the settled design files.
 
 The findings are listed below.
 
@@ -372,7 +372,7 @@ The findings are listed below.
        top. The views carry no budget, so nothing in the top's flow holds
        the exchange to it (row U14).
      - ``make earliest-arrivals`` and flat hold at FF in every mode
-       (``make targets``), runs R27 and R31
+       (``make targets``), runs R27 and R32
    * - U7
      - Leakage recovery judged on the partition alone
      - A trial recovered to 15 ps of setup and failed flat setup at SS by
@@ -382,7 +382,7 @@ The findings are listed below.
      - The recovery kept 25 ps in R27. The difference was the layout
        timer's own term (row U12), and the recovery keeps 15 ps since.
      - ``make setup-flat-alone`` and flat setup at SS in every mode
-       (``make targets``), runs R28 and R31
+       (``make targets``), runs R28 and R32
    * - U8
      - Clock gate enables without their reset terms
      - Without the core reset on the enables of ``u_vit_gate``,
@@ -424,7 +424,7 @@ The findings are listed below.
      - Every top branch, gated or free, ends within the partitions' range
        of arrivals, so the gates do not set the skew (row U15).
      - Skew and insertion in ``make targets`` and sign-off's clocks check,
-       runs R29 and R31
+       runs R29 and R32
    * - U12
      - Flat timing of the partition against the partition alone
      - Flat setup at SS read a MAC lane carry path of ``u_lane_pair_0``
@@ -461,7 +461,7 @@ The findings are listed below.
        a pass of its own. Inputs launched inside a partition are left to
        the read-back.
      - ``make earliest-arrivals``, which fails on any group below its
-       budget, and its fail test, run R31
+       budget, and its fail test, runs R31 and R32
    * - U15
      - Skew raised inside the partition
      - Skew at SS rose from 76.7 ps (R26) to 90.4 ps (R27). The partition
@@ -470,10 +470,12 @@ The findings are listed below.
        its 40 ps aim, and the tree builder put one late ACS gate a level
        behind the other three.
      - medium
-     - Each macro buffer is measured at every trim size and kept at the
-       one nearest its lead, and each late group's buffer is sized to land
-       it with the earliest late group.
-     - Skew and insertion in ``make targets``, runs R29 and R31
+     - None. A stage that trims each macro buffer to the size nearest its
+       lead and levels the late groups took the skew to 77.5 ps in run R31,
+       but busy power to 99.42 mW and flat setup to +1.1 ps, since the
+       overshoot had served nearby paths as useful skew. The tree builder's
+       result stays, and its skew meets the 100 ps limit.
+     - Skew and insertion in ``make targets``, runs R29, R31 and R32
    * - U16
      - Activity of the power figures
      - The workload's dump held no register array, so 57% of the
@@ -486,4 +488,4 @@ The findings are listed below.
        testbench drives while no sample is valid, loads the free buffer
        entry every cycle and accounts for most of the rise.
      - Power target and its fail tests (``make targets``,
-       ``make targets-fail-tests``), runs R30 and R31
+       ``make targets-fail-tests``), runs R30 and R32

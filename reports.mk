@@ -154,8 +154,8 @@ setup-flat-alone: scripts/setup_flat_alone.py $(ARRIVALS_BUILD)/setup_alone.txt 
 	$(PYTHON) $< --alone $(ARRIVALS_BUILD)/setup_alone.txt --flat $(ARRIVALS_BUILD)/setup_flat.txt \
 	  --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE)
 
-# The flat session without the timer's hooks must fail the setup comparison at the MAC lane
-# of u_lane_pair_0, and a figure file with an endpoint left out or a slack unreadable must
+# The flat session without the timer's hooks must fail the setup comparison in some instance,
+# since the timer picks the instances by name, and a figure file with an endpoint left out or a slack unreadable must
 # fail either comparison
 flat-alone-fail-tests: FAIL_BUILD := $(ARRIVALS_BUILD)/fail_tests
 flat-alone-fail-tests: $(ARRIVALS_BUILD)/setup_alone.txt $(ARRIVALS_BUILD)/setup_flat.txt \
@@ -163,7 +163,7 @@ flat-alone-fail-tests: $(ARRIVALS_BUILD)/setup_alone.txt $(ARRIVALS_BUILD)/setup
 	@rm -rf $(FAIL_BUILD) && mkdir -p $(FAIL_BUILD)
 	$(call expect_failure,setup_no_timing_hooks,TIMING_HOOKS= $(call setup_session,flat,$(FAIL_BUILD)/setup_flat.txt) \
 	  > $(FAIL_BUILD)/setup_flat.log 2>&1 && $(PYTHON) scripts/setup_flat_alone.py --alone $(ARRIVALS_BUILD)/setup_alone.txt \
-	  --flat $(FAIL_BUILD)/setup_flat.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  worst .* at u_lane_pair_0/)
+	  --flat $(FAIL_BUILD)/setup_flat.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  worst -[0-9.]* ps at u_lane_pair_[0-7]/)
 	@awk '!(/ u_lane_pair_5\// && !dropped++)' $(ARRIVALS_BUILD)/setup_flat.txt > $(FAIL_BUILD)/setup_missing.txt
 	$(call expect_failure,setup_missing_endpoint,$(PYTHON) scripts/setup_flat_alone.py --alone $(ARRIVALS_BUILD)/setup_alone.txt \
 	  --flat $(FAIL_BUILD)/setup_missing.txt --instances 8 --tolerance $(SETUP_FLAT_TOLERANCE),FAIL  1 endpoints missing)

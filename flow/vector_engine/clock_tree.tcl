@@ -59,6 +59,54 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock gates whose registers feed each other
+# ----------------------------------------------------------------------------
+
+# Each capture gate is hung from the clock net of its launch gate behind one buffer, so
+# that the two branches share the tree down to the gates and the derates fall only on the
+# branches behind them. Of the buffer sizes, the one whose arrival at the capture gate
+# lies nearest the tree's own arrival at the slow corner is kept.
+foreach {capture launch} $joined_clock_gates {
+  set capture_inst [$block findInst $capture]
+  set launch_inst  [$block findInst $launch]
+  if {$capture_inst eq "NULL" || $launch_inst eq "NULL"} {
+    error "clock tree: joined gates $capture and $launch are not both in the design"
+  }
+  set tree_arrival [get_property [get_pins $capture/CLK] arrival_max_rise]
+  set launch_net   [[$launch_inst findITerm CLK] getNet]
+  set prefix       [string map {. _} [lindex [split $capture .] 0]]_join
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $capture/CLK] \
+    -buffer_name $prefix -net_name ${prefix}_net
+  set joins [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] ${prefix}*]
+  if {[llength $joins] != 1} {
+    error "clock tree: [llength $joins] buffers named ${prefix}* after joining $capture"
+  }
+  set join [lindex $joins 0]
+  set input [[$block findInst $join] findITerm A]
+  $input disconnect
+  $input connect $launch_net
+  detailed_placement
+  estimate_parasitics -placement
+
+  set best ""
+  foreach cell $clock_buffers {
+    replace_cell $join $cell
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property [get_pins $capture/CLK] arrival_max_rise] - $tree_arrival)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  replace_cell $join $best
+  estimate_parasitics -placement
+  puts [format "clock tree: %s hung from the net of %s by %s (%s), %.1f ps from the tree's arrival at %s" \
+    $capture $launch $join $best $best_gap $setup_corner]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Insertion across both levels
 # ----------------------------------------------------------------------------
 

@@ -147,6 +147,12 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 set clock_max_slew    60
 set clock_max_skew    30
 
+# Clock gates hung from one net, each capture gate with its launch gate. The write-back
+# registers capture the permute network's through one gate of logic; with the two gates on
+# branches that part at the tree's second level, 97 of those paths were among the 143 that
+# missed the hold margin at FF and took the top's 331 tree-stage hold buffers (run R33).
+set joined_clock_gates {u_wb_gate.u_icg u_perm_gate.u_icg}
+
 # Insertion and skew limits across both levels, each partition's own tree included
 set clock_insertion_limit 600
 set clock_skew_limit      100

@@ -302,3 +302,23 @@ named in the first column.
      - -
      - 0
      - 26,326 and 40,212 cells
+   * - r32_candidate_1_4.rst
+     - 0bdd32e
+     - candidate from a clean clone, both levels signed off; top hold
+       cells of the other class 427 over the budget of 400
+     - +11.6 flat
+     - 0
+     - +5.9 flat
+     - -
+     - -
+     - -
+   * - r33_top_gate_join.rst
+     - 944fc21
+     - top tree stage probed on R32's files; write-back gate hung from the
+       permute gate's clock net, top rebuilt from its tree stage to GDS
+     - +11.6 flat
+     - 0
+     - +5.9 flat
+     - -
+     - -
+     - 26,317 and 40,080 cells

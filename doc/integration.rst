@@ -357,8 +357,7 @@ the control DSP and the sample memory must start their streams afresh
 The ring registers keep their values and are copied again into the core
 shadows before ``op_ready`` rises. The ring domain launches that copy, so
 ``ring_clk`` must run and ``ring_rst_n`` must be high for ``op_ready`` to rise
-again. In run R12 the testbench, with its operations waiting, saw the first
-one accepted 3 ``clk`` cycles after ``rst_n`` rose.
+again, within the bound of the Interface Specification, section 2.4.
 
 A ring reset alone returns the ring registers to their reset values, so all
 configuration written over the ring must be written again. The defaults

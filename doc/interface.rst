@@ -64,12 +64,12 @@ withdraws it.
 2.2 Operation link
 ------------------
 
-Operations are accepted in order into a queue of four entries and executed
-in that order. ``op_ready`` is low while the queue is full, during a core
-reset and until the configuration shadows have been loaded after it, and
-while a BIST start is pending or a test is running. An operation accepted by
-an idle engine issues, and copies its configuration, within 8 cycles of its
-acceptance.
+Operations are accepted in order into a queue of four entries, which holds
+the operations that have not issued yet, and are executed in that order.
+``op_ready`` is low while the queue is full, during a core reset and until the
+configuration shadows have been loaded after it, and while a BIST start is
+pending or a test is running. An operation accepted by an idle engine
+issues, and copies its configuration, within 8 cycles of its acceptance.
 
 2.3 Sample and result links
 ---------------------------
@@ -78,9 +78,12 @@ The sample link carries load samples and Viterbi soft values in the order of
 the operations that use it, and the result link carries result beats in the
 order the operations were accepted. ``smp_ready`` may be low at any time. A
 beat is taken by the earliest accepted operation that still needs beats. The
-beats per operation are listed below, where ``len = len_m1 + 1``, ``R`` is 2
-for rate 1/2 and 3 for rate 1/3, and ``T`` and ``L`` are as in the
-Specification, section 2.6.
+link may take up to two beats before the operation that uses them is
+accepted. They are used in order, and a core reset drops them, so the sample
+stream restarts with the first beat of the first operation not accepted
+before the reset. The beats per operation are listed below, where
+``len = len_m1 + 1``, ``R`` is 2 for rate 1/2 and 3 for rate 1/3, and ``T``
+and ``L`` are as in the Specification, section 2.6.
 
 ============  ======================================  ========================
 Operation     Sample beats taken                      Result beats sent
@@ -103,7 +106,13 @@ core reset ``op_ready``, ``smp_ready`` and ``res_valid`` are low. Operations
 accepted before the reset are lost with their remaining sample and result
 beats, and the far ends start their streams afresh. After the reset
 ``op_ready`` rises once the shadows are loaded, and the first operation can be
-accepted in that cycle. A ring reset alone leaves the links running.
+accepted in that cycle. With ``ring_clk`` running and ``ring_rst_n`` high,
+``op_ready`` rises at most 6R + 4C after ``rst_n`` rises, where R is the
+``ring_clk`` period and C the ``clk`` period. At the nominal clocks this is
+64.704 ns, just over 55 ``clk`` cycles. The longest case is a transfer that
+the core acknowledged in its last cycle before the reset, because its
+handshake (section 4.3) must finish before the reload can start. A ring reset
+alone leaves the links running.
 
 3 Operation word
 ================
@@ -194,7 +203,9 @@ Event                  Stream of later continuations
 =====================  ====================================================
 Core reset             Closed. Continuations are rejected until a DESPREAD
                        with ``clear`` set is accepted.
-Ring reset alone       Kept, with its ``sf``, codes, chip index and sums.
+Ring reset alone       Kept, with its ``sf``, codes, chip index and sums. A
+                       restart not yet issued takes the shadows as they are
+                       at its issue (section 8).
 Memory test            Kept, with its ``sf``, codes, chip index and sums
                        (section 5).
 CORRD                  Kept. The symbol closes, and the chip index and
@@ -235,8 +246,9 @@ effect after B5 while its data bytes pass unchanged. During a ring reset
 -------------
 
 The ring registers are 32 bits wide and are listed below. Unlisted addresses
-read 0 and ignore writes, and so do ``CODE_k`` for ``k`` of N or more. Writes
-to read-only registers are ignored.
+read 0 and ignore writes, and so do ``CODE_k`` for ``k`` of N or more. Bits
+outside the listed fields read 0 and ignore writes. Writes to read-only
+registers are ignored.
 
 =========  ================  ======  ===============  ==========================================
 Address    Name              Access  Reset            Fields
@@ -287,7 +299,8 @@ ring side through a second handshake of the same kind.
 Each unit copies the configuration it uses when its operation issues, so one
 operation never mixes two settings. The order of a ring write against the
 operations accepted before a STATUS read that shows ``cfg_synced`` after the
-write is free. Operations accepted after that read use the new value.
+write is free. Operations accepted after B2 of that read has left
+``ring_out`` use the new value.
 
 5 Memory test
 =============
@@ -493,8 +506,8 @@ order may be seen and both are correct.
 +------------------------------------+--------------------------------------------+
 | Requests                           | Outcome                                    |
 +====================================+============================================+
-| Ring write, and operations         | Free. Operations accepted after that read  |
-| accepted before a STATUS read that | use the new value.                         |
+| Ring write, and operations         | Free. Section 4.3 gives the later          |
+| accepted before a STATUS read that | operations that use the new value.         |
 | shows ``cfg_synced`` after it      |                                            |
 +------------------------------------+--------------------------------------------+
 | Two ring writes to one register    | The later one in ring order is kept, and   |
@@ -558,6 +571,12 @@ order may be seen and both are correct.
 +------------------------------------+--------------------------------------------+
 | BIST start while a test is pending | Ignored.                                   |
 | or running                         |                                            |
++------------------------------------+--------------------------------------------+
+| BIST start and a core reset        | A start whose pulse reaches the core       |
+|                                    | before the reset is aborted with its test. |
+|                                    | A start whose B5 arrives after ``rst_n``   |
+|                                    | falls runs after the reset. A start        |
+|                                    | between the two is free.                   |
 +------------------------------------+--------------------------------------------+
 | ``clear_illegal`` and an illegal   | Free. The bit may end set or clear.        |
 | opcode, a VITERBI rejected for its |                                            |

@@ -62,7 +62,9 @@ test.
 
 Operations are executed in the order they are accepted. A vector operation
 has a length of ``len_m1 + 1`` register steps (1 to 64), and step ``i`` uses
-registers ``vd+i``, ``va+i`` and ``vb+i``. Register indices wrap modulo 128.
+registers ``vd+i``, ``va+i`` and ``vb+i``. Steps take effect in order, so a
+step reads what an earlier step of the same operation wrote. Register indices
+wrap modulo 128.
 The bit positions of the fields and the opcode values are given in the
 Interface Specification, section 3.
 

@@ -126,15 +126,18 @@ bounds follow from the handshakes of the Interface Specification, section
 clock. They are listed below, with ``R`` the ring period (8.5 core cycles)
 and ``C`` the core cycle.
 
-=========================================================  ==============
+=========================================================  ===================================
 Part                                                       At most
-=========================================================  ==============
-Last byte of the ``CONTROL`` write to the start pulse      R + 3C
+=========================================================  ===================================
+Last byte of the ``CONTROL`` write to the start pulse      R + 3C, with no configuration
+                                                           transfer in flight. A start written
+                                                           during one waits for it (Interface
+                                                           Specification, section 4.3).
 ``bist_done`` to the next status snapshot                  6R + 6C
 Snapshot to the ring side                                  3R
 Ring side to B2 of a ``STATUS`` read, polled back to back  7R
 **Total**                                                  **17R + 9C**
-=========================================================  ==============
+=========================================================  ===================================
 
 At the nominal clocks the total is 153.5 core cycles, and the testbench
 allows one more cycle at each end for rounding.

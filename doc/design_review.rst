@@ -296,10 +296,11 @@ The findings are listed below.
 Release 1.4 lays both levels out again, with the stream check of release
 1.3 in the sources and the hold, leakage and clock changes of
 doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
-planned, rows U6 to U11 when its trials were read, and rows U12 to U16
-when the candidate layouts of run R27 were read. The last column names the
-test or run that covers each finding. Run R26 is the baseline, run R27 the
-first candidate and run R32 the candidate of the settled design files.
+planned, rows U6 to U11 when its trials were read, rows U12 to U16 when
+the candidate layouts of run R27 were read, and row U17 when those of run
+R32 were read. The last column names the test or run that covers each
+finding. Run R26 is the baseline, run R27 the first candidate, and run R32
+a candidate whose top hold buffers went over their budget.
 
 The findings are listed below.
 
@@ -489,3 +490,18 @@ The findings are listed below.
        entry every cycle and accounts for most of the rise.
      - Power target and its fail tests (``make targets``,
        ``make targets-fail-tests``), runs R30 and R32
+   * - U17
+     - Gated branches parting high in the top's tree
+     - The top's other hold class held 427 cells against its budget of
+       400 in run R32. 97 of the 143 endpoints within the hold margin at
+       FF were write-back registers one gate behind the permute network's
+       last stage, whose two clock gates hung from tree branches that part
+       at 46.6 ps of 235.9 ps. The derates fell on the 190 ps of unshared
+       clock path, with 6.0 ps of reconvergence credit.
+     - medium
+     - The write-back gate hangs from the permute gate's clock net behind
+       one buffer, sized to the tree's own arrival at SS
+       (``joined_clock_gates`` in flow/vector_engine/settings.tcl). The
+       credit rose to 18.5 ps, and the tree stage's hold buffers fell from
+       331 to 51 (run R33).
+     - ``make hold-budget``, runs R33 and R34

@@ -205,3 +205,27 @@ define gate_reset_check
 	@grep '^GATE_RESET' $(dir $@)gate_reset.log
 	@touch $@
 endef
+
+# Netlist run of the four-state check: file list, then the pass file. Cells run without
+# their timing, as in the scan simulation, and a run past an hour fails.
+XCHECK_THREADS := 2
+
+define reset_xcheck_gates
+	@mkdir -p $(dir $@)
+	timeout 3600 $(SIM) sim -f $(1) --top reset_xcheck_tb --seed 1 -nospecify \
+	  --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) \
+	  > $(dir $@)reset_xcheck.log 2>&1 || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
+	@grep -q '^XCHECK PASS' $(dir $@)reset_xcheck.log || { tail -20 $(dir $@)reset_xcheck.log; exit 1; }
+	@grep '^XCHECK' $(dir $@)reset_xcheck.log
+	@touch $@
+endef
+
+# ----------------------------------------------------------------------------
+# Power-on with the core released first
+# ----------------------------------------------------------------------------
+
+# File list, seed, ring reset cycles, log. Every register of the top starts at a value
+# drawn from the seed, on one thread, and a run past 10 minutes fails.
+ring_power_on_run = timeout 600 $(SIM) sim -f $(1) -v $(SIM_CELL_MODELS) --top ring_power_on_tb \
+  --seed $(2) --two-state=random:$(2) --two-state-module vector_engine --threads 1 --build-threads 1 \
+  +ring_reset_cycles=$(3) > $(4) 2>&1

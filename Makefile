@@ -299,6 +299,90 @@ reset-xcheck-stream-fail-test: tests/faults/xcheck_open_unreset.patch $(XCHECK_S
 $(XCHECK_STREAM)/fault/check/passed:
 	$(call reset_xcheck_stream,$(XCHECK_STREAM)/fault/rtl,$(dir $@))
 
+# The same check on the routed top with the routed partition in its eight places
+XCHECK_ROUTED := $(BUILD)/xcheck_routed
+
+$(XCHECK_ROUTED)/passed: $(VE_ROUTED) $(LP_ROUTED) tb/reset_xcheck_tb.sv tb/reset_xcheck_tb.f $(XCHECK_STREAM_SCRIPT)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	python3 $(XCHECK_STREAM_SCRIPT) routed --netlist $(VE_ROUTED) --partition-netlist $(LP_ROUTED) --out $(dir $@)
+	$(call reset_xcheck_gates,$(dir $@)files.f)
+
+.PHONY: reset-xcheck-routed reset-xcheck-routed-fail-test
+reset-xcheck-routed: $(XCHECK_ROUTED)/passed
+
+# The routed run must fail on a copy of the routed top whose ring pin copy on clk never
+# sees the pin low
+reset-xcheck-routed-fail-test: $(XCHECK_ROUTED)/passed
+	@rm -rf $(XCHECK_ROUTED)/fault && mkdir -p $(XCHECK_ROUTED)/fault
+	python3 $(XCHECK_STREAM_SCRIPT) tie --netlist $(XCHECK_ROUTED)/vector_engine.v --register u_ring_pin_sync.meta_q \
+	  --pin D --value 1 --out $(XCHECK_ROUTED)/fault/vector_engine.v
+	@sed "s#^$(abspath $(XCHECK_ROUTED))/vector_engine.v\$$#$(abspath $(XCHECK_ROUTED))/fault/vector_engine.v#" \
+	  $(XCHECK_ROUTED)/files.f > $(XCHECK_ROUTED)/fault/files.f
+	@grep -q '^$(abspath $(XCHECK_ROUTED))/fault/vector_engine.v$$' $(XCHECK_ROUTED)/fault/files.f || { \
+	  echo "reset-xcheck-routed-fail-test: the file list does not name the faulty copy"; exit 1; }
+	@if $(MAKE) -s --no-print-directory $(XCHECK_ROUTED)/fault/check/passed XCHECK_FILES=$(XCHECK_ROUTED)/fault/files.f \
+	  > $(XCHECK_ROUTED)/fault/make.log 2>&1; then \
+	  echo "reset-xcheck-routed-fail-test: the check passed on the faulty copy"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL' $(XCHECK_ROUTED)/fault/check/reset_xcheck.log; then \
+	  tail -20 $(XCHECK_ROUTED)/fault/make.log; echo "reset-xcheck-routed-fail-test: the check did not reach its verdict"; exit 1; \
+	else \
+	  grep -m3 '^XCHECK' $(XCHECK_ROUTED)/fault/check/reset_xcheck.log; echo "reset-xcheck-routed-fail-test: failed as it should"; \
+	fi
+
+$(XCHECK_ROUTED)/fault/check/passed:
+	$(call reset_xcheck_gates,$(XCHECK_FILES))
+
+# ----------------------------------------------------------------------------
+# Power-on with the core released first
+# ----------------------------------------------------------------------------
+
+# Seed of the start state and ring reset cycles of each run
+RING_POWER_ON_RUNS := 1:4 2:9 3:14 4:19 5:24 6:29 7:34 8:40
+
+# File list, then the pass file. Each run gives its verdict, and every run must pass.
+define ring_power_on_check
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	@failed=; for run in $(RING_POWER_ON_RUNS); do \
+	  seed=$${run%%:*}; cycles=$${run##*:}; log=$(dir $@)seed_$$seed.log; \
+	  if $(call ring_power_on_run,$(1),$$seed,$$cycles,$$log); then status=0; else status=$$?; fi; \
+	  verdict=$$(grep -m1 -E '^POWER_ON (PASS|FAIL)' $$log || echo "POWER_ON no verdict, exit $$status"); \
+	  echo "seed $$seed, ring reset $$cycles cycles: $$verdict"; \
+	  case "$$status $$verdict" in "0 POWER_ON PASS"*) ;; *) failed="$$failed $$seed";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "POWER_ON FAIL on seeds$$failed"; exit 1; fi
+	@touch $@
+endef
+
+RING_POWER_ON := $(BUILD)/ring_power_on
+
+$(RING_POWER_ON)/passed: tb/ring_power_on_tb.f tb/ring_power_on_tb.sv $(RTL)
+	$(call ring_power_on_check,tb/ring_power_on_tb.f)
+
+.PHONY: ring-power-on-check ring-power-on-check-fail-test
+ring-power-on-check: $(RING_POWER_ON)/passed
+
+# On a copy whose core ends of the ring handshakes lack the ring pin's copy, every run
+# must reach its failing verdict
+RING_POWER_ON_FAULT := $(BUILD)/ring_power_on_fault
+
+ring-power-on-check-fail-test: tests/faults/ring_pin_unsync.patch tb/ring_power_on_tb.f tb/ring_power_on_tb.sv $(RTL)
+	@rm -rf $(RING_POWER_ON_FAULT) && mkdir -p $(RING_POWER_ON_FAULT)
+	@cp -r rtl tb $(RING_POWER_ON_FAULT)/
+	@patch -s -d $(RING_POWER_ON_FAULT) -p1 < tests/faults/ring_pin_unsync.patch
+	@sed -E "s#^(rtl/|tb/)#$(RING_POWER_ON_FAULT)/\1#" tb/ring_power_on_tb.f > $(RING_POWER_ON_FAULT)/files.f
+	@$(MAKE) -s --no-print-directory $(RING_POWER_ON_FAULT)/check/passed RING_POWER_ON_FILES=$(RING_POWER_ON_FAULT)/files.f \
+	  > $(RING_POWER_ON_FAULT)/make.log 2>&1; \
+	runs=$$(echo $(RING_POWER_ON_RUNS) | wc -w); \
+	failed=$$(grep -c '^seed .*: POWER_ON FAIL' $(RING_POWER_ON_FAULT)/make.log); \
+	grep '^seed ' $(RING_POWER_ON_FAULT)/make.log; \
+	grep -h -m3 '^POWER_ON error' $(RING_POWER_ON_FAULT)/check/seed_1.log; \
+	if [ "$$failed" != "$$runs" ]; then \
+	  echo "ring-power-on-check-fail-test: $$failed of $$runs runs failed on the faulty copy"; exit 1; fi; \
+	echo "ring-power-on-check-fail-test: every run failed as it should"
+
+$(RING_POWER_ON_FAULT)/check/passed:
+	$(call ring_power_on_check,$(RING_POWER_ON_FILES))
+
 # ----------------------------------------------------------------------------
 # Core reset through the unit clock gates
 # ----------------------------------------------------------------------------
@@ -364,6 +448,7 @@ signoff-vector_engine: vector_engine-final
 SIGNOFF_STEPS := signoff-lane_pair signoff-vector_engine targets targets-fail-tests breakdown hold-budget \
                  breakdown-fail-tests layout-sums lane_pair-picture vector_engine-picture lane_pair-picture-fail-test \
                  scan-simulation reset-xcheck reset-xcheck-fail-test reset-xcheck-stream reset-xcheck-stream-fail-test \
+                 reset-xcheck-routed reset-xcheck-routed-fail-test ring-power-on-check ring-power-on-check-fail-test \
                  gate-reset-check gate-reset-check-fail-test \
                  part-id-ties part-id-ties-fail-test earliest-arrivals earliest-arrivals-fail-test \
                  floorplan-rules-lane_pair floorplan-rules-test floorplan-rules-vector_engine \

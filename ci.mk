@@ -25,7 +25,8 @@ CI_LAYOUT_CORES    := 4
 
 CI_SOURCE_LANE    := ci-design-vector_engine
 CI_PARTITION_LANE := ci-design-lane_pair vlen-mutants dspsf-mutants cases-check gate-reset-check \
-                     gate-reset-check-fail-test ci-equivalence-lane_pair ci-early-lane_pair \
+                     gate-reset-check-fail-test reset-xcheck ring-power-on-check \
+                     ring-power-on-check-fail-test ci-equivalence-lane_pair ci-early-lane_pair \
                      floorplan-rules-lane_pair floorplan-rules-test
 CI_LAYOUT_LANE    := ci-layout-lane_pair ci-layout-vector_engine ci-early-vector_engine \
                      floorplan-rules-vector_engine

@@ -297,10 +297,12 @@ Release 1.4 lays both levels out again, with the stream check of release
 1.3 in the sources and the hold, leakage and clock changes of
 doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
 planned, rows U6 to U11 when its trials were read, rows U12 to U16 when
-the candidate layouts of run R27 were read, and row U17 when those of run
-R32 were read. The last column names the test or run that covers each
-finding. Run R26 is the baseline, run R27 the first candidate, and run R32
-a candidate whose top hold buffers went over their budget.
+the candidate layouts of run R27 were read, row U17 when those of run R32
+were read, and row U18 from a power-on with the core released first. The
+last column names the test or run that covers each finding. Run R26 is the
+baseline, run R27 the first candidate, run R32 a candidate whose top hold
+buffers went over their budget, and run R34 the candidate with the ring
+reset's synchronizer on ``clk``.
 
 The findings are listed below.
 
@@ -505,3 +507,18 @@ The findings are listed below.
        credit rose to 18.5 ps, and the tree stage's hold buffers fell from
        331 to 51 (run R33).
      - ``make hold-budget``, runs R33 and R34
+   * - U18
+     - Core released before the ring domain at power-on
+     - With ``rst_n`` released at its four-cycle minimum and ``ring_rst_n``
+       held longer, the core took a transfer from the ring side's power-up
+       state before the ring reset reached either end of the handshake.
+       ``op_ready`` rose while ``ring_rst_n`` was low, the shadows held a
+       stale snapshot, and a memory test could start unasked.
+     - high
+     - ``ring_rst_n`` also passes a two-flop synchronizer on ``clk``
+       (``u_ring_pin_sync``), which holds the core ends of both handshakes
+       in reset and blocks every capture while it shows the pin low
+       (doc/plan.rst, section 4.2).
+     - ``make reset-xcheck`` and ``make reset-xcheck-routed``, each with
+       its fail test, and ``make ring-power-on-check`` and its fail test,
+       all in ``make signoff`` and all but the routed run in CI; run R34

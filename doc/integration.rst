@@ -314,19 +314,21 @@ chip-level timing with these views sees the arrival as built.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are active low and asynchronous at the pins, and each passes a
-two-flop synchronizer in its own domain. The flip-flops behind them have a
-synchronous reset or none, so a reset takes effect only on clock edges. The
-pins are listed below.
+two-flop synchronizer in its own domain. ``ring_rst_n`` also passes one on
+``clk``, which holds the core ends of the ring handshakes in reset while the
+pin is low. The flip-flops behind them have a synchronous reset or none, so a
+reset takes effect only on clock edges. The pins are listed below.
 
 ================  ============  ==============  =====================  ================================
 Pin               Domain        Pin place       Synchronizer           Held low for at least
 ================  ============  ==============  =====================  ================================
 ``rst_n``         ``clk``       south edge, M7  ``u_core_reset_sync``  4 ``clk`` cycles, clock running
 ``ring_rst_n``    ``ring_clk``  west edge, M4   ``u_ring_reset_sync``  4 ``ring_clk`` cycles, clock
-                                                                       running
+                  and ``clk``                   and                    running
+                                                ``u_ring_pin_sync``
 ================  ============  ==============  =====================  ================================
 
-Inside the engine each pin is timed only to its synchronizer, within one
+Inside the engine each pin is timed only to its synchronizers, within one
 ``clk`` period of the pin and with no hold check. The chip therefore needs no
 timed relation between a reset edge and either clock.
 

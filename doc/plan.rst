@@ -402,7 +402,16 @@ have no asynchronous reset. ``rst_n`` passes a two-flop synchronizer in the
 ``clk`` domain and becomes ``core_reset``, which reaches each partition through
 one top flip-flop as ``reset``. ``ring_rst_n`` passes a two-flop synchronizer in
 the ``ring_clk`` domain and becomes ``ring_reset``. Each reset pin must stay low
-for at least four cycles of its clock, with the clock running. A shorter pulse
+for at least four cycles of its clock, with the clock running.
+
+The core ends of the configuration and status handshakes are reset by
+``ring_reset``, which reaches them through a second synchronizer on ``clk``.
+Until then the ring side may still hold its power-up state, including a
+request with a stale snapshot. ``ring_rst_n`` therefore also passes a
+two-flop synchronizer on ``clk`` (``u_ring_pin_sync``), which holds those core
+ends in reset and blocks every capture while it shows the pin low. A core
+released before the ring domain takes no transfer, start or clear pulse
+until the ring side has been reset and has sent its defaults. A shorter pulse
 of ``rst_n`` that still reaches ``core_reset`` resets the core completely as
 well, because the gates are held open while ``reset`` itself is asserted.
 

@@ -594,13 +594,15 @@ not fall on the new comparison, whose mutants are those of
 ----------
 
 The four-state reset check (``tb/reset_xcheck_tb.sv``) starts the engine with
-every register unknown. Both resets are held for six ring clock cycles, and
-the core reset alone is applied later for 20 core cycles, so each stays above
-the minimum of four cycles of its own clock (Specification, section 4.2). The
-check fails when ``op_ready``, ``smp_ready``, ``res_valid`` or ``ring_out`` is
-unknown in the 2,000 cycles after the power-on reset or the 500 cycles after
-the core reset, each counted from 400 cycles after the reset ends, when a link
-is open during the core reset, or when ``op_ready`` has not risen.
+every register unknown. At power-on ``rst_n`` is released after four core
+cycles and ``ring_rst_n`` after six ring clock cycles, each at the minimum of
+its own clock or above (Specification, section 4.2), so the core leaves reset
+first. The core reset alone is applied later for 20 core cycles. The check
+fails when ``op_ready`` is not 0 while ``ring_rst_n`` is low after power-on,
+when ``op_ready``, ``smp_ready``, ``res_valid`` or ``ring_out`` is unknown in
+the 2,000 cycles after the power-on reset or the 500 cycles after the core
+reset, each counted from 400 cycles after the reset ends, when a link is open
+during the core reset, or when ``op_ready`` has not risen.
 
 Release 1.3 added two parts to the check, which the stream runs enable. They are
 listed below.
@@ -621,8 +623,10 @@ Continuation           After the power-on check one DESPREAD with ``clear`` at 0
                        are checked in every cycle from the first read to the last.
 =====================  ==================================================================
 
-The runs at the head are listed below. Both read the RTL as it stands, whose
-sequencer holds the stream check since release 1.4.
+The runs at the head are listed below. The RTL runs read the RTL as it
+stands, whose sequencer holds the stream check since release 1.4. The routed
+run reads the routed top with the routed partition in its eight places, with
+the kit's cell models and no cell timing.
 
 =====================================  ==========================================  =====================================
 Target                                 Design                                      Probes
@@ -631,6 +635,9 @@ Target                                 Design                                   
 ``reset-xcheck-stream``                RTL, with the continuation                  ``u_sequencer.open_valid_q``,
                                                                                    ``open_sf_q[0]`` and ``[1]``
 ``reset-xcheck-stream-fail-test``      RTL without the open flag's reset           as above
+``reset-xcheck-routed``                routed netlists, with the continuation      none
+``reset-xcheck-routed-fail-test``      routed netlists, the data input of          none
+                                       ``u_ring_pin_sync.meta_q`` tied to 1
 =====================================  ==========================================  =====================================
 
 The fail test applies ``tests/faults/xcheck_open_unreset.patch``. On the
@@ -697,3 +704,43 @@ unknown output.
 
 Not run: any check with timing, and a continuation after a restart or after
 the core reset alone.
+
+6.3 Power-on check
+------------------
+
+The power-on check (``tb/ring_power_on_tb.sv``) starts every register of the
+top at a value drawn from a seed. Before the first clock edge it sets the
+ring handshake to a stale state. The ring side holds a request whose
+snapshot has the start bit set and shadows that no write gave, the core side
+has not acknowledged it, both ring reset synchronizers read "out of reset"
+and the core reset synchronizer reads "in reset". ``rst_n`` is released after
+four core cycles and ``ring_rst_n`` later, so the core leaves reset first.
+A LOAD of two registers, a DESPREAD restart over them, a CORRD and a STORE
+of its nine results then run, and ``STATUS`` is read through the ring. Both
+pins are reset again from a settled handshake, and the same operations run
+once more.
+
+A run fails when ``op_ready`` is not 0 while ``ring_rst_n`` is low, when a
+memory test start reaches the controller after the first core reset, when the
+shadows differ from the reset values of the ring registers as ``op_ready``
+first rises, when ``STATUS`` does not read 0x30 after the operations, or when
+a result beat differs between the two passes. ``make ring-power-on-check``
+makes eight runs, with seeds 1 to 8 and ``ring_rst_n`` held for 4, 9, 14, 19,
+24, 29, 34 and 40 ring clock cycles, and every run must pass. Its fail test
+applies ``tests/faults/ring_pin_unsync.patch``, which takes ``u_ring_pin_sync``
+out of the core ends of the handshakes, and every run must then fail. Both
+run in ``make signoff`` and in CI.
+
+The results on the RTL are listed below.
+
+=========================================  =================================================
+Run                                        Result
+=========================================  =================================================
+``ring-power-on-check``                    8 of 8 runs pass, 36 result beats alike
+``ring-power-on-check-fail-test``          8 of 8 runs fail, with ``op_ready`` high while
+                                           ``ring_rst_n`` is low at 7 ns, a memory test
+                                           start, the stale shadows, and ``STATUS`` 0x32
+                                           after the operations
+``reset-xcheck`` on the RTL without        fail, ``op_ready`` unknown while ``ring_rst_n``
+``u_ring_pin_sync``                        is low, from 7 ns on
+=========================================  =================================================

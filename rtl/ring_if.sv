@@ -10,6 +10,7 @@ module ring_if
   input  logic                               ring_reset,
   input  logic                               clk,
   input  logic                               core_reset,
+  input  logic                               ring_pin_reset,
   input  logic [7:0]                         ring_in,
   output logic [7:0]                         ring_out,
   output logic                               cfg_valid,
@@ -312,7 +313,13 @@ module ring_if
   // The core ends of both handshakes follow the ring reset, not the core
   // reset. A short core reset could otherwise restart a transfer while the
   // slower ring side still sees the old request.
+  //
+  // The ring side is reset two ring_clk edges after its pin falls, and
+  // ring_reset reaches this side two clk edges later still. The pin's own copy
+  // on clk holds these ends in reset meanwhile, so a core that leaves reset
+  // first takes nothing from the ring side's power-up state.
   logic ring_reset_core;
+  logic ring_down;
   logic cfg_req_sync;
   logic status_ack_sync;
 
@@ -323,16 +330,18 @@ module ring_if
     .q     (ring_reset_core)
   );
 
+  assign ring_down = ring_reset_core || ring_pin_reset;
+
   sync_2ff u_sync_cfg_req (
     .clk   (clk),
-    .reset (ring_reset_core),
+    .reset (ring_down),
     .d     (cfg_req_q),
     .q     (cfg_req_sync)
   );
 
   sync_2ff u_sync_status_ack (
     .clk   (clk),
-    .reset (ring_reset_core),
+    .reset (ring_down),
     .d     (status_ack_q),
     .q     (status_ack_sync)
   );
@@ -349,10 +358,10 @@ module ring_if
   logic                clear_illegal_q;
   logic [CFG_BITS-3:0] shadow_q;
 
-  assign cfg_capture = cfg_req_sync && !cfg_ack_q;
+  assign cfg_capture = cfg_req_sync && !cfg_ack_q && !ring_down;
 
   always_ff @(posedge clk) begin
-    if (ring_reset_core) begin
+    if (ring_down) begin
       cfg_ack_q <= 1'b0;
     end else if (!core_reset) begin
       cfg_ack_q <= cfg_req_sync;
@@ -393,7 +402,7 @@ module ring_if
   assign status_launch = !status_req_q && !status_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (ring_reset_core) begin
+    if (ring_down) begin
       status_req_q <= 1'b0;
     end else if (status_launch) begin
       status_req_q <= 1'b1;

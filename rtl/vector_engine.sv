@@ -46,8 +46,10 @@ module vector_engine
 
   logic                  core_rst_n_sync;
   logic                  ring_rst_n_sync;
+  logic                  ring_rst_n_core;
   logic                  core_reset;
   logic                  ring_reset;
+  logic                  ring_pin_reset;
   logic [PARTITIONS-1:0] part_reset_q;
 
   sync_2ff u_core_reset_sync (
@@ -64,8 +66,17 @@ module vector_engine
     .q     (ring_rst_n_sync)
   );
 
-  assign core_reset = !core_rst_n_sync;
-  assign ring_reset = !ring_rst_n_sync;
+  // Ring reset pin on clk, for the core ends of the ring handshakes
+  sync_2ff u_ring_pin_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (ring_rst_n),
+    .q     (ring_rst_n_core)
+  );
+
+  assign core_reset     = !core_rst_n_sync;
+  assign ring_reset     = !ring_rst_n_sync;
+  assign ring_pin_reset = !ring_rst_n_core;
 
   // One flop per partition keeps the reset tree local to each partition
   always_ff @(posedge clk) begin
@@ -108,6 +119,7 @@ module vector_engine
     .ring_reset      (ring_reset),
     .clk             (clk),
     .core_reset      (core_reset),
+    .ring_pin_reset  (ring_pin_reset),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .cfg_valid       (cfg_valid),

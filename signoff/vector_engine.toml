@@ -150,8 +150,8 @@ reason = "the core reset pin is asynchronous and is synchronized to clk before a
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.meta_q"]
-reason = "the ring reset pin is asynchronous and is synchronized to ring_clk before any use"
+to     = ["u_ring_reset_sync.meta_q", "u_ring_pin_sync.meta_q"]
+reason = "the ring reset pin is asynchronous and is synchronized before any use, to ring_clk for the ring domain and to clk for the core ends of the ring handshakes"
 
 [[crossing]]
 scheme = "reset"

@@ -11,6 +11,7 @@ module reset_xcheck_tb;
   localparam real CLK_PERIOD_NS  = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int  RESET_CYCLES   = 16;
+  localparam int  CORE_RESET_MIN = 4;
   localparam int  RING_RESET     = 6;
   localparam int  SETTLE_CYCLES  = 400;
   localparam int  WATCH_CYCLES   = 2000;
@@ -229,15 +230,26 @@ module reset_xcheck_tb;
     end
   endtask
 
-  // Both resets are held for six ring clock cycles, above the four-cycle minimum of each pin.
-  // A shorter ring reset leaves the core end of the ring handshake unknown at gate level.
+  // Power-on with each pin at its own minimum and the core released first, as both are allowed.
+  // op_ready stays low while the ring domain is still in reset.
+  always @(negedge clk) begin
+    if (rst_n && !ring_rst_n && op_ready !== 1'b0) begin
+      errors++;
+      $display("XCHECK op_ready %b while ring_rst_n is low after power-on at %0t", op_ready, $time);
+    end
+  end
+
   initial begin
     fork
-      repeat (RESET_CYCLES) @(posedge clk);
-      repeat (RING_RESET) @(posedge ring_clk);
+      begin
+        repeat (CORE_RESET_MIN) @(posedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET) @(posedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
     join
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
 
     repeat (SETTLE_CYCLES) @(negedge clk);
     check_probes("after power-on reset");

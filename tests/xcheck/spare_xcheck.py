@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # spare_xcheck.py
-# Probes and file lists of the four-state check on the ECO
+# Probes and file lists of the four-state check
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -145,11 +145,32 @@ def bench_files(rtl):
     return files
 
 
+def netlist_files(out, top, partition):
+    """Cell models as the scan simulation takes them, both netlists and the bench."""
+    simulated = []
+    for netlist in (top, partition):
+        path = os.path.join(out, f"{netlist.module}.v")
+        netlist.write(path)
+        simulated.append(os.path.abspath(path))
+    stdcell = os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell")
+    models = sorted(name for name in os.listdir(stdcell) if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
+    if not models:
+        fail(f"no cell models in {stdcell}")
+    flavors = os.path.join(out, "flavor_cells.v")
+    flavor_cells([os.path.join(stdcell, name) for name in models], [top, partition], flavors)
+    files = [os.path.join(stdcell, name) for name in models]
+    files += [os.path.join(stdcell, "empty.v"), os.path.abspath(flavors), os.path.join(REPOSITORY, "rtl", "ve_pkg.sv")]
+    return files + simulated + bench_files(None)
+
+
 def write_file_list(out, files, probes_file):
+    """File list with the continuation, and with the probes when a probe module is given."""
     with open(os.path.join(out, "files.f"), "w") as target:
-        target.write("+define+XCHECK_PROBES\n")
+        if probes_file:
+            target.write("+define+XCHECK_PROBES\n")
+            files = files + [os.path.abspath(probes_file)]
         target.write("+continuation\n")
-        target.write("\n".join(files + [os.path.abspath(probes_file)]) + "\n")
+        target.write("\n".join(files) + "\n")
 
 
 def rtl_step(arguments):
@@ -184,23 +205,17 @@ def netlist_step(arguments):
     probes_file = os.path.join(arguments.out, "probes.sv")
     write_probes(probes_file, probes)
 
-    # Cell models as the scan simulation takes them
-    simulated = []
-    for netlist in (top, partition):
-        path = os.path.join(arguments.out, f"{netlist.module}.v")
-        netlist.write(path)
-        simulated.append(os.path.abspath(path))
-    stdcell = os.path.join(os.environ["PLATFORM_DIR"], "verilog", "stdcell")
-    models = sorted(name for name in os.listdir(stdcell) if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
-    if not models:
-        fail(f"no cell models in {stdcell}")
-    flavors = os.path.join(arguments.out, "flavor_cells.v")
-    flavor_cells([os.path.join(stdcell, name) for name in models], [top, partition], flavors)
-    files = [os.path.join(stdcell, name) for name in models]
-    files += [os.path.join(stdcell, "empty.v"), os.path.abspath(flavors), os.path.join(REPOSITORY, "rtl", "ve_pkg.sv")]
-    files += simulated + bench_files(None)
-    write_file_list(arguments.out, files, probes_file)
+    write_file_list(arguments.out, netlist_files(arguments.out, top, partition), probes_file)
     print(f"spare xcheck: {arguments.netlist} with {len(top.instances)} cells, {len(probes)} probes")
+
+
+def routed_step(arguments):
+    os.makedirs(arguments.out, exist_ok=True)
+    top = Netlist(arguments.netlist)
+    partition = Netlist(arguments.partition_netlist)
+    write_file_list(arguments.out, netlist_files(arguments.out, top, partition), None)
+    print(f"spare xcheck: {arguments.netlist} with {len(top.instances)} cells, "
+          f"{arguments.partition_netlist} with {len(partition.instances)} cells, no probes")
 
 
 # ----------------------------------------------------------------------------
@@ -281,6 +296,36 @@ def fault_step(arguments):
         target.write(text)
 
 
+# ----------------------------------------------------------------------------
+# Netlist with one flop input tied
+# ----------------------------------------------------------------------------
+
+
+def tie_step(arguments):
+    netlist = Netlist(arguments.netlist)
+    found = [name for name in netlist.instances if name.split("$")[0] == arguments.register]
+    if len(found) != 1:
+        fail(f"{len(found)} flops of register {arguments.register} in {arguments.netlist}, not one")
+    instance = found[0]
+    cell, pins = netlist.instances[instance]
+    if arguments.pin not in pins:
+        fail(f"{instance} ({cell}) has no pin {arguments.pin}")
+    text = open(arguments.netlist).read()
+    statement = re.compile(rf"^(\s*{re.escape(cell)}\s+{re.escape(identifier(instance).strip())}\s*\(.*?\);)",
+                           re.S | re.M)
+    match = statement.search(text)
+    if not match:
+        fail(f"{instance} not found in the text of {arguments.netlist}")
+    changed, count = re.subn(rf"\.{arguments.pin}\(\s*[^()]*?\s*\)", f".{arguments.pin}(1'b{arguments.value})",
+                             match.group(1))
+    if count != 1:
+        fail(f"{instance} connects pin {arguments.pin} {count} times")
+    with open(arguments.out, "w") as target:
+        target.write(text[:match.start()] + changed + text[match.end():])
+    print(f"spare xcheck: {instance} ({cell}) pin {arguments.pin}, net {pins[arguments.pin]}, "
+          f"tied to {arguments.value}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Probes, file lists and a faulty copy for the four-state check")
     steps = parser.add_subparsers(dest="step", required=True)
@@ -295,18 +340,31 @@ def main():
     netlist.add_argument("--spares", required=True, help="list of connected spare pins")
     netlist.add_argument("--out", required=True)
 
+    routed = steps.add_parser("routed", help="routed top and partition, no probes")
+    routed.add_argument("--netlist", required=True, help="routed top netlist")
+    routed.add_argument("--partition-netlist", required=True, help="routed partition netlist")
+    routed.add_argument("--out", required=True)
+
     fault = steps.add_parser("fault", help="copy of a routed top with the reset gating of its spare flops removed")
     fault.add_argument("--netlist", required=True, help="routed top netlist")
     fault.add_argument("--spares", required=True, help="list of connected spare pins")
     fault.add_argument("--reset-source", required=True, help="register instance of the core reset")
     fault.add_argument("--out", required=True, help="faulty copy")
 
+    tie = steps.add_parser("tie", help="copy of a netlist with one input of a register's flop tied")
+    tie.add_argument("--netlist", required=True)
+    tie.add_argument("--register", required=True, help="register name, as the flop's instance begins")
+    tie.add_argument("--pin", required=True)
+    tie.add_argument("--value", required=True, choices=["0", "1"])
+    tie.add_argument("--out", required=True)
+
     for step in (rtl, netlist, fault):
         step.add_argument("--register", action="append", required=True,
                           help="PATH[BIT]:reset|none, a register of the change and whether core reset defines it")
     arguments = parser.parse_args()
 
-    {"rtl": rtl_step, "netlist": netlist_step, "fault": fault_step}[arguments.step](arguments)
+    steps = {"rtl": rtl_step, "netlist": netlist_step, "routed": routed_step, "fault": fault_step, "tie": tie_step}
+    steps[arguments.step](arguments)
 
 
 if __name__ == "__main__":

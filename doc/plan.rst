@@ -1135,6 +1135,7 @@ Hold repair on extracted wires           H1, H6      none at global route, both 
 Top setup repair only where it misses    H6          tree and global route
 Leakage recovery by threshold swap       P9, S1-S4   15 ps of setup kept
 Top clock gates                          P5, P6      section 6.5
+Test enables in the top's slew repair    -           case analysis lifted at global route
 =======================================  ==========  ============================================
 
 The partition's input budgets count from the mean clock arrival at its
@@ -1196,6 +1197,14 @@ read the same flat as alone. The stages that place, size and route keep the
 term, which only adds delay. With it off in every stage, a trial placed the
 partition anew and its exchange outputs missed by 18 ps in the layout's
 timer, where R27 met them with 1 ps to spare.
+
+The layout's timer gives no slew to a net that case analysis holds
+constant, so the slew repair passed the test enable nets by. In run R34
+sign-off found a scan enable net of 38 loads behind a BUFx2 at 335 ps at SS
+against the limit of 320 ps, which the repair had not seen. The top's
+repair before routing now lifts the case analysis of ``scan_en`` and
+``test_mode`` and sets it again for the setup repair, and the bound of
+120 fF on every net's capacitance stays as a second guard.
 
 The layout's partition views and the hand-off views are written by the
 same script. Each output's late tables add the partition's own output wire

@@ -26,9 +26,14 @@ report_corners
 # Hold waits for the extracted wires of the post-route repair. On the global-route estimate
 # it read up to 15 ps worse than after the tree, and the buffers that it placed here were
 # not needed once the wires were extracted.
+# The timer gives no slew to nets that case analysis holds constant, so the slew repair would
+# pass the test enable nets by, while sign-off judges their slew in every mode. Their case
+# analysis is lifted for this repair and set again for the setup repair.
 global_route -start_incremental
 set_max_capacitance $route_max_capacitance [current_design]
+unset_case_analysis [get_ports $case_ports]
 repair_design
+set_case_analysis [expr {$::SIGNOFF_MODE eq "shift"}] [get_ports $case_ports]
 repair_setup_below $route_setup_margin
 detailed_placement
 global_route -end_incremental

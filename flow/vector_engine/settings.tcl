@@ -175,11 +175,9 @@ set hold_margin       10
 set route_adjustment   0.25
 set route_setup_margin 5
 
-# Repair before routing bounds every net's capacitance (fF). The layout tool's timer reads
-# the slew at a net's loads far below its driver's: 48 ps against sign-off's 328 ps at SS on
-# a scan enable net of 133 flops and 159 fF behind a BUFx8, whose own table gives 285 ps
-# there. Its slew repair therefore misses such nets, while both timers read the same
-# capacitance. At 120 fF a BUFx8 gives about 230 ps at SS against the limit of 320 ps.
+# Repair before routing bounds every net's capacitance (fF), as a second guard on the test
+# enable nets, which the slew repair sees only with their case analysis lifted. At 120 fF a
+# BUFx8 gives about 230 ps at SS against the limit of 320 ps.
 set route_max_capacitance 120
 
 # The router keeps off M1, which holds the cells' pins and the rails. An M1 jog across a

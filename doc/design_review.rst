@@ -298,11 +298,11 @@ Release 1.4 lays both levels out again, with the stream check of release
 doc/plan.rst, section 9.5. Rows U1 to U5 were found when the change was
 planned, rows U6 to U11 when its trials were read, rows U12 to U16 when
 the candidate layouts of run R27 were read, row U17 when those of run R32
-were read, and row U18 from a power-on with the core released first. The
-last column names the test or run that covers each finding. Run R26 is the
-baseline, run R27 the first candidate, run R32 a candidate whose top hold
-buffers went over their budget, and run R34 the candidate with the ring
-reset's synchronizer on ``clk``.
+were read, row U18 from a power-on with the core released first, and row
+U19 when run R34 was read. The last column names the test or run that
+covers each finding. Run R26 is the baseline, run R27 the first candidate,
+runs R32 and R34 candidates that missed a hold budget and the slew limit,
+and run R35 the candidate of the settled design files.
 
 The findings are listed below.
 
@@ -506,7 +506,7 @@ The findings are listed below.
        (``joined_clock_gates`` in flow/vector_engine/settings.tcl). The
        credit rose to 18.5 ps, and the tree stage's hold buffers fell from
        331 to 51 (run R33).
-     - ``make hold-budget``, runs R33 and R34
+     - ``make hold-budget``, runs R33 to R35
    * - U18
      - Core released before the ring domain at power-on
      - With ``rst_n`` released at its four-cycle minimum and ``ring_rst_n``
@@ -521,4 +521,18 @@ The findings are listed below.
        (doc/plan.rst, section 4.2).
      - ``make reset-xcheck`` and ``make reset-xcheck-routed``, each with
        its fail test, and ``make ring-power-on-check`` and its fail test,
-       all in ``make signoff`` and all but the routed run in CI; run R34
+       all in ``make signoff`` and all but the routed run in CI; runs R34
+       and R35
+   * - U19
+     - Test enable nets outside the slew repair
+     - Sign-off failed the top of run R34 on slew at SS in every mode: a
+       scan enable net of 38 loads behind a BUFx2 read 335 ps against
+       320 ps. The layout's timer gives no slew to a net that case analysis
+       holds constant, so its repair never saw the net, and the bound of
+       120 fF on every net lets a BUFx2 drive 45 fF.
+     - medium
+     - The top's repair before routing lifts the case analysis of
+       ``scan_en`` and ``test_mode`` and sets it again for the setup
+       repair (doc/plan.rst, section 9.5). The worst slew at SS fell to
+       215 ps.
+     - Sign-off's electrical check, runs R34 and R35

@@ -322,3 +322,23 @@ named in the first column.
      - -
      - -
      - 26,317 and 40,080 cells
+   * - r34_candidate_1_4.rst
+     - b5f5167
+     - candidate from a clean clone with the ring reset on ``clk``;
+       ``lane_pair`` signed off, the top failed slew on one scan enable net
+     - +11.6 flat
+     - 0
+     - +5.9 flat
+     - -
+     - -
+     - 26,317 and 40,974 cells
+   * - r35_candidate_1_4.rst
+     - 801db7c
+     - candidate from a clean clone with the test enable repair; both
+       levels signed off, all own steps passed, figures recorded
+     - +11.6 flat, +16.2 partition
+     - 0
+     - +5.9 flat
+     - -
+     - -
+     - 26,317 and 40,974 cells

@@ -16,11 +16,11 @@ lane_pair,core_area_um2,9646.41
 lane_pair,die_area_um2,10077.5
 lane_pair,excepted_endpoints,2502
 lane_pair,exceptions,8
-lane_pair,hold_slack_ns,0.005469
+lane_pair,hold_slack_ns,0.005483
 lane_pair,max_delays_ns,2.352
 lane_pair,period_ns,1.176
-lane_pair,power_mw,14.348
-lane_pair,setup_slack_ns,0.018959
+lane_pair,power_mw,14.3211
+lane_pair,setup_slack_ns,0.016191
 lane_pair,synth_cells,23541
 lane_pair,timed_endpoints,28694
 lane_pair,wire_length_um,161382
@@ -37,17 +37,17 @@ vector_engine,bench_idle_end_ns,40679.6
 vector_engine,bench_idle_start_ns,37151.6
 vector_engine,bench_k7_steps_per_cycle,1
 vector_engine,bench_k9_steps_per_cycle,0.25
-vector_engine,cell_area_um2,6330.14
+vector_engine,cell_area_um2,6314
 vector_engine,core_area_um2,30069.2
 vector_engine,correlator_rate,1
 vector_engine,die_area_um2,122452
-vector_engine,excepted_endpoints,1284
+vector_engine,excepted_endpoints,1290
 vector_engine,exceptions,12
-vector_engine,hold_slack_ns,0.009682
+vector_engine,hold_slack_ns,0.008757
 vector_engine,max_delays_ns,11.176
 vector_engine,period_ns,1.176
-vector_engine,power_mw,119.42
-vector_engine,setup_slack_ns,0.090635
-vector_engine,synth_cells,34739
-vector_engine,timed_endpoints,62817
-vector_engine,wire_length_um,832270
+vector_engine,power_mw,119.12
+vector_engine,setup_slack_ns,0.090378
+vector_engine,synth_cells,34831
+vector_engine,timed_endpoints,62829
+vector_engine,wire_length_um,829445

@@ -33,7 +33,7 @@ proc partition_input_budgets {sdc mode} {
     $reader eval {
       set ::budgets {}
 
-      # The signoff helper is replaced by the clock alone, since the reference register
+      # The sign-off library procedure is replaced by the clock alone, since the reference register
       # does not change a delay's value
       proc source {file} {}
       proc at_mean_arrival {clock} { list -clock $clock }

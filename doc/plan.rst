@@ -402,7 +402,9 @@ have no asynchronous reset. ``rst_n`` passes a two-flop synchronizer in the
 ``clk`` domain and becomes ``core_reset``, which reaches each partition through
 one top flip-flop as ``reset``. ``ring_rst_n`` passes a two-flop synchronizer in
 the ``ring_clk`` domain and becomes ``ring_reset``. Each reset pin must stay low
-for at least four cycles of its clock, with the clock running.
+for at least four cycles of its clock, with the clock running. A shorter pulse
+of ``rst_n`` that still reaches ``core_reset`` resets the core completely as
+well, because the gates are held open while ``reset`` itself is asserted.
 
 The core ends of the configuration and status handshakes are reset by
 ``ring_reset``, which reaches them through a second synchronizer on ``clk``.
@@ -411,9 +413,7 @@ request with a stale snapshot. ``ring_rst_n`` therefore also passes a
 two-flop synchronizer on ``clk`` (``u_ring_pin_sync``), which holds those core
 ends in reset and blocks every capture while it shows the pin low. A core
 released before the ring domain takes no transfer, start or clear pulse
-until the ring side has been reset and has sent its defaults. A shorter pulse
-of ``rst_n`` that still reaches ``core_reset`` resets the core completely as
-well, because the gates are held open while ``reset`` itself is asserted.
+until the ring side has been reset and has sent its defaults.
 
 The partition's root clock gate and the unit gates are forced open while
 ``reset`` is asserted and for two cycles after, and their enable registers

@@ -698,9 +698,20 @@ the continuation is rejected with every output known, although the
 The first netlist runs held both resets for 16 core cycles, less than two
 ring clock cycles. The RTL passed, but on the routed 1.2 top the core end of
 the ring handshake was still unknown when the core reset ended, so
-``cfg_valid_q`` and with it ``op_ready`` stayed unknown for the whole run. The
-reset now meets the minimum of section 6.1, and the 1.2 top then shows no
+``cfg_valid_q`` and with it ``op_ready`` stayed unknown for the whole run.
+With both resets held for six ring clock cycles, the 1.2 top showed no
 unknown output.
+
+The runs of the head on the routed layouts of run R35 are listed below.
+
+=========================================  =================================================  ======
+Run                                        Result                                             Time
+=========================================  =================================================  ======
+``reset-xcheck-routed``                    pass, 2,673 samples, ``illegal_op`` set (STATUS    3 s
+                                           0x38)
+``reset-xcheck-routed-fail-test``          fail as it should, ``op_ready`` unknown while      16 s
+                                           ``ring_rst_n`` is low from 8 ns
+=========================================  =================================================  ======
 
 Not run: any check with timing, and a continuation after a restart or after
 the core reset alone.

@@ -363,8 +363,8 @@ def main():
                           help="PATH[BIT]:reset|none, a register of the change and whether core reset defines it")
     arguments = parser.parse_args()
 
-    steps = {"rtl": rtl_step, "netlist": netlist_step, "routed": routed_step, "fault": fault_step, "tie": tie_step}
-    steps[arguments.step](arguments)
+    run = {"rtl": rtl_step, "netlist": netlist_step, "routed": routed_step, "fault": fault_step, "tie": tie_step}
+    run[arguments.step](arguments)
 
 
 if __name__ == "__main__":

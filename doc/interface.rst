@@ -67,9 +67,11 @@ withdraws it.
 Operations are accepted in order into a queue of four entries, which holds
 the operations that have not issued yet, and are executed in that order.
 ``op_ready`` is low while the queue is full, during a core reset and until the
-configuration shadows have been loaded after it, and while a BIST start is
-pending or a test is running. An operation accepted by an idle engine
-issues, and copies its configuration, within 8 cycles of its acceptance.
+configuration shadows have been loaded after it, and from the cycle after a
+BIST start's pulse reaches the core until the test has ended. An operation
+accepted up to the cycle of that pulse runs before the test (section 5). An
+operation accepted by an idle engine issues, and copies its configuration,
+within 8 cycles of its acceptance.
 
 2.3 Sample and result links
 ---------------------------
